@@ -10,33 +10,25 @@ module cordic_iterative (
   output [9:0] phase
 );
 
-  // Angles of iterations 2s and 2s + 1, 2^16 to the turn
-  function [15:0] even_angle;
-    input [2:0] step;
+  // Angle of iteration i, 2^16 to the turn
+  function [15:0] angle;
+    input [3:0] step;
     begin
       case (step)
-        3'd0: even_angle = 16'd8192;
-        3'd1: even_angle = 16'd2555;
-        3'd2: even_angle = 16'd651;
-        3'd3: even_angle = 16'd163;
-        3'd4: even_angle = 16'd41;
-        3'd5: even_angle = 16'd10;
-        default: even_angle = 16'd3;
-      endcase
-    end
-  endfunction
-
-  function [15:0] odd_angle;
-    input [2:0] step;
-    begin
-      case (step)
-        3'd0: odd_angle = 16'd4836;
-        3'd1: odd_angle = 16'd1297;
-        3'd2: odd_angle = 16'd326;
-        3'd3: odd_angle = 16'd81;
-        3'd4: odd_angle = 16'd20;
-        3'd5: odd_angle = 16'd5;
-        default: odd_angle = 16'd1;
+        4'd0: angle = 16'd8192;
+        4'd1: angle = 16'd4836;
+        4'd2: angle = 16'd2555;
+        4'd3: angle = 16'd1297;
+        4'd4: angle = 16'd651;
+        4'd5: angle = 16'd326;
+        4'd6: angle = 16'd163;
+        4'd7: angle = 16'd81;
+        4'd8: angle = 16'd41;
+        4'd9: angle = 16'd20;
+        4'd10: angle = 16'd10;
+        4'd11: angle = 16'd5;
+        4'd12: angle = 16'd3;
+        default: angle = 16'd1;
       endcase
     end
   endfunction
@@ -46,7 +38,7 @@ module cordic_iterative (
   reg [24:0] x;
   reg signed [24:0] y;
   reg [15:0] z;
-  reg [2:0] step;
+  reg [3:0] step;
   reg running;
   reg finished;
   reg zero;
@@ -58,33 +50,23 @@ module cordic_iterative (
   wire [24:0] x_start = flip ? -x_wide : x_wide;
   wire signed [24:0] y_start = flip ? -y_wide : y_wide;
 
-  // Do iteration 2s
-  // A negative y turns the vector the other way. The shifted term is then inverted with the carry-in set,
-  // so each update is one adder.
-  wire [4:0] even_shift = {1'b0, step, 1'b0};
-  wire even_turn = y[24];
-  wire [24:0] even_y_term = y >>> even_shift;
-  wire [24:0] even_x_term = x >> even_shift;
-  wire [24:0] x_middle = x + (even_y_term ^ {25{even_turn}}) + {24'd0, even_turn};
-  wire signed [24:0] y_middle = y + (even_x_term ^ {25{!even_turn}}) + {24'd0, !even_turn};
-  wire [15:0] z_middle = z + (even_angle(step) ^ {16{even_turn}}) + {15'd0, even_turn};
+  // Do iteration i
+  // One iteration a cycle keeps the path to one shift and one add. A negative y turns the vector the other
+  // way. The shifted term is then inverted with the carry-in set, so each update is one adder.
+  wire turn = y[24];
+  wire [24:0] y_term = y >>> step;
+  wire [24:0] x_term = x >> step;
+  wire [24:0] x_next = x + (y_term ^ {25{turn}}) + {24'd0, turn};
+  wire signed [24:0] y_next = y + (x_term ^ {25{!turn}}) + {24'd0, !turn};
+  wire [15:0] z_next = z + (angle(step) ^ {16{turn}}) + {15'd0, turn};
 
-  // Do iteration 2s + 1
-  wire [4:0] odd_shift = {1'b0, step, 1'b1};
-  wire odd_turn = y_middle[24];
-  wire [24:0] odd_y_term = y_middle >>> odd_shift;
-  wire [24:0] odd_x_term = x_middle >> odd_shift;
-  wire [24:0] x_next = x_middle + (odd_y_term ^ {25{odd_turn}}) + {24'd0, odd_turn};
-  wire signed [24:0] y_next = y_middle + (odd_x_term ^ {25{!odd_turn}}) + {24'd0, !odd_turn};
-  wire [15:0] z_next = z_middle + (odd_angle(step) ^ {16{odd_turn}}) + {15'd0, odd_turn};
-
-  // Load, then run seven double steps
+  // Load, then run fourteen steps
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       x <= 25'd0;
       y <= 25'sd0;
       z <= 16'd0;
-      step <= 3'd0;
+      step <= 4'd0;
       running <= 1'b0;
       finished <= 1'b0;
       zero <= 1'b0;
@@ -92,7 +74,7 @@ module cordic_iterative (
       x <= x_start;
       y <= y_start;
       z <= {flip, 15'd0};
-      step <= 3'd0;
+      step <= 4'd0;
       running <= 1'b1;
       finished <= 1'b0;
       zero <= in_x == 24'sd0 && in_y == 24'sd0;
@@ -100,9 +82,9 @@ module cordic_iterative (
       x <= x_next;
       y <= y_next;
       z <= z_next;
-      step <= step + 3'd1;
-      running <= step != 3'd6;
-      finished <= step == 3'd6;
+      step <= step + 4'd1;
+      running <= step != 4'd13;
+      finished <= step == 4'd13;
     end else begin
       finished <= 1'b0;
     end

@@ -112,12 +112,13 @@ module focus_unit #(
   end
 
   // Quotient, one bit a cycle
-  // The product is complete in the cycle in which the CORDIC finishes, eight cycles after the fetch.
+  // The product stands in {multiply_high, multiply_low} from nine cycles after the fetch, and the CORDIC
+  // finishes fifteen cycles after it, so the divider loads the product from the registers.
   // A zero N gives 0. Any other N = w t 64 saturates exactly when N >> 16 >= m. Otherwise the remainder
   // starts from N >> 16, which is below m, and the sixteen bits of N below it give the sixteen quotient
   // bits. The first bit is decided while loading.
   wire divide_load = cordic_done;
-  wire [37:0] dividend = {multiply_sum[17:2], multiply_sum[1:0], multiply_low[15:2], 6'd0};
+  wire [37:0] dividend = {multiply_high, multiply_low, 6'd0};
   wire [21:0] dividend_top = dividend[37:16];
   wire [22:0] first_partial = {dividend_top, dividend[15]};
   wire first_fits = {3'd0, first_partial} >= cordic_magnitude;
@@ -301,8 +302,20 @@ module focus_unit #(
   end
 
   // Store the entry, and normalize after the last focus
-  // A pass whose quotients are all zero keeps its weights, and every entry then holds its final phasor.
-  wire finish = product_done;
+  // The entries take the products from their registers, one cycle after the last step, so that the add and
+  // the fan-out to the sixteen entries fall in different cycles. A pass whose quotients are all zero keeps
+  // its weights, and every entry then holds its final phasor.
+  reg product_finished;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_finished <= 1'b0;
+    end else begin
+      product_finished <= product_done;
+    end
+  end
+
+  wire finish = product_finished;
   wire normalize = finish && product_last;
   wire keep = running_max == 16'd0;
 
@@ -344,8 +357,8 @@ module focus_unit #(
           entry_shift[f] <= 4'd0;
           entry_zero[f] <= 1'b0;
         end else if (write_entry) begin
-          entry_re[f] <= re_sum[17:6];
-          entry_im[f] <= im_sum[17:6];
+          entry_re[f] <= product_re[15:4];
+          entry_im[f] <= product_im[15:4];
           entry_shift[f] <= product_shift;
           entry_zero[f] <= product_zero;
         end
