@@ -1,7 +1,9 @@
 // Channel slice
 
 module channel_slice #(
-  parameter [5:0] CHANNEL = 6'd0
+  parameter [5:0] CHANNEL = 6'd0,
+  // Read chain inputs: 0 at the end of a chain, 1 inside it, 2 where two chains meet
+  parameter integer CHAIN_INPUTS = 1
 ) (
   input         clk,
   input         rst_n,
@@ -14,7 +16,12 @@ module channel_slice #(
   input  [7:0]  write_duty,
   input         write_phase_only,
   input         swap,
-  output [17:0] shadow,
+  input  [5:0]  read_channel,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  [17:0] read_in_a,
+  input  [17:0] read_in_b,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output [17:0] read_out,
   output        out
 );
 
@@ -44,7 +51,14 @@ module channel_slice #(
     end
   end
 
-  assign shadow = {shadow_duty, shadow_phase};
+  // Read chain
+  // Each slice ORs its shadow value into the chain when it is the one read, so that only neighbours are
+  // wired together and no bus of all 64 shadow values reaches one multiplexer.
+  wire [17:0] chain_in = (CHAIN_INPUTS == 0) ? 18'd0 :
+                         (CHAIN_INPUTS == 1) ? read_in_a : (read_in_a | read_in_b);
+  wire [17:0] own = (read_channel == CHANNEL) ? {shadow_duty, shadow_phase} : 18'd0;
+
+  assign read_out = chain_in | own;
 
   // Active register
   // A swap copies the shadow value from before a write in the same cycle.

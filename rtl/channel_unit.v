@@ -22,6 +22,29 @@ module channel_unit (
   localparam CHANNELS = 64;
   localparam SIDES = 4;
 
+  // Sides in pad order: west 0 to 6, north 7 to 25, east 26 to 44, south 45 to 63. Each side's read chain
+  // runs from both ends of the side to the slice in its middle.
+  function integer side_first;
+    input integer side;
+    begin
+      side_first = (side == 0) ? 0 : (side == 1) ? 7 : (side == 2) ? 26 : 45;
+    end
+  endfunction
+
+  function integer side_last;
+    input integer side;
+    begin
+      side_last = (side == 0) ? 6 : (side == 1) ? 25 : (side == 2) ? 44 : 63;
+    end
+  endfunction
+
+  function integer side_middle;
+    input integer side;
+    begin
+      side_middle = (side_first(side) + side_last(side)) / 2;
+    end
+  endfunction
+
   // Carrier accumulator
   reg  [23:0] accumulator;
   wire [24:0] accumulator_sum = {1'b0, accumulator} + {1'b0, carrier_inc};
@@ -56,6 +79,9 @@ module channel_unit (
   wire [SIDES*8-1:0]  side_write_duty_bus;
   wire [SIDES-1:0]    side_write_phase_only_bus;
   wire [SIDES-1:0]    side_swap_bus;
+  wire [SIDES*6-1:0]  side_read_channel_bus;
+  wire [SIDES*18-1:0] side_read_bus;
+  wire [CHANNELS*18-1:0] chain_bus;
 
   genvar side;
   generate
@@ -69,6 +95,8 @@ module channel_unit (
       reg [7:0] write_duty_q;
       reg       write_phase_only_q;
       reg       swap_q;
+      reg [5:0] read_channel_q;
+      reg [17:0] read_q;
 
       // Pass the carrier phase
       (* keep *)
@@ -114,6 +142,22 @@ module channel_unit (
         end
       end
 
+      // Pass the read address and take the side's read chain
+      // Reads take two cycles: the address reaches the slices in the first, and the chain's result is
+      // registered here at the end of the second.
+      (* keep *)
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          read_channel_q <= 6'd0;
+          read_q <= 18'd0;
+        end else begin
+          read_channel_q <= read_channel;
+          read_q <= chain_bus[side_middle(side)*18 +: 18];
+        end
+      end
+
+      assign side_read_channel_bus[side*6 +: 6] = read_channel_q;
+      assign side_read_bus[side*18 +: 18] = read_q;
       assign side_theta_bus[side*10 +: 10] = theta;
       assign side_run_bus[side] = run;
       assign side_write_enable_bus[side] = write_enable_q;
@@ -126,16 +170,21 @@ module channel_unit (
   endgenerate
 
   // Channel slices
-  // Sides in pad order: west 0 to 6, north 7 to 25, east 26 to 44, south 45 to 63.
-  wire [CHANNELS*18-1:0] shadow_bus;
-
   genvar c;
   generate
     for (c = 0; c < CHANNELS; c = c + 1) begin : g_slice
       localparam integer SIDE = (c < 7) ? 0 : (c < 26) ? 1 : (c < 45) ? 2 : 3;
+      localparam integer MIDDLE = side_middle(SIDE);
+      localparam integer INPUTS = (c == MIDDLE) ? 2 : (c == side_first(SIDE) || c == side_last(SIDE)) ? 0 : 1;
+      // Below the middle the chain comes from the next lower channel, above it from the next higher one.
+      localparam integer FROM_A = (INPUTS == 0) ? c : (c <= MIDDLE) ? c - 1 : c + 1;
+      localparam integer FROM_B = (INPUTS == 2) ? c + 1 : c;
+      wire [17:0] read_in_a = (INPUTS == 0) ? 18'd0 : chain_bus[FROM_A*18 +: 18];
+      wire [17:0] read_in_b = (INPUTS == 2) ? chain_bus[FROM_B*18 +: 18] : 18'd0;
 
       channel_slice #(
-        .CHANNEL (c)
+        .CHANNEL (c),
+        .CHAIN_INPUTS (INPUTS)
       ) u_slice (
         .clk              (clk),
         .rst_n            (rst_n),
@@ -148,13 +197,18 @@ module channel_unit (
         .write_duty       (side_write_duty_bus[SIDE*8 +: 8]),
         .write_phase_only (side_write_phase_only_bus[SIDE]),
         .swap             (side_swap_bus[SIDE]),
-        .shadow           (shadow_bus[c*18 +: 18]),
+        .read_channel     (side_read_channel_bus[SIDE*6 +: 6]),
+        .read_in_a        (read_in_a),
+        .read_in_b        (read_in_b),
+        .read_out         (chain_bus[c*18 +: 18]),
         .out              (ch_out[c])
       );
     end
   endgenerate
 
   // Read a shadow register
-  assign shadow_rdata = shadow_bus[read_channel*18 +: 18];
+  // Only the side that holds the channel gives a nonzero value.
+  assign shadow_rdata = side_read_bus[0 +: 18] | side_read_bus[18 +: 18] | side_read_bus[36 +: 18] |
+                        side_read_bus[54 +: 18];
 
 endmodule

@@ -324,22 +324,38 @@ module regs (
     if (select_phase) begin
       read_word = {22'd0, element_phase};
     end
-    if (select_channel) begin
-      read_word = {8'd0, shadow_rdata[17:10], 6'd0, shadow_rdata[9:0]};
-    end
   end
 
+  // Channel read data
+  // The channel unit answers a shadow read two cycles after the request, from the read chain of the side
+  // that holds the channel.
+  wire [31:0] channel_word = {8'd0, shadow_rdata[17:10], 6'd0, shadow_rdata[9:0]};
+
   // Return read data
-  // A register read answers on the next edge, a matrix read with its acknowledge. A refused read returns zero.
-  wire register_read = read_strobe & ~select_matrix;
+  // A register read answers on the next edge, a channel read two cycles later, and a matrix read with its
+  // acknowledge. A refused read returns zero. Only one request is outstanding at a time, so the three never
+  // meet.
+  wire register_read = read_strobe & ~select_matrix & ~select_channel;
+  wire channel_read = read_strobe & select_channel;
+  reg  [1:0] channel_read_q;
   reg [31:0] rdata_q;
   reg        rvalid_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      channel_read_q <= 2'd0;
+    end else begin
+      channel_read_q <= {channel_read_q[0], channel_read};
+    end
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata_q <= 32'd0;
     end else if (register_read) begin
       rdata_q <= read_word;
+    end else if (channel_read_q[1]) begin
+      rdata_q <= channel_word;
     end else if (mem_read_done) begin
       rdata_q <= mem_refused ? 32'd0 : mem_rdata;
     end
@@ -349,7 +365,7 @@ module regs (
     if (!rst_n) begin
       rvalid_q <= 1'b0;
     end else begin
-      rvalid_q <= register_read | mem_read_done;
+      rvalid_q <= register_read | channel_read_q[1] | mem_read_done;
     end
   end
 
