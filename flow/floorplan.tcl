@@ -123,7 +123,7 @@ set centre_height [expr {$core_side - 2 * $edge_band - 4 * $macro_height - 2 * $
 
 # Push the east column against the east slices
 # The west band must clear the keep-out, while the east band only holds the slices, so the spine between the
-# columns takes what the east band leaves. The lane lives in the spine.
+# columns takes what the east band leaves. The lane's wires to both channels run up and down the spine.
 set column_x [expr {$keepout_side + 25.0}]
 set east_band 150.0
 set spine_width [expr {$core_side - $column_x - $east_band - 2 * $macro_width}]
@@ -245,9 +245,11 @@ foreach inst [$block getInsts] {
 
 # Region boxes, in core coordinates
 # A lane stands in the channel half of its banks' column, in the whole channel when its banks take
-# both columns, or in the spine beside the centre band when they take both channels. The spine's fence keeps
-# to the height of the centre band, since a taller one let the placer spread the lane over a millimetre. Bank wrappers
-# join the region of their channel.
+# both columns, or with the centre units in the centre band when they take both channels. Every region is one
+# rectangle, because the global placer spreads a region's cells over the bounding box of all its boxes. A
+# centre region of two boxes beside a lane fence in the spine had the legalizer push the centre units out of
+# the spine into dense strips along both its sides, and a region reaching up the spine put cells over the
+# macros. Bank wrappers join the region of their channel.
 set lanes [llength [lsearch -all -inline [dict keys $members] lane*]]
 set channel_of_row {1 A 2 A 3 B 4 B}
 set channel_y(A) [list [expr {$row_y(2) + $macro_height}] $row_y(1)]
@@ -264,7 +266,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set channels [lsort -unique [lmap place $places {lindex $place 0}]]
   set columns [lsort -unique [lmap place $places {lindex $place 1}]]
   if {[llength $channels] > 1} {
-    dict set region_of lane$lane spine
+    dict set region_of lane$lane centre
   } elseif {[llength $columns] > 1} {
     dict set region_of lane$lane [lindex $channels 0]
   } else {
@@ -289,15 +291,7 @@ foreach channel {A B} {
 }
 set centre_y1 [expr {$row_y(3) + $macro_height}]
 set centre_y2 $row_y(2)
-set spine_x1 [expr {$column_left(0) + $macro_width + $halo}]
-set spine_x2 [expr {$column_left(1) - $halo}]
-if {"spine" in [dict values $region_of]} {
-  dict set region_boxes spine [list [list $spine_x1 $centre_y1 $spine_x2 $centre_y2]]
-  dict set region_boxes centre [list [list $left_x $centre_y1 $spine_x1 $centre_y2] \
-    [list $spine_x2 $centre_y1 $right_x $centre_y2]]
-} else {
-  dict set region_boxes centre [list [list $left_x $centre_y1 $right_x $centre_y2]]
-}
+dict set region_boxes centre [list [list $left_x $centre_y1 $right_x $centre_y2]]
 dict set region_of centre centre
 set slice_depth 120.0
 dict set region_boxes west [list [list [expr {$slice_depth + 10}] [expr {$keepout_side + 10}] \
