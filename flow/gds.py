@@ -48,9 +48,10 @@ ROW_BAR_OFFSET = 0.79
 
 # Activ fill with a GatPoly bar across it
 # The bar overhangs the square by 0.19 um (GFil.j asks 0.18) and leaves 0.82 um to the next bar (GFil.c 0.8).
+# Squares stand 0.6 um apart in y (AFil.b 0.42), which gives 68% Activ and 35% GatPoly where the fill has room.
 ACTIV_BOX = 4.2
-POLY_BAR = (4.58, 2.0)
-ACTIV_PITCH = 5.4
+POLY_BAR = (4.58, 3.0)
+ACTIV_PITCH = (5.4, 4.8)
 # Cells and drawn front-end shapes keep this fill 1.5 um away, which covers the wells that reach 0.39 um past
 # a cell's outline and the 1.0 to 1.1 um that AFil.c, AFil.d, GFil.d and GFil.e ask.
 FRONT_SPACE = 1.5
@@ -85,8 +86,12 @@ def run(command, **options):
 
 
 # Write the database as DEF
+# OpenROAD reading a script from its input exits cleanly after an error, so the file itself is checked.
 def write_def(odb, def_file):
-    run(["openroad", "-no_init", "-exit"], input=f"read_db {odb}\nwrite_def {def_file}\n")
+    def_file.unlink(missing_ok=True)
+    output = run(["openroad", "-no_init", "-exit"], input=f"read_db {odb}\nwrite_def {def_file}\n")
+    if not def_file.exists():
+        sys.exit(f"gds: OpenROAD wrote no {def_file}\n{output[-2000:]}")
     log(f"wrote {def_file}")
 
 
@@ -265,21 +270,22 @@ def fill_metal(metal, area, row_y, threads):
 
 # Activ and GatPoly fill in one tile, outside every cell
 def front_tile(at):
-    tile, free, pitch, square, bar_length = shared_jobs[at]
+    tile, free, pitch_x, pitch_y, square, bar_length = shared_jobs[at]
     margin = um(FRONT_SPACE)
     near = shapes_near(FRONT_END, tile.enlarged(margin, margin))
     near += outlines("", tile.enlarged(margin, margin))
     room = free - near.sized(margin)
-    return as_tuples(grid(tile, (0, 0), bar_length, square, pitch, pitch).inside(room))
+    return as_tuples(grid(tile, (0, 0), bar_length, square, pitch_x, pitch_y).inside(room))
 
 
 def fill_front(area, threads):
-    pitch, square, bar_length, bar_width = um(ACTIV_PITCH), um(ACTIV_BOX), um(POLY_BAR[0]), um(POLY_BAR[1])
+    pitch_x, pitch_y = (um(value) for value in ACTIV_PITCH)
+    square, bar_length, bar_width = um(ACTIV_BOX), um(POLY_BAR[0]), um(POLY_BAR[1])
     jobs = []
-    for tile in tiles(area, (0, 0), pitch, pitch):
+    for tile in tiles(area, (0, 0), pitch_x, pitch_y):
         free = area & db.Region(tile)
         if not free.is_empty():
-            jobs.append((tile, free, pitch, square, bar_length))
+            jobs.append((tile, free, pitch_x, pitch_y, square, bar_length))
     footprints = in_parallel(front_tile, jobs, threads)
     activ, poly = top.shapes(layout.layer(ACTIV, FILLER)), top.shapes(layout.layer(GATPOLY, FILLER))
     overhang, inset = (bar_length - square) // 2, (square - bar_width) // 2
@@ -294,6 +300,7 @@ def main():
     args = arguments()
     started = time.time()
     out = Path(args.out)
+    out.parent.mkdir(parents=True, exist_ok=True)
     def_file, seal_file = out.with_name(f"{out.stem}_stream.def"), out.with_name(f"{out.stem}_sealring.gds")
     write_def(args.odb, def_file)
     layout, top = stream(str(def_file), args.top)
