@@ -173,7 +173,7 @@ mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
 
 early: $(FLOW_OUT)/3_1_global.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/3_1_global.odb -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_OUT) --early $(FLOW_OUT)/3_1_global.odb -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early
 
 # Run every check of continuous integration and count the steps
 # The layout negatives here need no more than the global-placement database.
@@ -215,7 +215,7 @@ four-state-final: $(FLOW_OUT)/6_final.odb
 
 signoff: $(FLOW_OUT)/6_final.gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_OUT) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics $(MAKE) --no-print-directory $$check \
 	    || { status=1; echo "signoff: $$check FAILED"; }; \

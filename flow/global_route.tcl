@@ -9,11 +9,12 @@ set reports $out/reports
 file mkdir $reports
 
 # Derate the layers
-# Metal2 carries the cell pins, so most of its tracks are kept free for pin access.
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.25
+# Metal2 and Metal3 carry the cell pins and their access, so most of their tracks are left to the detailed
+# router, which then spends less time on crowded Metal2.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.1
+set_global_routing_layer_adjustment Metal5 0.15
 
 # Route
 global_route -congestion_iterations 20 -congestion_report_file $reports/grt_congestion.rpt -verbose

@@ -123,13 +123,13 @@ module bhangradrum_core #(
   wire carrier_wrap;
 
   // Solver datapath
-  wire op_valid;
-  wire op_backward;
-  wire op_load;
-  wire op_last;
-  wire op_half;
-  wire [2:0] op_bank;
-  wire [4:0] op_tag;
+  wire next_op_valid;
+  wire next_op_backward;
+  wire next_op_load;
+  wire next_op_last;
+  wire next_op_half;
+  wire [2:0] next_op_bank;
+  wire [4:0] next_op_tag;
   wire [LANES*6-1:0] element_phasor_index;
   wire [LANES*12-1:0] element_phasor_re;
   wire [LANES*12-1:0] element_phasor_im;
@@ -324,13 +324,13 @@ module bhangradrum_core #(
     .bist_value(bist_value),
     .bist_clear(bist_clear),
     .lane_clock_enable(lane_clock_enable),
-    .op_valid(op_valid),
-    .op_backward(op_backward),
-    .op_load(op_load),
-    .op_last(op_last),
-    .op_half(op_half),
-    .op_bank(op_bank),
-    .op_tag(op_tag),
+    .next_op_valid(next_op_valid),
+    .next_op_backward(next_op_backward),
+    .next_op_load(next_op_load),
+    .next_op_last(next_op_last),
+    .next_op_half(next_op_half),
+    .next_op_bank(next_op_bank),
+    .next_op_tag(next_op_tag),
     .element_phasor_index(element_phasor_index),
     .focus_phasor_index(focus_phasor_index),
     .unit_clock_enable(unit_clock_enable),
@@ -413,13 +413,13 @@ module bhangradrum_core #(
         .element_im(element_phasor_im[l*12 +: 12]),
         .focus_re(focus_phasor_re),
         .focus_im(focus_phasor_im),
-        .op_valid(op_valid),
-        .op_backward(op_backward),
-        .op_load(op_load),
-        .op_last(op_last),
-        .op_half(op_half),
-        .op_bank(op_bank),
-        .op_tag(op_tag),
+        .next_op_valid(next_op_valid),
+        .next_op_backward(next_op_backward),
+        .next_op_load(next_op_load),
+        .next_op_last(next_op_last),
+        .next_op_half(next_op_half),
+        .next_op_bank(next_op_bank),
+        .next_op_tag(next_op_tag),
         .forward_valid(forward_valid[l]),
         .forward_focus(forward_focus[l*4 +: 4]),
         .backward_valid(backward_valid[l]),

@@ -12,13 +12,13 @@ module lane #(
   input signed [11:0] element_im,
   input signed [11:0] focus_re,
   input signed [11:0] focus_im,
-  input op_valid,
-  input op_backward,
-  input op_load,
-  input op_last,
-  input op_half,
-  input [2:0] op_bank,
-  input [4:0] op_tag,
+  input next_op_valid,
+  input next_op_backward,
+  input next_op_load,
+  input next_op_last,
+  input next_op_half,
+  input [2:0] next_op_bank,
+  input [4:0] next_op_tag,
   output reg forward_valid,
   output reg [3:0] forward_focus,
   output reg backward_valid,
@@ -110,6 +110,35 @@ module lane #(
       booth_product = total;
     end
   endfunction
+
+  // Take the operation
+  reg op_valid;
+  reg op_backward;
+  reg op_load;
+  reg op_last;
+  reg op_half;
+  reg [2:0] op_bank;
+  reg [4:0] op_tag;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_valid <= 1'b0;
+      op_backward <= 1'b0;
+      op_load <= 1'b0;
+      op_last <= 1'b0;
+      op_half <= 1'b0;
+      op_bank <= 3'd0;
+      op_tag <= 5'd0;
+    end else begin
+      op_valid <= next_op_valid;
+      op_backward <= next_op_backward;
+      op_load <= next_op_load;
+      op_last <= next_op_last;
+      op_half <= next_op_half;
+      op_bank <= next_op_bank;
+      op_tag <= next_op_tag;
+    end
+  end
 
   // Select the word of the addressed bank
   always @* begin

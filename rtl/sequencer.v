@@ -57,13 +57,13 @@ module sequencer #(
   output reg bist_value,
   output reg bist_clear,
   output reg lane_clock_enable,
-  output reg op_valid,
-  output reg op_backward,
-  output reg op_load,
-  output reg op_last,
-  output reg op_half,
-  output reg [2:0] op_bank,
-  output reg [4:0] op_tag,
+  output next_op_valid,
+  output next_op_backward,
+  output next_op_load,
+  output next_op_last,
+  output next_op_half,
+  output [2:0] next_op_bank,
+  output [4:0] next_op_tag,
   output reg [LANES*6-1:0] element_phasor_index,
   output reg [3:0] focus_phasor_index,
   output reg unit_clock_enable,
@@ -446,13 +446,6 @@ module sequencer #(
       phasor_bank <= 3'd0;
       phasor_pair <= 2'd0;
       phasor_focus <= 4'd0;
-      op_valid <= 1'b0;
-      op_backward <= 1'b0;
-      op_load <= 1'b0;
-      op_last <= 1'b0;
-      op_half <= 1'b0;
-      op_bank <= 3'd0;
-      op_tag <= 5'd0;
       focus_phasor_index <= 4'd0;
     end else begin
       stage_valid <= issue_valid;
@@ -472,15 +465,18 @@ module sequencer #(
       phasor_pair <= stage_pair;
       phasor_focus <= stage_focus;
       focus_phasor_index <= stage_focus;
-      op_valid <= phasor_valid;
-      op_backward <= phasor_backward;
-      op_load <= phasor_load;
-      op_last <= phasor_last;
-      op_half <= phasor_half;
-      op_bank <= phasor_bank;
-      op_tag <= phasor_backward ? {phasor_bank, phasor_pair} : {1'b0, phasor_focus};
     end
   end
+
+  // Hand the operation to the lanes
+  // Each lane registers it itself, so that the bank select starts next to the bank data.
+  assign next_op_valid = phasor_valid;
+  assign next_op_backward = phasor_backward;
+  assign next_op_load = phasor_load;
+  assign next_op_last = phasor_last;
+  assign next_op_half = phasor_half;
+  assign next_op_bank = phasor_bank;
+  assign next_op_tag = phasor_backward ? {phasor_bank, phasor_pair} : {1'b0, phasor_focus};
 
   // Address each lane's element phasor
   generate

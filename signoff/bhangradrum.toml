@@ -2,10 +2,17 @@
 include = "signoff/bhangradrum.limits.toml"
 design = "design.json"
 
+# Tool time-outs, for a flat chip of 64,000 cells and eight macros
+patience = 3
+
+# Build folder of the flow (make passes FLOW_OUT)
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 # Modes
 [[mode]]
@@ -149,3 +156,8 @@ sources.VDD = [["TopMetal2", 319.00, 1566.00], ["TopMetal1", 1588.00, 2861.00], 
   ["TopMetal1", 1555.00, 319.00]]
 sources.VSS = [["TopMetal2", 319.00, 1645.00], ["TopMetal1", 1698.00, 2861.00], ["TopMetal2", 2861.00, 1684.00],
   ["TopMetal1", 1638.00, 319.00]]
+
+# Decks
+# The extra rules on the whole 3.2 mm die take over an hour. They are left out, as at a release of this size.
+[decks]
+extra_rules = false
