@@ -303,9 +303,9 @@ Floorplan
 ---------
 
 The die carries 25 pads a side, each 80 um wide and 180 um deep, between 180 um corner cells. The core is
-square and its side is fixed at RTL freeze, so that standard cells (without fill, taps and decap) and macros fill
-53% of the core less the keep-out. Until then the flow uses a core of 2,419 um and prints the utilization, which is 53.4% after placement with
-one lane.
+square and its side was fixed at RTL freeze, so that standard cells (without fill, taps and decap) and macros fill
+53% of the core less the keep-out. The core is 2,449.44 um on a side (81 times 30.24 um, the least common
+multiple of the site width and the row height), and the die is 3,210 um on a side (10.30 mm2).
 
 The eight macros (784.5 um x 336.5 um each) stand in two columns of four rows. Rows 1 and 2 hold the banks of
 lane 0 and face each other across channel A. Rows 3 and 4 hold the banks of lane 1 and face each other across
@@ -315,14 +315,19 @@ so that with four lanes each lane keeps to one column, and the BIST pair ``b`` a
 channels. Rows 2 and 3 stand back to back, separated by the centre band, which holds the combine, the
 focus unit, the element unit and the carrier accumulator. A vertical spine between the columns joins both
 channels to the centre band, because Metal5 is the only signal layer over a macro and it runs horizontally. With
-four lanes each channel holds two lanes, one for each column. With one lane, the lane stands in the spine beside
-the centre band.
+four lanes each channel holds two lanes, one for each column. With one lane, the lane shares the centre band
+with the centre units, and its wires to both channels run through the spine.
 
-The channels are 120 um high, which leaves the centre band 593 um. The west column stands 325 um from the west
+The channels are 120 um high, which leaves the centre band 623 um. The west column stands 325 um from the west
 core edge, clear of the keep-out, and the east column 150 um from the east edge, just clear of the east slices.
-The spine takes what is left between the columns, 375 um. Global routing of the first full placement, with
+The spine takes what is left between the columns, 405 um. Global routing of the first full placement, with
 200 um channels, a 200 um spine and the columns centred, overflowed in the centre band at 69% local
 utilization, where the focus entries and the element phase store are read through wide multiplexers.
+
+Every placement region is one rectangle, because the global placer spreads a region's cells over the bounding
+box of all its boxes. The lane therefore has no fence of its own in the spine. The channel shadow registers are
+read through a chain of slices along each side, so that no wide multiplexer in the centre band draws their wires
+from all four edges.
 
 A west band beside the control pads holds the SPI slave, the register file, the sequencer and the input
 synchronizers. The 300 um square at the south-west core corner is a hard blockage for cells, macros, routing and

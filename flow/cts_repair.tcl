@@ -31,6 +31,7 @@ switch $step {
   final {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
     remove_buffer_chains
+    repair_timing -hold -hold_margin 0.1 -setup_margin 0.0 -max_buffer_percent 5
   }
 }
 adopt_new_cells $known

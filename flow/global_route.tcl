@@ -8,6 +8,20 @@ set_dont_touch [get_nets {ch_out* stat_* spi_miso}]
 set reports $out/reports
 file mkdir $reports
 
+# Dissolve the placement fences
+# Antenna diodes and later repair cells join no group, and the legalizer can't bring a cell out of the middle of
+# a large fence within its range. The placement is finished, so the fences go.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # Derate the layers
 # Metal2 and Metal3 carry the cell pins and their access, so most of their tracks are left to the detailed
 # router, which then spends less time on crowded Metal2.

@@ -21,10 +21,11 @@ set lef_files [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.l
 set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Floorplan targets
-# The core side is fixed at RTL freeze; until then utilization is printed, not judged.
-set core_side 2419.20
+# The core side was set at RTL freeze for 53% utilization after the clock tree and repair. It is a multiple of
+# 30.24 um, the least common multiple of the site width and the row height.
+set core_side 2449.44
 set utilization_target 53.0
-set utilization_frozen 0
+set utilization_frozen 1
 set keepout_side 300.0
 set signal_layers {Metal2 Metal5}
 set supply_layers {TopMetal1 TopMetal2}

@@ -152,9 +152,9 @@ reason = "scan lockup latches where a chain passes between clock branches, trans
 # Each rail is fed only where its four core supply pads join the ring, not at the core supply pins that every
 # I/O pad carries along the pad ring.
 [power]
-sources.VDD = [["TopMetal2", 319.00, 1566.00], ["TopMetal1", 1588.00, 2861.00], ["TopMetal2", 2861.00, 1559.00],
-  ["TopMetal1", 1555.00, 319.00]]
-sources.VSS = [["TopMetal2", 319.00, 1645.00], ["TopMetal1", 1698.00, 2861.00], ["TopMetal2", 2861.00, 1684.00],
+sources.VDD = [["TopMetal2", 319.00, 1579.00], ["TopMetal1", 1588.00, 2891.00], ["TopMetal2", 2891.00, 1612.00],
+  ["TopMetal1", 1568.00, 319.00]]
+sources.VSS = [["TopMetal2", 319.00, 1659.00], ["TopMetal1", 1703.00, 2891.00], ["TopMetal2", 2891.00, 1701.00],
   ["TopMetal1", 1638.00, 319.00]]
 
 # Decks
