@@ -47,15 +47,17 @@ module cordic_pipeline #(
     end
   endfunction
 
-  // Stage registers before iterations 0, 3, 6, 9 and 12, and after 13
+  // Stage registers before iterations 0, 2, 4, 6, 8, 10 and 12, and after 13
   // Each stage keeps the direction of every iteration so far (1: y was not negative) instead of the angle.
-  reg valid_stage [0:5];
-  reg [TAG_WIDTH-1:0] tag_stage [0:5];
-  reg [24:0] x_stage [0:4];
-  reg signed [24:0] y_stage [0:4];
-  reg flip_stage [0:5];
-  reg zero_stage [0:5];
-  reg [13:0] direction_stage [0:5];
+  localparam integer STEP = 2;
+  localparam integer LAST = 12 / STEP;
+  reg valid_stage [0:LAST+1];
+  reg [TAG_WIDTH-1:0] tag_stage [0:LAST+1];
+  reg [24:0] x_stage [0:LAST];
+  reg signed [24:0] y_stage [0:LAST];
+  reg flip_stage [0:LAST+1];
+  reg zero_stage [0:LAST+1];
+  reg [13:0] direction_stage [0:LAST+1];
 
   // Rotate a left half-plane input by half a turn
   wire flip = in_x[23];
@@ -97,10 +99,10 @@ module cordic_pipeline #(
       wire [13:0] direction_in;
 
       // Take the stage register or the previous iteration
-      if (i % 3 == 0) begin : g_registered
-        assign x_in = x_stage[i / 3];
-        assign y_in = y_stage[i / 3];
-        assign direction_in = direction_stage[i / 3];
+      if (i % STEP == 0) begin : g_registered
+        assign x_in = x_stage[i / STEP];
+        assign y_in = y_stage[i / STEP];
+        assign direction_in = direction_stage[i / STEP];
       end else begin : g_chained
         assign x_in = g_iteration[i - 1].x_out;
         assign y_in = g_iteration[i - 1].y_out;
@@ -118,25 +120,25 @@ module cordic_pipeline #(
       wire signed [24:0] y_out = y + (x_shift ^ {25{!turn}}) + {24'd0, !turn};
       wire [13:0] direction_out = direction_in | ({13'd0, !turn} << i);
 
-      // Register after every third iteration
-      if (i % 3 == 2) begin : g_stage
+      // Register after every second iteration
+      if (i % STEP == STEP - 1) begin : g_stage
         always @(posedge clk or negedge rst_n) begin
           if (!rst_n) begin
-            valid_stage[i / 3 + 1] <= 1'b0;
-            tag_stage[i / 3 + 1] <= {TAG_WIDTH{1'b0}};
-            x_stage[i / 3 + 1] <= 25'd0;
-            y_stage[i / 3 + 1] <= 25'sd0;
-            flip_stage[i / 3 + 1] <= 1'b0;
-            zero_stage[i / 3 + 1] <= 1'b0;
-            direction_stage[i / 3 + 1] <= 14'd0;
+            valid_stage[i / STEP + 1] <= 1'b0;
+            tag_stage[i / STEP + 1] <= {TAG_WIDTH{1'b0}};
+            x_stage[i / STEP + 1] <= 25'd0;
+            y_stage[i / STEP + 1] <= 25'sd0;
+            flip_stage[i / STEP + 1] <= 1'b0;
+            zero_stage[i / STEP + 1] <= 1'b0;
+            direction_stage[i / STEP + 1] <= 14'd0;
           end else begin
-            valid_stage[i / 3 + 1] <= valid_stage[i / 3];
-            tag_stage[i / 3 + 1] <= tag_stage[i / 3];
-            x_stage[i / 3 + 1] <= x_out;
-            y_stage[i / 3 + 1] <= y_out;
-            flip_stage[i / 3 + 1] <= flip_stage[i / 3];
-            zero_stage[i / 3 + 1] <= zero_stage[i / 3];
-            direction_stage[i / 3 + 1] <= direction_out;
+            valid_stage[i / STEP + 1] <= valid_stage[i / STEP];
+            tag_stage[i / STEP + 1] <= tag_stage[i / STEP];
+            x_stage[i / STEP + 1] <= x_out;
+            y_stage[i / STEP + 1] <= y_out;
+            flip_stage[i / STEP + 1] <= flip_stage[i / STEP];
+            zero_stage[i / STEP + 1] <= zero_stage[i / STEP];
+            direction_stage[i / STEP + 1] <= direction_out;
           end
         end
       end
@@ -146,25 +148,25 @@ module cordic_pipeline #(
   // Find the directions of iterations 12 and 13
   // Their own x and y are not needed. y leaves iteration 12 negative exactly when it entered below
   // x >> 12, or below -(x >> 12) when it was negative.
-  wire signed [24:0] y_twelve = {{(25 - y_bits(12)){y_stage[4][y_bits(12)-1]}}, y_stage[4][y_bits(12)-1:0]};
+  wire signed [24:0] y_twelve = {{(25 - y_bits(12)){y_stage[LAST][y_bits(12)-1]}}, y_stage[LAST][y_bits(12)-1:0]};
   wire turn_twelve = y_twelve[24];
-  wire signed [24:0] step_twelve = {12'd0, x_stage[4][24:12]};
+  wire signed [24:0] step_twelve = {12'd0, x_stage[LAST][24:12]};
   wire signed [24:0] bound_twelve = turn_twelve ? -step_twelve : step_twelve;
   wire turn_thirteen = y_twelve < bound_twelve;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_stage[5] <= 1'b0;
-      tag_stage[5] <= {TAG_WIDTH{1'b0}};
-      flip_stage[5] <= 1'b0;
-      zero_stage[5] <= 1'b0;
-      direction_stage[5] <= 14'd0;
+      valid_stage[LAST+1] <= 1'b0;
+      tag_stage[LAST+1] <= {TAG_WIDTH{1'b0}};
+      flip_stage[LAST+1] <= 1'b0;
+      zero_stage[LAST+1] <= 1'b0;
+      direction_stage[LAST+1] <= 14'd0;
     end else begin
-      valid_stage[5] <= valid_stage[4];
-      tag_stage[5] <= tag_stage[4];
-      flip_stage[5] <= flip_stage[4];
-      zero_stage[5] <= zero_stage[4];
-      direction_stage[5] <= direction_stage[4] | {!turn_thirteen, !turn_twelve, 12'd0};
+      valid_stage[LAST+1] <= valid_stage[LAST];
+      tag_stage[LAST+1] <= tag_stage[LAST];
+      flip_stage[LAST+1] <= flip_stage[LAST];
+      zero_stage[LAST+1] <= zero_stage[LAST];
+      direction_stage[LAST+1] <= direction_stage[LAST] | {!turn_thirteen, !turn_twelve, 12'd0};
     end
   end
 
@@ -173,20 +175,44 @@ module cordic_pipeline #(
   reg [15:0] angle_sum;
   integer k;
   always @* begin
-    angle_sum = {flip_stage[5], 15'd0};
+    angle_sum = {flip_stage[LAST+1], 15'd0};
     for (k = 0; k < 14; k = k + 1) begin
-      angle_sum = angle_sum - angle(k) + ({16{direction_stage[5][k]}} & (angle(k) << 1));
+      angle_sum = angle_sum - angle(k) + ({16{direction_stage[LAST+1][k]}} & (angle(k) << 1));
     end
   end
 
-  // Round the angle to ten bits
+  // Round the angle to ten bits and register it
   // A zero input has no angle and gives phase 0.
   wire [9:0] rounded = angle_sum[15:6] + {9'd0, angle_sum[5]};
+  reg out_valid_q;
+  reg [TAG_WIDTH-1:0] out_tag_q;
+  reg [9:0] phase_q;
 
-  assign busy = valid_stage[0] || valid_stage[1] || valid_stage[2] || valid_stage[3] || valid_stage[4]
-             || valid_stage[5];
-  assign out_valid = valid_stage[5];
-  assign out_tag = tag_stage[5];
-  assign phase = zero_stage[5] ? 10'd0 : rounded;
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid_q <= 1'b0;
+      out_tag_q <= {TAG_WIDTH{1'b0}};
+      phase_q <= 10'd0;
+    end else begin
+      out_valid_q <= valid_stage[LAST+1];
+      out_tag_q <= tag_stage[LAST+1];
+      phase_q <= zero_stage[LAST+1] ? 10'd0 : rounded;
+    end
+  end
+
+  // Report activity in any stage
+  reg stages_busy;
+  integer s;
+  always @* begin
+    stages_busy = out_valid_q;
+    for (s = 0; s <= LAST + 1; s = s + 1) begin
+      stages_busy = stages_busy | valid_stage[s];
+    end
+  end
+
+  assign busy = stages_busy;
+  assign out_valid = out_valid_q;
+  assign out_tag = out_tag_q;
+  assign phase = phase_q;
 
 endmodule

@@ -154,10 +154,48 @@ module lane #(
   assign entry = op_half ? word[63:32] : word[31:0];
 
   // Pick the entry and the phasor
-  assign word_i = entry[15:0];
-  assign word_q = entry[31:16];
   assign phasor_re = op_backward ? focus_re : element_re;
   assign phasor_im = op_backward ? focus_im : element_im;
+
+  // Register the entry, the phasor and the operation
+  // The bank select fans out over the 64-bit words of every bank, so the selected entry gets a cycle of its own
+  // ahead of the adders.
+  reg [31:0] read_entry;
+  reg signed [11:0] read_phasor_re;
+  reg signed [11:0] read_phasor_im;
+  reg read_valid;
+  reg read_backward;
+  reg read_load;
+  reg read_last;
+  reg read_half;
+  reg [4:0] read_tag;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_entry <= 32'd0;
+      read_phasor_re <= 12'sd0;
+      read_phasor_im <= 12'sd0;
+      read_valid <= 1'b0;
+      read_backward <= 1'b0;
+      read_load <= 1'b0;
+      read_last <= 1'b0;
+      read_half <= 1'b0;
+      read_tag <= 5'd0;
+    end else begin
+      read_entry <= entry;
+      read_phasor_re <= phasor_re;
+      read_phasor_im <= phasor_im;
+      read_valid <= op_valid & bank_present;
+      read_backward <= op_backward;
+      read_load <= op_load;
+      read_last <= op_last & (bank_present | ~op_backward);
+      read_half <= op_half;
+      read_tag <= op_tag;
+    end
+  end
+
+  assign word_i = read_entry[15:0];
+  assign word_q = read_entry[31:16];
 
   // Register the operands of three products
   // With (I + jQ)(c + js) = c(I + Q) - Q(c + s) + j(c(I + Q) + I(s - c)), three multipliers give the exact
@@ -173,10 +211,10 @@ module lane #(
     end else begin
       entry_i <= word_i;
       entry_q <= word_q;
-      entry_sum <= op_backward ? word_i - word_q : word_i + word_q;
-      phasor_c <= phasor_re;
-      phasor_difference <= phasor_im - phasor_re;
-      phasor_sum <= phasor_re + phasor_im;
+      entry_sum <= read_backward ? word_i - word_q : word_i + word_q;
+      phasor_c <= read_phasor_re;
+      phasor_difference <= read_phasor_im - read_phasor_re;
+      phasor_sum <= read_phasor_re + read_phasor_im;
     end
   end
 
@@ -191,12 +229,12 @@ module lane #(
       input_half <= 1'b0;
       input_tag <= 5'd0;
     end else begin
-      input_valid <= op_valid & bank_present;
-      input_backward <= op_backward;
-      input_load <= op_load;
-      input_last <= op_last & (bank_present | ~op_backward);
-      input_half <= op_half;
-      input_tag <= op_tag;
+      input_valid <= read_valid;
+      input_backward <= read_backward;
+      input_load <= read_load;
+      input_last <= read_last;
+      input_half <= read_half;
+      input_tag <= read_tag;
     end
   end
 
