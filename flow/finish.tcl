@@ -1,6 +1,6 @@
 # Final database
 source [file join [file dirname [info script]] settings.tcl]
-load_stage 5_2_route.odb
+load_stage 5_3_antenna.odb
 set reports $out/reports
 file mkdir $reports
 

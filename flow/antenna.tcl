@@ -1,0 +1,25 @@
+# Antenna repair on the routed wires
+source [file join [file dirname [info script]] settings.tcl]
+load_stage 5_2_route.odb
+set_thread_count $route_threads
+set reports $out/reports
+file mkdir $reports
+
+# Repair in rounds
+# The detailed router's wires differ from the global routes that the first repair costed. Each round takes the
+# fill out, adds diodes where a violation is left, fills the rows again and routes the changes.
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set violations [check_antennas -report_file $reports/antenna_round0.rpt]
+puts "antenna: $violations nets in violation after detailed routing"
+for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1
+  filler_placement $fillers
+  check_placement -verbose
+  global_connect
+  detailed_route -output_drc $reports/antenna_round${round}_drc.rpt -verbose 1
+  set violations [check_antennas -report_file $reports/antenna_round${round}.rpt]
+  puts "antenna: $violations nets in violation after round $round"
+}
+
+write_stage 5_3_antenna.odb
