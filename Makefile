@@ -91,8 +91,13 @@ $(FLOW_OUT)/4_cts.key: $(FLOW_OUT)/4_4_shift.odb flow/cts_repair.tcl $(FLOW_COMM
 $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/4_cts.key
 	$(call flow_stage,repair_final,REPAIR_STEP=final $(OPENROAD) flow/cts_repair.tcl)
 
-$(FLOW_OUT)/5_1_grt.key: $(FLOW_OUT)/4_cts.odb flow/global_route.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
-	$(call flow_key,$(FLOW_OUT)/4_cts.odb flow/global_route.tcl $(FLOW_COMMON) $(FLOW_SDC))
+$(FLOW_OUT)/4_5_hold.key: $(FLOW_OUT)/4_cts.odb flow/cts_repair.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+	$(call flow_key,$(FLOW_OUT)/4_cts.odb flow/cts_repair.tcl $(FLOW_COMMON) $(FLOW_SDC))
+$(FLOW_OUT)/4_5_hold.odb: $(FLOW_OUT)/4_5_hold.key
+	$(call flow_stage,repair_hold,REPAIR_STEP=hold $(OPENROAD) flow/cts_repair.tcl)
+
+$(FLOW_OUT)/5_1_grt.key: $(FLOW_OUT)/4_5_hold.odb flow/global_route.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+	$(call flow_key,$(FLOW_OUT)/4_5_hold.odb flow/global_route.tcl $(FLOW_COMMON) $(FLOW_SDC))
 $(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/5_1_grt.key
 	$(call flow_stage,global_route,$(OPENROAD) flow/global_route.tcl)
 

@@ -5,11 +5,12 @@
 source [file join [file dirname [info script]] settings.tcl]
 set step $::env(REPAIR_STEP)
 set stages [dict create func {4_1_tree.odb 4_2_func.odb} bist {4_2_func.odb 4_3_bist.odb} \
-  shift {4_3_bist.odb 4_4_shift.odb} final {4_4_shift.odb 4_cts.odb}]
+  shift {4_3_bist.odb 4_4_shift.odb} final {4_4_shift.odb 4_cts.odb} hold {4_cts.odb 4_5_hold.odb}]
+set modes [dict create func func bist bist shift shift final func hold shift]
 lassign [dict get $stages $step] from to
 load_stage $from
 set ::clock_tree_built 1
-read_constraints [expr {$step eq "final" ? "func" : $step}]
+read_constraints [dict get $modes $step]
 set_dont_use $dont_use
 set_dont_touch [get_nets {ch_out* stat_* spi_miso}]
 set block [ord::get_db_block]
@@ -32,6 +33,11 @@ switch $step {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
     remove_buffer_chains
     repair_timing -hold -hold_margin 0.1 -setup_margin 0.0 -max_buffer_percent 5
+  }
+  hold {
+    # Repair the scan paths again
+    # The last setup repair resizes cells on the scan inputs' paths, which left them up to 1.7 ns short of hold.
+    repair_timing -hold -hold_margin 0.1 -setup_margin 0.0 -max_buffer_percent 20
   }
 }
 adopt_new_cells $known

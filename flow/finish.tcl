@@ -19,6 +19,19 @@ puts $summary "hold WNS (fast, placement estimate) [sta::format_time [sta::worst
 close $summary
 report_design_area
 
+# Rename nets that share an instance's name
+# insert_buffer numbers its buffers and their nets apart, so a net can take the name of another buffer, which
+# a Verilog reader takes for one object.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "finish: renamed $renamed nets that shared an instance's name"
+
 # Write the views
 write_stage 6_final.odb
 write_def $out/6_final.def

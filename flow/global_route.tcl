@@ -1,6 +1,6 @@
 # Global route
 source [file join [file dirname [info script]] settings.tcl]
-load_stage 4_cts.odb
+load_stage 4_5_hold.odb
 set ::clock_tree_built 1
 read_constraints
 set_dont_use $dont_use
