@@ -112,7 +112,7 @@ $(FLOW_OUT)/5_3_antenna.odb: $(FLOW_OUT)/5_3_antenna.key
 	$(call flow_stage,antenna,$(OPENROAD) flow/antenna.tcl)
 
 $(FLOW_OUT)/6_final.key: $(FLOW_OUT)/5_3_antenna.odb flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
-	$(call flow_key,$(FLOW_OUT)/5_3_antenna.odb flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC))
+	$(call flow_key,$(FLOW_OUT)/5_3_antenna.odb flow/finish.tcl flow/pad_joins.tcl $(FLOW_COMMON) $(FLOW_SDC))
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/6_final.key
 	$(call flow_stage,finish,$(OPENROAD) flow/finish.tcl)
 

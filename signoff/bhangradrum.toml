@@ -149,11 +149,12 @@ names = ["scan_lockup_*"]
 reason = "scan lockup latches where a chain passes between clock branches, transparent while the clock is low"
 
 # Supply feeds
-# Each rail is fed only where its four core supply pads join the ring, not at the core supply pins that every
-# I/O pad carries along the pad ring.
+# Each rail is fed only at its four core supply pads: VDD on each pad's TopMetal2 pin where the final stage joins
+# it, VSS where its stub meets the pad's TopMetal1 pin. The core supply pins that every I/O pad carries along the
+# pad ring are not fed.
 [power]
-sources.VDD = [["TopMetal2", 319.00, 1579.00], ["TopMetal1", 1588.00, 2891.00], ["TopMetal2", 2891.00, 1612.00],
-  ["TopMetal1", 1568.00, 319.00]]
+sources.VDD = [["TopMetal2", 289.00, 1579.00], ["TopMetal2", 1623.75, 2921.00], ["TopMetal2", 2921.00, 1612.00],
+  ["TopMetal2", 1586.75, 289.00]]
 sources.VSS = [["TopMetal2", 319.00, 1659.00], ["TopMetal1", 1703.00, 2891.00], ["TopMetal2", 2891.00, 1701.00],
   ["TopMetal1", 1638.00, 319.00]]
 
