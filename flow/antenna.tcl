@@ -1,6 +1,6 @@
 # Antenna repair on the routed wires
 source [file join [file dirname [info script]] settings.tcl]
-load_stage 5_2_route.odb
+load_stage 5_3_eco.odb
 set_thread_count $route_threads
 set reports $out/reports
 file mkdir $reports
@@ -22,4 +22,4 @@ for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
   puts "antenna: $violations nets in violation after round $round"
 }
 
-write_stage 5_3_antenna.odb
+write_stage 5_4_antenna.odb

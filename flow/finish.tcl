@@ -1,6 +1,6 @@
 # Final database
 source [file join [file dirname [info script]] settings.tcl]
-load_stage 5_3_antenna.odb
+load_stage 5_4_antenna.odb
 set reports $out/reports
 file mkdir $reports
 
@@ -21,19 +21,6 @@ puts $summary "setup WNS (slow, placement estimate) [sta::format_time [sta::wors
 puts $summary "hold WNS (fast, placement estimate) [sta::format_time [sta::worst_slack_cmd min] 3] ns"
 close $summary
 report_design_area
-
-# Rename nets that share an instance's name
-# insert_buffer numbers its buffers and their nets apart, so a net can take the name of another buffer, which
-# a Verilog reader takes for one object.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename [$net getName]_net
-    incr renamed
-  }
-}
-puts "finish: renamed $renamed nets that shared an instance's name"
 
 # Write the views
 write_stage 6_final.odb
