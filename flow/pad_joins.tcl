@@ -30,6 +30,70 @@ proc overlaps {a b} {
   return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
 }
 
+# Take out the north and south VDD stubs
+# On those sides the VDD join below runs on TopMetal2 straight from the ring, so the grid stage's TopMetal1
+# stub and its cuts only add a notch to the straps beside it (TM1.b).
+set core [$block getCoreArea]
+foreach side {north south} {
+  set pad [[$block findInst u_pad_vdd_$side] getBBox]
+  set stub ""
+  foreach wire [$vdd getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $top1 && [$box xMin] >= [$pad xMin] && [$box xMax] <= [$pad xMax]
+          && ($side eq "north" ? [$box yMin] > [$core yMax] : [$box yMax] < [$core yMin])} {
+        set stub [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbSBox_destroy $box
+      }
+    }
+  }
+  if {$stub eq ""} {
+    error "pads: no VDD stub on TopMetal1 at the $side pad"
+  }
+  foreach wire [$vdd getSWires] {
+    foreach box [$wire getWires] {
+      lassign $stub x0 y0 x1 y1
+      if {[$box isVia] && [$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+        odb::dbSBox_destroy $box
+      }
+    }
+  }
+  puts "pads: VDD stub on the $side side taken out"
+}
+
+# Thin out abutting stub cuts
+# The grid stage put two 8 um TopVia2 arrays side by side across each 16 um stub, and the cuts where they
+# meet break TV2.a and TV2.b. One array of each abutting pair is removed.
+set removed 0
+foreach net [list $vdd $vss] {
+  set arrays {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] && [$box getBlockVia] ne "NULL" && [[[$box getBlockVia] getTopLayer] getName] eq "TopMetal2"
+          && [[[$box getBlockVia] getBottomLayer] getName] eq "TopMetal1"} {
+        lappend arrays $box
+      }
+    }
+  }
+  set kept {}
+  foreach box $arrays {
+    set rect [list [expr {[$box xMin] - 1100}] [expr {[$box yMin] - 1100}] [expr {[$box xMax] + 1100}] \
+      [expr {[$box yMax] + 1100}]]
+    set clash 0
+    foreach other $kept {
+      if {[overlaps $rect $other]} {
+        set clash 1
+      }
+    }
+    if {$clash} {
+      odb::dbSBox_destroy $box
+      incr removed
+    } else {
+      lappend kept [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+puts "pads: $removed abutting TopVia2 arrays removed"
+
 set pin_low [expr {round(7.5 * $dbu)}]
 set pin_high [expr {round(72.5 * $dbu)}]
 set joins 0
