@@ -33,11 +33,12 @@ FRONT_END = [(1, 0), (1, FILLER), (1, NOFILL), (5, 0), (5, FILLER), (5, NOFILL),
 
 # Fill passes by layer
 # Each pass is (grid, box width, box height, pitch in x, pitch in y, space to the layer's own shapes), and
-# fills what the earlier ones left. The rows grid puts one bar between the Metal1 rails of each row, 0.57 um
+# fills what the earlier ones left. Metal2 takes a closer pitch, because the cells' pin access leaves it the
+# least room in the rows (30.9% over the die at a 4.2 um pitch, against 35%). The rows grid puts one bar between the Metal1 rails of each row, 0.57 um
 # clear of both rails.
 METAL_FILL = {
     "Metal1": [("die", 3.0, 3.0, 4.2, 4.2, 0.6), ("rows", 3.0, 2.2, 3.6, 3.78, 0.5), ("die", 1.0, 1.0, 1.5, 1.5, 0.5)],
-    "Metal2": [("die", 3.0, 3.0, 4.2, 4.2, 0.8), ("die", 1.0, 1.0, 1.5, 1.5, 0.6)],
+    "Metal2": [("die", 3.0, 3.0, 3.8, 3.8, 0.8), ("die", 1.0, 1.0, 1.5, 1.5, 0.6)],
     "Metal3": [("die", 3.0, 3.0, 4.2, 4.2, 0.8), ("die", 1.0, 1.0, 1.5, 1.5, 0.6)],
     "Metal4": [("die", 3.0, 3.0, 4.2, 4.2, 0.8), ("die", 1.0, 1.0, 1.5, 1.5, 0.6)],
     "Metal5": [("die", 3.0, 3.0, 4.2, 4.2, 0.8), ("die", 1.0, 1.0, 1.5, 1.5, 0.6)],
