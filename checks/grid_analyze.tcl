@@ -100,6 +100,77 @@ foreach net_name $supply_nets {
     puts $channel [join [list pad $net_name $pad_name {*}$box] "\t"]
   }
 }
+
+# Find supply wires and vias that lie on a pad pin of the other net
+# Each net is analyzed alone, so a stub that ends on the other net's bus in the pad ring is a short that the
+# analysis cannot see. Only shapes that leave the area inside the pad ring can reach a pad pin.
+set core_box [$block getCoreArea]
+set die_box [$block getDieArea]
+set inside [list [$die_box xMin] [$die_box yMin] [$die_box xMax] [$die_box yMax]]
+set pad_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isPad]} {
+    continue
+  }
+
+  # Narrow the inside area to the pad's edge on the side of the core that it faces
+  set box [$inst getBBox]
+  set edges [list [$box xMax] [$box yMax] [$box xMin] [$box yMin]]
+  set gaps [list [expr {[$core_box xMin] - [$box xMax]}] [expr {[$core_box yMin] - [$box yMax]}] \
+    [expr {[$box xMin] - [$core_box xMax]}] [expr {[$box yMin] - [$core_box yMax]}]]
+  set side [lsearch -exact $gaps [tcl::mathfunc::max {*}$gaps]]
+  set edge [lindex $edges $side]
+  lset inside $side [expr {$side < 2 ? max([lindex $inside $side], $edge) : min([lindex $inside $side], $edge)}]
+
+  # Collect its supply pin shapes
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ni $supply_nets} {
+      continue
+    }
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      lappend pad_pins [list [$inst getName] [$net getName] [$layer getName] \
+        [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+}
+lassign $inside inside_x0 inside_y0 inside_x1 inside_y1
+set shorts 0
+foreach net_name $supply_nets {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box xMin] >= $inside_x0 && [$box xMax] <= $inside_x1 && [$box yMin] >= $inside_y0
+          && [$box yMax] <= $inside_y1} {
+        continue
+      }
+      if {[$box isVia]} {
+        set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$box getTechLayer] getName]]
+      }
+      foreach pin $pad_pins {
+        lassign $pin inst_name pin_net layer x0 y0 x1 y1
+        if {$pin_net eq $net_name || $layer ni $layers} {
+          continue
+        }
+        set x0 [expr {max($x0, [$box xMin])}]
+        set y0 [expr {max($y0, [$box yMin])}]
+        set x1 [expr {min($x1, [$box xMax])}]
+        set y1 [expr {min($y1, [$box yMax])}]
+        if {$x1 > $x0 && $y1 > $y0} {
+          puts $channel [join [list short $net_name $pin_net $inst_name $layer $x0 $y0 $x1 $y1] "\t"]
+          puts [format "%s: %s %s %s at (%.2f, %.2f)-(%.2f, %.2f) um lies on the %s pin of %s" $check_name \
+            $net_name $layer [expr {[$box isVia] ? "via" : "wire"}] [expr {$x0 / double($dbu)}] \
+            [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] $pin_net $inst_name]
+          incr shorts
+        }
+      }
+    }
+  }
+}
+puts "$check_name: [llength $pad_pins] supply pin shapes of pads checked, $shorts overlaps with the other net's grid"
 puts $channel [join [list dbu $dbu] "\t"]
 close $channel
 

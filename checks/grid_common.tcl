@@ -104,6 +104,7 @@ proc apply_instance_powers {powers factor {overrides {}}} {
 # Write the voltage sources of one net
 # Each core supply pad of the net feeds it through its pin shapes on the top supply layer. The pad's own
 # metal is not modelled, so every shape of the pin is one node and the bond side feeds the ring bus side.
+# A stub that meets the pad's pin on TopMetal1 alone is therefore fed as well.
 proc write_sources {block net_name file_name} {
   global feed_masters supply_volts
   set dbu [$block getDbUnitsPerMicron]

@@ -119,6 +119,7 @@ class Geometry:
         self.wires = defaultdict(list)
         self.vias = defaultdict(list)
         self.pads = defaultdict(list)
+        self.shorts = []
         self.dbu = None
         with open(os.path.join(out, "geometry.tsv")) as table:
             for number, line in enumerate(table, 1):
@@ -133,6 +134,9 @@ class Geometry:
                     elif fields[0] == "pad":
                         _, net, pad_name, *box = fields
                         self.pads[net].append((pad_name, tuple(int(v) for v in box)))
+                    elif fields[0] == "short":
+                        _, net, pin_net, pad_name, layer, *box = fields
+                        self.shorts.append((net, pin_net, pad_name, layer, tuple(int(v) for v in box)))
                     elif fields[0] == "dbu":
                         self.dbu = int(fields[1])
                     else:

@@ -4,6 +4,7 @@
 import os
 import sys
 import tomllib
+from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import grid_results as grid  # noqa: E402
@@ -136,8 +137,8 @@ def main():
         for pad, value in sorted(pads.items()):
             if value < JOINED_SHARE * total:
                 unjoined.append(pad)
-                print(f"{NAME}: {net} pad {pad} passes {value * 1e3:.2f} mA into the core ring, so its stubs do not"
-                      f" reach the ring and its current runs along the pad ring to other pads")
+                print(f"{NAME}: {net} pad {pad} passes {value * 1e3:.2f} mA into the core ring, so no stub on its side"
+                      f" joins the pad ring to the core ring and its current runs along the pad ring to other pads")
         panels.append((network, drops))
 
     # Write the IR map
@@ -159,8 +160,16 @@ def main():
     if max(figures.values()) > margin_limit:
         print(f"check: FAIL {NAME} drop over the limit: {summary}")
         return 1
-    if unjoined:
-        print(f"check: FAIL {NAME} pads not joined to the core ring: {' '.join(unjoined)}; drop {summary}")
+
+    # Fail on open pads and on a net's grid over the other net's pad pins
+    shorted = defaultdict(set)
+    for net, pin_net, pad_name, _, _ in geometry.shorts:
+        shorted[(net, pin_net)].add(pad_name)
+    reasons = [f"pads not joined to the core ring: {' '.join(unjoined)}"] if unjoined else []
+    reasons += [f"{net} grid on the {pin_net} pins of {' '.join(sorted(pads))}"
+                for (net, pin_net), pads in sorted(shorted.items())]
+    if reasons:
+        print(f"check: FAIL {NAME} {'; '.join(reasons)}; drop {summary}")
         return 1
     print(f"check: PASS {NAME} drop {summary}")
     return 0

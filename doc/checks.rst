@@ -97,3 +97,36 @@ global placement is not yet buffered and misses the budget by itself.
    * - ``check-interlock-negative``
      - The ``ilock_n`` input pad set to 35 ns on the placed database
      - more than 40 ns to the latest channel
+
+Power grid checks
+-----------------
+
+``make check-ir`` and ``make check-current-density`` analyze the VDD and VSS grids with OpenROAD at 1.25 times
+the workload power. The power comes from the sign-off run's report when one exists, and otherwise from an
+estimate on the same database. The database is ``POWER_DB``, by default ``build/flow/6_final.odb``, and the
+results go to ``POWER_CHECKS_OUT``, with ``POWER_THREADS`` threads.
+
+Each rail is fed at its four core supply pads alone. The analysis joins all pin shapes of a pad in one node,
+so a pad is fed on whichever layer its stub meets it, and the I/O cells' supply buses carry current along the
+pad ring as they do on the chip. A pad counts as joined when at least 5% of its net's current crosses into the
+core ring on its side. The IR check also fails when a wire or via of one supply net lies on a pad pin of the
+other net, because each net is analyzed alone and such a short would not show in the figures. Note that in
+every I/O cell the VSS bus lies between the VDD bus and the core edge, so a VDD stub that ends just inside a
+pad lands on VSS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Make target
+     - Bad input
+     - Expected verdict
+   * - ``check-ir-negative``
+     - A workload of 1 W
+     - a drop over the limit
+   * - ``check-current-density-negative``
+     - A workload of 1 W, workload scenario only
+     - an element over 70% of its limit
+   * - ``check-ir-pad-negative``
+     - The database with every VSS wire and via that reaches into ``u_pad_vss_north`` removed
+     - ``u_pad_vss_north`` not joined to the core ring

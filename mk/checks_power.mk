@@ -9,7 +9,7 @@ POWER_ENV := $(POWER_CHECKS_OUT)/power/power.env
 LOAD_POWER_ENV = set -a && . $(POWER_ENV) && set +a
 
 .PHONY: power-workload check-ir check-current-density check-ir-negative check-current-density-negative \
-  check-power
+  check-ir-pad-negative check-power
 
 power-workload:
 	CHECK_DB=$(POWER_DB) CHECK_THREADS=$(POWER_THREADS) POWER_OUT=$(POWER_CHECKS_OUT)/power \
@@ -47,3 +47,18 @@ check-current-density-negative: power-workload
 	@grep "^check: FAIL current-density worst" $(POWER_CHECKS_OUT)/current_density_negative.log \
 	  || { echo "check-current-density-negative: FAIL, no element over its limit reported"; exit 1; }
 	@echo "check-current-density-negative: PASS, the check failed as it should"
+
+# Show the IR check failing on the north VSS pad with its stub removed
+POWER_UNJOINED_DB = $(POWER_CHECKS_OUT)/ir_pad_unjoined.odb
+check-ir-pad-negative: power-workload
+	@echo "check-ir-pad-negative: expecting u_pad_vss_north not joined to the core ring"
+	@CHECK_DB=$(POWER_DB) CASE_DB=$(POWER_UNJOINED_DB) $(OPENROAD) tests/cases/ir_pad_unjoined.tcl \
+	    > $(POWER_CHECKS_OUT)/ir_pad_unjoined.log 2>&1 \
+	  || { tail -20 $(POWER_CHECKS_OUT)/ir_pad_unjoined.log; echo "check-ir-pad-negative: FAIL, no database"; exit 1; }
+	@grep "^unjoin:" $(POWER_CHECKS_OUT)/ir_pad_unjoined.log
+	@if $(LOAD_POWER_ENV) && CHECK_DB=$(POWER_UNJOINED_DB) CHECK_THREADS=$(POWER_THREADS) \
+	    CHECK_OUT=$(POWER_CHECKS_OUT)/ir_pad_negative python3 checks/ir.py > $(POWER_CHECKS_OUT)/ir_pad_negative.log 2>&1; \
+	  then echo "check-ir-pad-negative: FAIL, the check passed a pad without its stub"; exit 1; fi
+	@grep "^check: FAIL ir pads not joined to the core ring: [^;]*u_pad_vss_north" $(POWER_CHECKS_OUT)/ir_pad_negative.log \
+	  || { echo "check-ir-pad-negative: FAIL, u_pad_vss_north not reported"; exit 1; }
+	@echo "check-ir-pad-negative: PASS, the check failed as it should"
