@@ -312,12 +312,13 @@ def classify(geometry, net, first, second):
     return None
 
 
-def feed_currents(geometry, network, currents, net):
+def feed_currents(geometry, network, currents, drops, net):
     """Current that each side's pads pass into the core ring.
 
     Every resistor that crosses a line midway between the pads' inner edges and the ring's outer edge is a
     stub from the pad ring to the core ring, so the currents across the four lines add up to the net's
-    current.
+    current. The solver gives each current without its direction, and the pad ring's bus carries some current
+    out of the core ring and back in, so each current counts in the direction of rising drop.
     """
     rings = [box for (wire_net, _), items in geometry.wires.items() if wire_net == net
              for kind, box in items if kind == "RING"]
@@ -344,11 +345,14 @@ def feed_currents(geometry, network, currents, net):
             if side in ("west", "east"):
                 crossing = (a[2] - line) * (b[2] - line) < 0
                 along = lines["south"] < a[3] < lines["north"]
+                first_outside = a[2] < line if side == "west" else a[2] > line
             else:
                 crossing = (a[3] - line) * (b[3] - line) < 0
                 along = lines["west"] < a[2] < lines["east"]
+                first_outside = a[3] < line if side == "south" else a[3] > line
             if crossing and along:
-                result[side] += current
+                outside, inside = (first, second) if first_outside else (second, first)
+                result[side] += current if drops[outside] <= drops[inside] else -current
     return {pads[side][0]: value for side, value in result.items()}
 
 

@@ -123,7 +123,7 @@ def main():
               f" across it at {current * 1e3:.2f} mA")
 
         # Name the pad that delivers the most current
-        pads = grid.feed_currents(geometry, network, currents, net)
+        pads = grid.feed_currents(geometry, network, currents, drops, net)
         total = sum(pads.values())
         expected = solver_powers[("workload", net)] / SUPPLY_VOLTS
         if abs(total - expected) > 0.02 * expected:
