@@ -44,7 +44,11 @@ def cell_models(kit, work):
     text = re.sub(r"\bdelayed_(\w+)", r"\1", text)
     models = work / "sg13g2_stdcell_untimed.v"
     models.write_text(text)
-    return [models, kit / "sg13g2_stdcell" / "verilog" / "sg13g2_udp.v",
+
+    # Model the bond pad, a metal square with one pin that the final netlist instantiates
+    bond_pad = work / "bondpad_70x70.v"
+    bond_pad.write_text("module bondpad_70x70 (inout pad);\nendmodule\n")
+    return [models, bond_pad, kit / "sg13g2_stdcell" / "verilog" / "sg13g2_udp.v",
             kit / "sg13g2_io" / "verilog" / "sg13g2_io.v",
             kit / "sg13g2_sram" / "verilog" / "RM_IHPSG13_1P_1024x64_c2_bm_bist.v",
             kit / "sg13g2_sram" / "verilog" / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]

@@ -118,6 +118,7 @@ proc load_corner {name corner} {
       finish 0 $name "no annotation counts in the report on $spef"
     }
     set missing {}
+    set abutted 0
     foreach driver [split [string trim $listing] \n] {
       set driver [string trim $driver]
       if {[llength [get_ports -quiet $driver]]} {
@@ -127,14 +128,32 @@ proc load_corner {name corner} {
       if {![llength $pin]} {
         finish 0 $name "unannotated driver $driver is neither a port nor a pin"
       }
-      if {![llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]} {
-        lappend missing $driver
+      set net [get_nets -of_objects $pin]
+      if {[llength [get_ports -quiet -of_objects $net]]} {
+        continue
       }
+
+      # Leave out a driver with no load, and a net whose two pins touch, which the router joins without a wire
+      set db_net [[ord::get_db_block] findNet [get_full_name $net]]
+      if {$db_net ne "NULL" && [llength [$db_net getITerms]] == 1 && [llength [$db_net getBTerms]] == 0} {
+        incr abutted
+        continue
+      }
+      if {$db_net ne "NULL" && [$db_net getWire] eq "NULL" && [llength [$db_net getITerms]] == 2} {
+        lassign [lmap iterm [$db_net getITerms] {$iterm getBBox}] first second
+        if {[$first xMin] <= [$second xMax] && [$second xMin] <= [$first xMax] && [$first yMin] <= [$second yMax]
+            && [$second yMin] <= [$first yMax]} {
+          incr abutted
+          continue
+        }
+      }
+      lappend missing $driver
     }
     if {[llength $missing] || $partial} {
       finish 0 $name "[llength $missing] drivers without parasitics and $partial partly without in $spef, first [lindex $missing 0]"
     }
-    puts "$name: $count port and pad drivers without parasitics, left out"
+    puts "$name: [expr {$count - $abutted}] port and pad drivers and $abutted drivers with no load or touching their\
+      only load, without parasitics, left out"
     puts "$name: parasitics from $spef, every other driver annotated"
     set ::parasitics spef
   } else {

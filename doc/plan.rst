@@ -219,8 +219,12 @@ With ``LANES`` lanes the limit is 2,400 / ``LANES`` cycles. With three lanes the
 iteration takes about 840 cycles against 800.
 
 The lane accumulator is a one-cycle loop (a 28-bit add and a select between load and accumulate) and cannot be
-pipelined. The multipliers and everything else are pipelined for 10 ns at the slow corner. The divider gives one
-quotient bit a cycle and finishes within the 32-cycle focus interval (16 cycles at four lanes).
+pipelined. The multipliers and everything else are pipelined for 10 ns at the slow corner. The lane registers
+the selected bank word, the phasor and the operation before its adders, because the bank select fans out over
+the words of every bank. The focus unit's CORDIC does one iteration a cycle (fourteen cycles), and the element
+unit's CORDIC registers after every second iteration and once more after the angle sum, seven stages in all.
+The divider gives one quotient bit a cycle and finishes within the 32-cycle focus interval (16 cycles at four
+lanes). An iteration with 16 foci takes 2,115 cycles at ``LANES`` = 1 (bench, workload run).
 
 Clocks and resets
 -----------------
@@ -289,7 +293,9 @@ stands from power-on, as the silicon does, where an RTL register would keep its 
 
 Commands reach the core as a toggle with held data. Read data comes back in a held register that the SPI slave
 loads once its own two-stage synchronizer has seen the core's reply toggle. The eight dummy bits after the
-address give the core about 200 ns for that. ``trig`` passes a two-stage ``sync``.
+address give the core about 200 ns for that. A register read answers on the next core edge, a channel shadow
+register two edges later, through a chain of slices along the channel's side. ``trig`` passes a two-stage
+``sync``.
 
 The interlock uses a ``reset_sync`` in the ``clk`` domain. ``ilock_n`` low clears the 64 channel output
 registers, the side register stages and the burst state asynchronously, and sets the fault flag asynchronously.
