@@ -23,14 +23,15 @@ run that covers it. Rows S1 to S3 come from a second reading of the plan and the
      - The limit is 2,400 / ``LANES`` cycles and follows ``LANES``. Three lanes are accepted with their stated
        time. One lane stands in the spine.
      - The first synthesis count (run record "First synthesis and the choice of LANES"), and
-       ``FIGURE iteration_cycles`` of the workload run: 2,102 cycles at ``LANES`` = 1.
+       ``FIGURE iteration_cycles`` of the workload run: 2,115 cycles at ``LANES`` = 1.
    * - R2
      - ``spi_miso`` launched on the falling edge of ``spi_sck`` arrives about 24.6 ns after the rising edge
        against 19 ns allowed, about -5.6 ns of slack at the slow corner.
      - high
      - ``spi_miso`` is launched on the rising edge, a full-period path, and the first read bit is set when
        ``spi_cs_n`` falls.
-     - The bench's ``spi`` run (passes on RTL). Setup and hold of ``spi_miso`` at both corners are not run yet.
+     - The bench's ``spi`` run (passes on RTL and, through the sign-off's gate-level runs, on the netlists).
+       Setup and hold of ``spi_miso`` in ``func`` and ``bist`` pass at every corner in the first whole sign-off.
    * - R3
      - Memory BIST on all eight banks at once draws about 81 mW in the macros, more than the 80 mW grid basis, and
        8.4 mA a macro against about 1 mA in use.
@@ -38,8 +39,9 @@ run that covers it. Rows S1 to S3 come from a second reading of the plan and the
      - BIST runs on banks ``b`` and ``b + 4`` together. The Metal5 straps and vias over each macro are sized for
        1.25 times the BIST current.
      - The bench's ``bist`` run (passes on RTL). The own current-density check (``make check-current-density``)
-       adds the BIST current of banks ``b`` and ``b + 4`` on the Metal5 straps; its figure on the database after
-       the clock tree is in the run records. It has not run on a routed database.
+       adds the BIST current of banks ``b`` and ``b + 4`` on the Metal5 straps. On the routed chip the worst element is
+       at 32.3% of its limit (banks 2 and 6 under BIST, estimated power), run record "RTL freeze, routing and
+       the first whole sign-off".
    * - R4
      - In scan shift ``spi_cs_n`` carries scan input 2, so every 1 shifted in would clear the SPI frame flops,
        and reset synchronizers in the chains would reset the core in mid-shift.
@@ -56,8 +58,8 @@ run that covers it. Rows S1 to S3 come from a second reading of the plan and the
      - high
      - ``ilock_n`` clears the 64 channel output registers asynchronously in every mode, with a synchronous
        release. The tester holds ``ilock_n`` high in test mode.
-     - The bench's ``interlock`` run at 24 phases (passes on RTL). Netlist runs and the pin-to-pad latency
-       from routed timing are not run yet.
+     - The bench's ``interlock`` run at 24 phases (passes on RTL). The own interlock check on the routed chip
+       with extracted parasitics: 20.0 ns from the pin to the last channel pad at the slow corner.
    * - R6
      - A reset synchronizer on ``spi_sck`` uses the first two SCK edges of the first frame after reset, so the
        command is read two bits late.
@@ -77,21 +79,22 @@ run that covers it. Rows S1 to S3 come from a second reading of the plan and the
        in test mode is never checked.
      - medium
      - ``shift`` holds only ``test_mode`` = 1 and leaves ``scan_en`` free.
-     - Sign-off timing in ``shift`` at both corners, not run yet. The early sign-off reads the ``shift``
-       constraints.
+     - Sign-off timing in ``shift`` at every corner: setup passes, and hold misses by 0.043 ns on 2 of 24,662
+       endpoints at the fast corner (listed in ``signoff/pending``).
    * - R9
      - The channel and status outputs' minimum of -2 ns makes a 2 ns hold check, and the fast corner gives only
        about 1.6 ns from the register clock.
      - medium
      - The budgets count from the clock pad, which adds about 1 ns at the fast corner. Every channel output has
        the same structure, so any repair is equal on all 64.
-     - Output hold at the fast corner and the channel-spread script, not run yet (no clock tree).
+     - Output hold passes at every corner in the first whole sign-off. The channel-spread script on the routed
+       chip gives 1.146 ns at the slow corner against 2 ns.
    * - R10
      - ``trig`` and ``ilock_n`` carry input delays, so without a crossing entry the sign-off takes them as
        synchronous and does not check their synchronizers.
      - medium
      - The sign-off configuration names every asynchronous input as a crossing.
-     - The sign-off configuration lists the crossings. The crossings check is not run yet.
+     - The sign-off configuration lists the crossings, and the crossings check passes (16 items).
    * - S1
      - A short interlock pulse (low from 2 to 8 ns after an edge) clears and releases the channels before a
        separate synchronizer samples it, so the burst resumes and no fault is set. A pulse from 2 to 12 ns is

@@ -70,8 +70,60 @@ Runs
      - not run
      - not reported
 
+   * - Single rectangles, one-step CORDIC, placement (core 2,419.2 um)
+     - placement
+     - +0.179
+     - 0
+     - not reported
+     - 12,952 at one pass, 0 after 7 iterations
+     - not run
+     - 1,006,103
+   * - RTL freeze, placement (core 2,449.44 um)
+     - placement
+     - +0.104
+     - 0
+     - not reported
+     - not run
+     - not run
+     - 1,018,789
+   * - RTL freeze, tree and repair in every mode
+     - clock tree
+     - +0.058
+     - 0
+     - +0.101 (``shift`` -0.008)
+     - 0 after iterations
+     - not run
+     - not reported
+   * - RTL freeze, global route estimate
+     - global route
+     - -1.376
+     - -3.601
+     - -1.028
+     - 0
+     - not run
+     - not reported
+   * - RTL freeze, detailed route, extracted
+     - detailed route
+     - -1.340
+     - not reported
+     - -0.385
+     - 0
+     - 0 (router)
+     - not reported
+   * - RTL freeze, sign-off of the final database
+     - sign-off
+     - -2.551 (recovery -4.498)
+     - -82.2
+     - +0.039 (``shift`` -0.043)
+     - 0
+     - 5 markers, 2 rules
+     - 1,132,060
+
 WNS and TNS are setup at the slow corner and hold is at the fast corner, with ideal clocks before the tree and
-propagated clocks after it, on placement parasitics. Overflow is the global router's total after one pass.
+propagated clocks after it, on placement parasitics unless the row says otherwise. Overflow is the global
+router's total after one pass, or after its iterations where the row says so.
 The records are "First synthesis and the choice of LANES", "Placement at LANES = 2", "Placement at LANES = 1",
 "Chip select into the core clock", "Chip select kept in the SPI clock", "Clock tree and the floorplan for
-routing" and "First pass to global route".
+routing", "First pass to global route", "Single-rectangle regions and the focus unit's long paths" and "RTL
+freeze, routing and the first whole sign-off". The sign-off row gives the sign-off's own figures with
+extracted parasitics at every corner, and the sign-off's figures are also in ``runs/signoff.csv``.
