@@ -40,7 +40,7 @@ run that covers it. Rows S1 to S3 come from a second reading of the plan and the
        1.25 times the BIST current.
      - The bench's ``bist`` run (passes on RTL). The own current-density check (``make check-current-density``)
        adds the BIST current of banks ``b`` and ``b + 4`` on the Metal5 straps. On the routed chip the worst element is
-       at 32.3% of its limit (banks 2 and 6 under BIST, estimated power), run record "RTL freeze, routing and
+       at 29.4% of its limit (banks 0 and 4 under BIST, at the sign-off's power), run record "RTL freeze, routing and
        the first whole sign-off".
    * - R4
      - In scan shift ``spi_cs_n`` carries scan input 2, so every 1 shifted in would clear the SPI frame flops,

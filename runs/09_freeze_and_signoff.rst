@@ -116,6 +116,10 @@ Own checks on the final database
           corner, activity 0.2), limit 2.00%
    check: PASS current-density worst 32.3% of DCCURRENTDENSITY (limit 70%) in bist2, a VSS Metal1 rail
 
+   With the sign-off's power (52.118 mW less the pads' 3.480 mW):
+   check: PASS ir drop VDD 0.30% VSS 0.30% at 1.25 x 48.638 mW, limit 2.00%
+   check: PASS current-density worst 29.4% of DCCURRENTDENSITY (limit 70%) in bist0, a VDD Metal1 rail
+
 Channel spread and interlock use the sign-off's extracted SPEF. In the IR check every core supply pad feeds its
 ring (VDD 35.1, 17.2, 37.2 and 5.4 mA from the west, north, east and south pads), and no supply
 wire lies on the other net's pad pin. The map is ``runs/images/ir_map_final.png`` (VDD left, VSS right). The outline was sized from the placed database
@@ -198,5 +202,4 @@ without it missed by up to 0.186 ns on 27 endpoints. Its fanout repair, however,
 cause the recovery and read-chain misses and part of the capacitance misses. The next round keeps the 1x and 2x buffers out of that repair, splits the read chain,
 confines the scan hold repair to the scan inputs, and moves the pad joins into the grid stage.
 
-Not run: ``make signoff`` end to end from a clean checkout, the kit's extra DRC rules, and the own IR and
-current-density checks at the sign-off's own power (they ran at an estimated 91.1 mW).
+Not run: ``make signoff`` end to end from a clean checkout, and the kit's extra DRC rules.
