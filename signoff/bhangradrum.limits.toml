@@ -115,7 +115,13 @@ driver = "sg13g2_buf_4"
 against = "pin"
 load_ff = 10000
 
-# 2,400 cycles / LANES, at LANES = 2
+# 2,400 cycles / LANES, at LANES = 1
 [[goal]]
 figure = "bench_iteration_cycles"
-max = 1200
+max = 2400
+
+# Outline at RTL freeze: 53% utilization of the core less the keep-out on the final database
+# (about 2,490 um core, 3,251 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 10570000
