@@ -223,8 +223,10 @@ pipelined. The multipliers and everything else are pipelined for 10 ns at the sl
 the selected bank word, the phasor and the operation before its adders, because the bank select fans out over
 the words of every bank. The focus unit's CORDIC does one iteration a cycle (fourteen cycles), and the element
 unit's CORDIC registers after every second iteration and once more after the angle sum, seven stages in all.
-The divider gives one quotient bit a cycle and finishes within the 32-cycle focus interval (16 cycles at four
-lanes). An iteration with 16 foci takes 2,115 cycles at ``LANES`` = 1 (bench, workload run).
+Each phasor port of the element unit registers the stored phase ahead of its sine tables, and the sequencer
+issues the phasor index a cycle earlier to match, so the iteration keeps its length. The divider gives one
+quotient bit a cycle and finishes within the 32-cycle focus interval (16 cycles at four lanes). An iteration with
+16 foci takes 2,115 cycles at ``LANES`` = 1 (bench, workload run).
 
 Clocks and resets
 -----------------
@@ -292,10 +294,34 @@ set, which wins when both are asserted. The flag, the frame control (bit count, 
 stands from power-on, as the silicon does, where an RTL register would keep its random start state.
 
 Commands reach the core as a toggle with held data. Read data comes back in a held register that the SPI slave
-loads once its own two-stage synchronizer has seen the core's reply toggle. The eight dummy bits after the
-address give the core about 200 ns for that. A register read answers on the next core edge, a channel shadow
-register two edges later, through a chain of slices along the channel's side. ``trig`` passes a two-stage
-``sync``.
+loads once its own two-stage synchronizer has seen the core's reply toggle. A read frame toggles the request on
+rising edge 24 of ``spi_sck`` and loads the reply on edge 32, so the reply toggle must reach the synchronizer
+before edge 30. At 25 MHz that is 240 ns. The core's part is counted in ``clk`` edges from the first edge that
+samples the request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Read
+     - Reply toggle at edge
+     - Core path
+   * - Register
+     - 6
+     - read data two edges after the request
+   * - Channel shadow register
+     - 7
+     - read data three edges after the request
+   * - Matrix
+     - 10
+     - bank access and read capture
+
+With 10 ns for each crossing and one more edge for a metastable first stage, a matrix read's reply toggle
+reaches the synchronizer within 130 ns, which leaves 110 ns (11 cycles). A register read takes two edges so
+that no source multiplexer shares a cycle with the register read multiplexer. In the first cycle the register
+file registers the addressed focus table entry and the focus unit's weight and magnitude, and the sequencer
+registers the element phase index ahead of the element unit's read multiplexer. A channel shadow register is
+read through a tree of slices along the channel's side. ``trig`` passes a two-stage ``sync``.
 
 The interlock uses a ``reset_sync`` in the ``clk`` domain. ``ilock_n`` low clears the 64 channel output
 registers, the side register stages and the burst state asynchronously, and sets the fault flag asynchronously.
@@ -309,9 +335,11 @@ Floorplan
 ---------
 
 The die carries 25 pads a side, each 80 um wide and 180 um deep, between 180 um corner cells. The core is
-square and its side was fixed at RTL freeze, so that standard cells (without fill, taps and decap) and macros fill
-53% of the core less the keep-out. The core is 2,449.44 um on a side (81 times 30.24 um, the least common
-multiple of the site width and the row height), and the die is 3,210 um on a side (10.30 mm2).
+square, so that standard cells (without fill, taps and decap) and macros fill 53% of the core less the keep-out on
+the final database. At RTL freeze the side was set on the placed database to 2,449.44 um, and the first routed
+build then read 54.80%, because the clock tree, the repairs and the antenna diodes added 1.8 points. The side was
+therefore set once more from that build's cell area, to 2,490.24 um (a whole number of 0.48 um sites, with 3.0 um
+above the last row), and the die is 3,251 um on a side (10.57 mm2, the outline limit).
 
 The eight macros (784.5 um x 336.5 um each) stand in two columns of four rows. Rows 1 and 2 hold the banks of
 lane 0 and face each other across channel A. Rows 3 and 4 hold the banks of lane 1 and face each other across
@@ -332,8 +360,9 @@ utilization, where the focus entries and the element phase store are read throug
 
 Every placement region is one rectangle, because the global placer spreads a region's cells over the bounding
 box of all its boxes. The lane therefore has no fence of its own in the spine. The channel shadow registers are
-read through a chain of slices along each side, so that no wide multiplexer in the centre band draws their wires
-from all four edges.
+read through a tree of slices along each side, so that no wide multiplexer in the centre band draws their wires
+from all four edges. Each slice of the tree is the middle of its span of the side, with the middles of the two
+halves as its children, so the read passes at most five slices on a side of 19.
 
 A west band beside the control pads holds the SPI slave, the register file, the sequencer and the input
 synchronizers. The 300 um square at the south-west core corner is a hard blockage for cells, macros, routing and

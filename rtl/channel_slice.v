@@ -2,8 +2,8 @@
 
 module channel_slice #(
   parameter [5:0] CHANNEL = 6'd0,
-  // Read chain inputs: 0 at the end of a chain, 1 inside it, 2 where two chains meet
-  parameter integer CHAIN_INPUTS = 1
+  // Children in the side's read tree: 0, 1 or 2
+  parameter integer TREE_INPUTS = 1
 ) (
   input         clk,
   input         rst_n,
@@ -51,14 +51,14 @@ module channel_slice #(
     end
   end
 
-  // Read chain
-  // Each slice ORs its shadow value into the chain when it is the one read, so that only neighbours are
-  // wired together and no bus of all 64 shadow values reaches one multiplexer.
-  wire [17:0] chain_in = (CHAIN_INPUTS == 0) ? 18'd0 :
-                         (CHAIN_INPUTS == 1) ? read_in_a : (read_in_a | read_in_b);
+  // Read tree
+  // Each slice ORs its shadow value, when it is the one read, into the values of its children in the side's
+  // tree. The tree stays along the side, so no bus of all 64 shadow values reaches one multiplexer.
+  wire [17:0] tree_in = (TREE_INPUTS == 0) ? 18'd0 :
+                        (TREE_INPUTS == 1) ? read_in_a : (read_in_a | read_in_b);
   wire [17:0] own = (read_channel == CHANNEL) ? {shadow_duty, shadow_phase} : 18'd0;
 
-  assign read_out = chain_in | own;
+  assign read_out = tree_in | own;
 
   // Active register
   // A swap copies the shadow value from before a write in the same cycle.

@@ -22,8 +22,8 @@ module channel_unit (
   localparam CHANNELS = 64;
   localparam SIDES = 4;
 
-  // Sides in pad order: west 0 to 6, north 7 to 25, east 26 to 44, south 45 to 63. Each side's read chain
-  // runs from both ends of the side to the slice in its middle.
+  // Sides in pad order: west 0 to 6, north 7 to 25, east 26 to 44, south 45 to 63. Each side's read tree
+  // has its root in the slice in the middle of the side.
   function integer side_first;
     input integer side;
     begin
@@ -42,6 +42,40 @@ module channel_unit (
     input integer side;
     begin
       side_middle = (side_first(side) + side_last(side)) / 2;
+    end
+  endfunction
+
+  // Find a slice's children in its side's read tree
+  // The tree halves the side at every level: a slice is the middle of its span, and its children are the
+  // middles of the spans on either side of it. A child whose span is empty is given as -1.
+  function integer tree_child;
+    input integer channel;
+    input integer upper;
+    integer low;
+    integer high;
+    integer middle;
+    integer level;
+    begin
+      low = side_first((channel < 7) ? 0 : (channel < 26) ? 1 : (channel < 45) ? 2 : 3);
+      high = side_last((channel < 7) ? 0 : (channel < 26) ? 1 : (channel < 45) ? 2 : 3);
+      tree_child = -1;
+      for (level = 0; level < 6; level = level + 1) begin
+        middle = (low + high) / 2;
+        if (channel < middle) begin
+          high = middle - 1;
+        end else if (channel > middle) begin
+          low = middle + 1;
+        end
+      end
+      if (upper != 0) begin
+        if (channel < high) begin
+          tree_child = (channel + 1 + high) / 2;
+        end
+      end else begin
+        if (channel > low) begin
+          tree_child = (low + channel - 1) / 2;
+        end
+      end
     end
   endfunction
 
@@ -81,7 +115,7 @@ module channel_unit (
   wire [SIDES-1:0]    side_swap_bus;
   wire [SIDES*6-1:0]  side_read_channel_bus;
   wire [SIDES*18-1:0] side_read_bus;
-  wire [CHANNELS*18-1:0] chain_bus;
+  wire [CHANNELS*18-1:0] tree_bus;
 
   genvar side;
   generate
@@ -142,8 +176,8 @@ module channel_unit (
         end
       end
 
-      // Pass the read address and take the side's read chain
-      // Reads take two cycles: the address reaches the slices in the first, and the chain's result is
+      // Pass the read address and take the side's read tree
+      // Reads take two cycles: the address reaches the slices in the first, and the tree's result is
       // registered here at the end of the second.
       (* keep *)
       always @(posedge clk or negedge rst_n) begin
@@ -152,7 +186,7 @@ module channel_unit (
           read_q <= 18'd0;
         end else begin
           read_channel_q <= read_channel;
-          read_q <= chain_bus[side_middle(side)*18 +: 18];
+          read_q <= tree_bus[side_middle(side)*18 +: 18];
         end
       end
 
@@ -174,17 +208,18 @@ module channel_unit (
   generate
     for (c = 0; c < CHANNELS; c = c + 1) begin : g_slice
       localparam integer SIDE = (c < 7) ? 0 : (c < 26) ? 1 : (c < 45) ? 2 : 3;
-      localparam integer MIDDLE = side_middle(SIDE);
-      localparam integer INPUTS = (c == MIDDLE) ? 2 : (c == side_first(SIDE) || c == side_last(SIDE)) ? 0 : 1;
-      // Below the middle the chain comes from the next lower channel, above it from the next higher one.
-      localparam integer FROM_A = (INPUTS == 0) ? c : (c <= MIDDLE) ? c - 1 : c + 1;
-      localparam integer FROM_B = (INPUTS == 2) ? c + 1 : c;
-      wire [17:0] read_in_a = (INPUTS == 0) ? 18'd0 : chain_bus[FROM_A*18 +: 18];
-      wire [17:0] read_in_b = (INPUTS == 2) ? chain_bus[FROM_B*18 +: 18] : 18'd0;
+      localparam integer LOWER = tree_child(c, 0);
+      localparam integer UPPER = tree_child(c, 1);
+      localparam integer INPUTS = (LOWER >= 0 ? 1 : 0) + (UPPER >= 0 ? 1 : 0);
+      // A slice with one child takes it on its first input.
+      localparam integer FROM_A = (LOWER >= 0) ? LOWER : (UPPER >= 0) ? UPPER : c;
+      localparam integer FROM_B = (LOWER >= 0 && UPPER >= 0) ? UPPER : c;
+      wire [17:0] read_in_a = (INPUTS == 0) ? 18'd0 : tree_bus[FROM_A*18 +: 18];
+      wire [17:0] read_in_b = (INPUTS == 2) ? tree_bus[FROM_B*18 +: 18] : 18'd0;
 
       channel_slice #(
         .CHANNEL (c),
-        .CHAIN_INPUTS (INPUTS)
+        .TREE_INPUTS (INPUTS)
       ) u_slice (
         .clk              (clk),
         .rst_n            (rst_n),
@@ -200,7 +235,7 @@ module channel_unit (
         .read_channel     (side_read_channel_bus[SIDE*6 +: 6]),
         .read_in_a        (read_in_a),
         .read_in_b        (read_in_b),
-        .read_out         (chain_bus[c*18 +: 18]),
+        .read_out         (tree_bus[c*18 +: 18]),
         .out              (ch_out[c])
       );
     end

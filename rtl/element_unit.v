@@ -168,14 +168,26 @@ module element_unit #(
   endgenerate
 
   // Phasor read ports, one a lane
+  // The phase is registered between the store's multiplexer and the sine tables, so the phasor follows the
+  // index by two cycles.
   generate
     for (l = 0; l < LANES; l = l + 1) begin : g_port
-      wire [9:0] port_phase = phase[phasor_element[l*6 +: 6]];
+      reg [9:0] port_phase;
       wire signed [11:0] cosine;
       wire signed [11:0] sine;
       reg signed [11:0] cosine_reg;
       reg signed [11:0] sine_reg;
 
+      // Read the phase store
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          port_phase <= 10'd0;
+        end else begin
+          port_phase <= phase[phasor_element[l*6 +: 6]];
+        end
+      end
+
+      // Look up the phasor
       sine_table u_cosine (
         .phase(port_phase + 10'd256),
         .sine(cosine)

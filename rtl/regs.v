@@ -289,6 +289,28 @@ module regs (
   wire [31:0] status_word = {8'd0, bist_fail, 6'd0, access_error_q, reject_q, bist_done, bist_busy, swap_pending,
                              ilock_live, fault, solve_done, burst_active, solver_busy};
 
+  // Stage the focus read values
+  // A register read takes two cycles. The focus table entry and the focus unit's values are taken from the
+  // address in the first, so that their multiplexers and the one below do not share a cycle.
+  reg [7:0]  point_read_q;
+  reg [15:0] target_read_q;
+  reg [15:0] weight_read_q;
+  reg [25:0] magnitude_read_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      point_read_q <= 8'd0;
+      target_read_q <= 16'd0;
+      weight_read_q <= 16'd0;
+      magnitude_read_q <= 26'd0;
+    end else begin
+      point_read_q <= point_q[bus_addr[3:0]];
+      target_read_q <= target_q[bus_addr[3:0]];
+      weight_read_q <= focus_weight;
+      magnitude_read_q <= focus_magnitude;
+    end
+  end
+
   // Select the register read data
   reg [31:0] read_word;
 
@@ -313,13 +335,13 @@ module regs (
       read_word = {16'd0, iter_cycles};
     end
     if (select_focus) begin
-      read_word = {target_q[bus_addr[3:0]], 8'd0, point_q[bus_addr[3:0]]};
+      read_word = {target_read_q, 8'd0, point_read_q};
     end
     if (select_weight) begin
-      read_word = {16'd0, focus_weight};
+      read_word = {16'd0, weight_read_q};
     end
     if (select_magnitude) begin
-      read_word = {6'd0, focus_magnitude};
+      read_word = {6'd0, magnitude_read_q};
     end
     if (select_phase) begin
       read_word = {22'd0, element_phase};
@@ -332,19 +354,23 @@ module regs (
   wire [31:0] channel_word = {8'd0, shadow_rdata[17:10], 6'd0, shadow_rdata[9:0]};
 
   // Return read data
-  // A register read answers on the next edge, a channel read two cycles later, and a matrix read with its
-  // acknowledge. A refused read returns zero. Only one request is outstanding at a time, so the three never
-  // meet.
+  // A register read answers on the second edge after the request, a channel read on the third, and a matrix
+  // read with its acknowledge. The register read waits a cycle for the staged focus values and the sequencer's
+  // registered phase index, and the address is held until the next request, so the multiplexer reads it then.
+  // A refused read returns zero. Only one request is outstanding at a time, so the three never meet.
   wire register_read = read_strobe & ~select_matrix & ~select_channel;
   wire channel_read = read_strobe & select_channel;
+  reg        register_read_q;
   reg  [1:0] channel_read_q;
   reg [31:0] rdata_q;
   reg        rvalid_q;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      register_read_q <= 1'b0;
       channel_read_q <= 2'd0;
     end else begin
+      register_read_q <= register_read;
       channel_read_q <= {channel_read_q[0], channel_read};
     end
   end
@@ -352,7 +378,7 @@ module regs (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata_q <= 32'd0;
-    end else if (register_read) begin
+    end else if (register_read_q) begin
       rdata_q <= read_word;
     end else if (channel_read_q[1]) begin
       rdata_q <= channel_word;
@@ -365,7 +391,7 @@ module regs (
     if (!rst_n) begin
       rvalid_q <= 1'b0;
     end else begin
-      rvalid_q <= register_read | channel_read_q[1] | mem_read_done;
+      rvalid_q <= register_read_q | channel_read_q[1] | mem_read_done;
     end
   end
 

@@ -74,7 +74,7 @@ module sequencer #(
   input bus_write,
   input [9:0] bus_page,
   input [5:0] host_element_index,
-  output [5:0] read_element,
+  output reg [5:0] read_element,
   input [9:0] element_phase,
   input shadow_write,
   input [5:0] shadow_channel,
@@ -158,9 +158,9 @@ module sequencer #(
   reg [2:0] bist_wait;
 
   reg apply_active;
-  reg apply_wait;
   reg [5:0] apply_index;
   reg [3:0] apply_hold;
+  reg apply_fetch;
   reg apply_write;
   reg [5:0] apply_channel;
   reg [9:0] apply_phase;
@@ -270,7 +270,7 @@ module sequencer #(
   assign iteration_end = solve_state == SOLVE_ELEMENT_WAIT && settle_count == 4'd0 && element_idle;
   assign last_iteration = iteration_count == iterations - 8'd1;
   assign solve_leave = iteration_end & last_iteration;
-  assign apply_finish = solve_state == SOLVE_APPLY_WAIT && !apply_active && !apply_write;
+  assign apply_finish = solve_state == SOLVE_APPLY_WAIT && !apply_active && !apply_fetch && !apply_write;
   assign solve_finish = (solve_leave & ~auto_apply) | (solve_state == SOLVE_SWAP);
   assign solving = solve_state == SOLVE_FORWARD || solve_state == SOLVE_FOCUS_WAIT
                    || solve_state == SOLVE_BACKWARD || solve_state == SOLVE_ELEMENT_WAIT;
@@ -427,7 +427,7 @@ module sequencer #(
   end
 
   // Delay the operation to the phasor reads and the lanes
-  // A read in cycle n + 1 is captured in cycle n + 3, and the phasor ports answer one cycle after the index.
+  // A read in cycle n + 1 is captured in cycle n + 3, and the phasor ports answer two cycles after the index.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
@@ -479,6 +479,8 @@ module sequencer #(
   assign next_op_tag = phasor_backward ? {phasor_bank, phasor_pair} : {1'b0, phasor_focus};
 
   // Address each lane's element phasor
+  // The index leaves with the issue, a cycle ahead of the operation, because the element unit registers the
+  // phase before its sine tables.
   generate
     for (lane_number = 0; lane_number < LANES; lane_number = lane_number + 1) begin : g_phasor_index
       localparam integer FIRST_INDEX = (8 * lane_number) / LANES;
@@ -488,7 +490,7 @@ module sequencer #(
         if (!rst_n) begin
           element_phasor_index[lane_number*6 +: 6] <= 6'd0;
         end else begin
-          element_phasor_index[lane_number*6 +: 6] <= {FIRST + stage_bank, stage_pair, stage_half};
+          element_phasor_index[lane_number*6 +: 6] <= {FIRST + bank_count, pair_count, issue_half};
         end
       end
     end
@@ -678,30 +680,37 @@ module sequencer #(
   // A host read of PHASE holds the copy for eight cycles, because regs takes the phase from the same read port.
   assign phase_read = bus_valid && !bus_write && bus_page == 10'h101;
   assign apply_start = cmd_apply | (solve_state == SOLVE_APPLY && !apply_active);
-  assign apply_step = apply_active & ~apply_wait & ~phase_read & (apply_hold == 4'd0);
-  assign read_element = apply_step ? apply_index : host_element_index;
+  assign apply_step = apply_active & ~phase_read & (apply_hold == 4'd0);
+
+  // Register the phase read index
+  // The element unit's read multiplexer and the register read multiplexer behind it then start from this
+  // register and not from the bus decode. The phase answers in the cycle after the index, so the first read of
+  // an APPLY comes two cycles after the command, once an INIT in the same write has cleared the phases.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_element <= 6'd0;
+    end else begin
+      read_element <= apply_step ? apply_index : host_element_index;
+    end
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       apply_active <= 1'b0;
-      apply_wait <= 1'b0;
       apply_index <= 6'd0;
       apply_hold <= 4'd0;
+      apply_fetch <= 1'b0;
       apply_write <= 1'b0;
       apply_channel <= 6'd0;
       apply_phase <= 10'd0;
     end else begin
       if (apply_start) begin
         apply_active <= 1'b1;
-        apply_wait <= 1'b1;
         apply_index <= 6'd0;
-      end else if (apply_active) begin
-        apply_wait <= 1'b0;
-        if (apply_step) begin
-          apply_index <= apply_index + 6'd1;
-          if (apply_index == 6'd63) begin
-            apply_active <= 1'b0;
-          end
+      end else if (apply_step) begin
+        apply_index <= apply_index + 6'd1;
+        if (apply_index == 6'd63) begin
+          apply_active <= 1'b0;
         end
       end
       if (phase_read) begin
@@ -709,16 +718,17 @@ module sequencer #(
       end else if (apply_hold != 4'd0) begin
         apply_hold <= apply_hold - 4'd1;
       end
-      apply_write <= apply_step;
-      if (apply_step) begin
-        apply_channel <= apply_index;
+      apply_fetch <= apply_step;
+      apply_write <= apply_fetch;
+      if (apply_fetch) begin
+        apply_channel <= read_element;
         apply_phase <= element_phase;
       end
     end
   end
 
   // Share the shadow write port
-  assign shadow_busy = apply_active | apply_write;
+  assign shadow_busy = apply_active | apply_fetch | apply_write;
   assign write_enable = apply_write | (shadow_write & ~shadow_busy);
   assign write_channel = apply_write ? apply_channel : shadow_channel;
   assign write_phase = apply_write ? apply_phase : shadow_phase;
