@@ -51,8 +51,8 @@ $(FLOW_OUT)/2_2_scan.key: $(FLOW_OUT)/2_1_floorplan.odb flow/scan.tcl $(FLOW_COM
 $(FLOW_OUT)/2_2_scan.odb: $(FLOW_OUT)/2_2_scan.key
 	$(call flow_stage,scan,$(OPENROAD) flow/scan.tcl)
 
-$(FLOW_OUT)/2_3_grid.key: $(FLOW_OUT)/2_2_scan.odb flow/pdn.tcl $(FLOW_COMMON) FORCE
-	$(call flow_key,$(FLOW_OUT)/2_2_scan.odb flow/pdn.tcl $(FLOW_COMMON))
+$(FLOW_OUT)/2_3_grid.key: $(FLOW_OUT)/2_2_scan.odb flow/pdn.tcl flow/pad_joins.tcl $(FLOW_COMMON) FORCE
+	$(call flow_key,$(FLOW_OUT)/2_2_scan.odb flow/pdn.tcl flow/pad_joins.tcl $(FLOW_COMMON))
 $(FLOW_OUT)/2_3_grid.odb: $(FLOW_OUT)/2_3_grid.key
 	$(call flow_stage,grid,$(OPENROAD) flow/pdn.tcl)
 
@@ -121,8 +121,8 @@ $(FLOW_OUT)/5_4_antenna.key: $(FLOW_OUT)/5_3_hold.odb flow/antenna.tcl $(FLOW_CO
 $(FLOW_OUT)/5_4_antenna.odb: $(FLOW_OUT)/5_4_antenna.key
 	$(call flow_stage,antenna,$(OPENROAD) flow/antenna.tcl)
 
-$(FLOW_OUT)/6_final.key: $(FLOW_OUT)/5_4_antenna.odb flow/finish.tcl flow/pad_joins.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
-	$(call flow_key,$(FLOW_OUT)/5_4_antenna.odb flow/finish.tcl flow/pad_joins.tcl $(FLOW_COMMON) $(FLOW_SDC))
+$(FLOW_OUT)/6_final.key: $(FLOW_OUT)/5_4_antenna.odb flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+	$(call flow_key,$(FLOW_OUT)/5_4_antenna.odb flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC))
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/6_final.key
 	$(call flow_stage,finish,$(OPENROAD) flow/finish.tcl)
 
@@ -198,7 +198,7 @@ early: $(FLOW_OUT)/3_1_global.odb
 # Run every check of continuous integration and count the steps
 # The layout negatives here need no more than the global-placement database.
 CI_STEPS := model mutants ci-flow early ci-scan four-state four-state-negative check-utilization-negative \
-  check-keep-out-negative check-channel-spread-negative
+  check-keep-out-negative check-channel-spread-negative check-power-sources check-power-sources-negative
 
 ci:
 	@passed=0; failed=0; \
@@ -218,7 +218,7 @@ include $(sort $(wildcard mk/*.mk))
 # runs whatever failed before it, and the target fails if any step did.
 SIGNOFF_OUT := build/signoff/bhangradrum
 FINAL_NETLIST := $(FLOW_OUT)/6_final.v
-OWN_CHECKS := check-final-floorplan check-layout check-power scan-shift-final four-state-final
+OWN_CHECKS := check-final-floorplan check-power-sources check-layout check-power scan-shift-final four-state-final
 
 .PHONY: check-final-floorplan scan-shift-final four-state-final
 
@@ -243,8 +243,10 @@ signoff: $(FLOW_OUT)/6_final.gds
 	exit $$status
 
 # Small layout picture of a stage for the documents
+# The routed chip's picture is made from the final database: make picture PICTURE_STAGE=6_final PICTURE_NAME=chip
 PICTURE_STAGE ?= 3_place
+PICTURE_NAME ?= placement
 picture: $(FLOW_OUT)/$(PICTURE_STAGE).odb
 	PICTURE_STAGE=$(PICTURE_STAGE) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 	mkdir -p doc/images
-	cp $(FLOW_OUT)/$(PICTURE_STAGE).png doc/images/placement.png
+	cp $(FLOW_OUT)/$(PICTURE_STAGE).png doc/images/$(PICTURE_NAME).png

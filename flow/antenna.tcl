@@ -16,9 +16,11 @@ set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 unset_dont_touch [get_nets {ch_out* stat_* spi_miso}]
 set violations [check_antennas -report_file $reports/antenna_round0.rpt]
 puts "antenna: $violations nets in violation after detailed routing"
-for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
+# From the second round on, a net that is still left gets diodes for a 20% lower ratio. One net of the first
+# routed build kept a ratio of 292.6 through the second and third rounds of one diode each.
+for {set round 1} {$violations > 0 && $round <= 5} {incr round} {
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin [expr {$round > 1 ? 20 : 0}]
   filler_placement $fillers
   check_placement -verbose
   global_connect

@@ -23,6 +23,23 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_pins] macro clock pins held off the tree"
 
+# Take the channel output registers off the tree
+# They get a branch of their own on each side of the core after the tree is built. The builder's upper levels
+# reached the slices behind the south macro row over 1.1 mm of wire, and those registers arrived up to 0.79 ns
+# after the mean of the port registers at the slow corner.
+set port_pins {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_core\.u_channel\.g_slice\\?\[\d+\\?\]\.u_slice\.out_q_reg$} [$inst getName]]} {
+    set pin [$inst findITerm CLK]
+    lappend port_pins [list $inst [[$pin getNet] getName]]
+    $pin disconnect
+  }
+}
+if {[llength $port_pins] != 64} {
+  error "cts: found [llength $port_pins] channel output registers, expected 64"
+}
+puts "cts: [llength $port_pins] channel output registers held off the tree"
+
 set known [known_cells]
 
 # Clone clock inverters next to their loads
@@ -161,6 +178,66 @@ insert_buffer -buffer_cell sg13g2_buf_16 -net [$root_net getName] -load_pins $le
   -location [list $centre_x $centre_y] -buffer_name clk_macro_trunk -net_name clk_macro_trunk
 set trunk [lindex [new_instances $before] 0]
 
+# Hang the channel output registers on four side branches
+# Each side's registers take leaf buffers of up to four, fed by a trunk buffer at the middle of the side. A
+# chain of buffers about 500 um apart joins each trunk to one buffer at the root, so that the root net, which
+# also drives the register tree and the macros, takes one more load only.
+set port_net ""
+set side_pins [dict create]
+set core [$block getCoreArea]
+foreach entry $port_pins {
+  lassign $entry inst net_name
+  set net [$block findNet $net_name]
+  if {$port_net eq ""} {
+    set port_net $net
+  } elseif {$net ne $port_net} {
+    error "cts: channel output registers came from more than one net ($net_name)"
+  }
+  set pin [$inst findITerm CLK]
+  $pin connect $net
+  lassign [$pin getAvgXY] found x y
+  set gaps [dict create west [expr {$x - [$core xMin]}] east [expr {[$core xMax] - $x}] \
+    south [expr {$y - [$core yMin]}] north [expr {[$core yMax] - $y}]]
+  set side [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
+  dict lappend side_pins $side $pin
+}
+puts "cts: channel output registers taken from [$port_net getName]"
+lassign [[$port_net getFirstOutput] getAvgXY] found root_x root_y
+set side_trunks [dict create]
+set first_hops {}
+dict for {side pins} $side_pins {
+  set before [known_cells]
+  buffer_clock_groups $port_net [split_by_location $pins 4] sg13g2_buf_8 clk_side_leaf
+  set leaves [new_instances $before]
+  set x 0.0
+  set y 0.0
+  foreach leaf $leaves {
+    lassign [[$leaf findITerm A] getAvgXY] found leaf_x leaf_y
+    set x [expr {$x + $leaf_x / double([llength $leaves])}]
+    set y [expr {$y + $leaf_y / double([llength $leaves])}]
+  }
+  set hops [expr {max(1, int(ceil((abs($x - $root_x) + abs($y - $root_y)) / (500.0 * $dbu))))}]
+  set loads [lmap leaf $leaves {sta::find_pin "[$leaf getName]/A"}]
+  for {set hop $hops} {$hop >= 1} {incr hop -1} {
+    set before [known_cells]
+    set fraction [expr {($hops - $hop) / double($hops)}]
+    set hop_x [expr {($x + ($root_x - $x) * $fraction) / $dbu}]
+    set hop_y [expr {($y + ($root_y - $y) * $fraction) / $dbu}]
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [$port_net getName] -load_pins $loads \
+      -location [list $hop_x $hop_y] -buffer_name clk_side_$side -net_name clk_side_$side
+    set buffer [lindex [new_instances $before] 0]
+    if {$hop == $hops} {
+      dict set side_trunks $side $buffer
+    }
+    set loads [list [sta::find_pin "[$buffer getName]/A"]]
+  }
+  lappend first_hops [lindex $loads 0]
+  puts "cts: $side side branch of [llength $pins] registers, [llength $leaves] leaf buffers, $hops buffers from the root"
+}
+insert_buffer -buffer_cell sg13g2_buf_16 -net [$port_net getName] -load_pins $first_hops \
+  -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]] \
+  -buffer_name clk_side_root -net_name clk_side_root
+
 # Legalize the tree
 adopt_new_cells $known
 detailed_placement -max_displacement {1000 300}
@@ -267,6 +344,39 @@ foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
     [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $best]
 }
 puts "cts: $gate_delays delay cells in front of the clock gates"
+
+# Balance the side branches against the registers
+# Delay cells go in front of each side's trunk buffer until its registers are within gate_balance of the
+# registers' mean arrival at the slow corner.
+set side_delays 0
+dict for {side trunk} $side_trunks {
+  for {set round 0} {$round < 4} {incr round} {
+    set register_mean [lindex [clock_arrivals] 0]
+    set arrivals [clock_sink_arrivals [[$trunk findITerm X] getNet]]
+    set side_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set gap [expr {$register_mean - $side_mean}]
+    puts [format "cts: %s side branch at %.3f ns, registers at %.3f ns" $side $side_mean $register_mean]
+    if {$gap <= $gate_balance} {
+      break
+    }
+    set best ""
+    dict for {cell delay} $delay_cells {
+      if {$best eq "" || abs($gap - $delay) < abs($gap - $best_delay)} {
+        set best $cell
+        set best_delay $delay
+      }
+    }
+    lassign [$trunk getLocation] x y
+    set before [known_cells]
+    insert_buffer -buffer_cell $best -net [[[$trunk findITerm A] getNet] getName] \
+      -load_pins [list [sta::find_pin "[$trunk getName]/A"]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 4}]] \
+      -buffer_name clk_side_delay -net_name clk_side_delay
+    incr side_delays
+    estimate_parasitics -placement
+  }
+}
+puts "cts: $side_delays delay cells in front of the side branches"
 adopt_by_location $known
 detailed_placement -max_displacement {1000 300}
 estimate_parasitics -placement

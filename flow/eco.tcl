@@ -21,102 +21,145 @@ source [file join $flow_dir rename_nets.tcl]
 # Extraction drops the router's patches from the database, so it reads a copy that is then thrown away. The
 # kit's rules are nominal. The slow corner takes their capacitance times 1.12 and the fast one times 0.88,
 # the spread that the sign-off applies.
-set spef [dict create slow $out/${to}_slow.spef fast $out/${to}_fast.spef]
-set extract [open $out/${to}_extract.tcl w]
-puts $extract "read_db $out/$from"
-puts $extract "source [file join $flow_dir rename_nets.tcl]"
-puts $extract "define_process_corner -ext_model_index 0 X"
-puts $extract "extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules"
-puts $extract "adjust_rc -cc_factor 1.12 -gndc_factor 1.12"
-puts $extract "write_spef [dict get $spef slow]"
-puts $extract "adjust_rc -cc_factor 0.88 -gndc_factor 0.88"
-puts $extract "write_spef [dict get $spef fast]"
-close $extract
-exec openroad -no_init -exit $out/${to}_extract.tcl > $out/${to}_extract.log 2>@1
-
-# Read the parasitics over a placement estimate
-# New and changed nets then take the placement estimate, where they otherwise get no wire at all, and the
-# repair once hung 1x buffers on 600 fF of routed wire. The fillers go first, since the estimate must see no
-# later change to the netlist before the repair starts.
-remove_fillers
-global_route -start_incremental
-estimate_parasitics -placement
-dict for {corner file} $spef {
-  read_spef -corner $corner $file
-}
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-
-# Note each cell's master and place
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set known [known_cells]
-
-# Repair the step
-# Long wires of the clock tree's upper levels reach leaf flops directly where the legalizer moved a buffer away
-# from its cluster. The 1x and 2x buffers are kept out, since their delay grows fastest with the wire that a
-# net really has. Shift mode keeps the functional bound on the asynchronous inputs, as in the tree's repair.
-set_dont_use [concat $dont_use sg13g2_buf_1 sg13g2_buf_2]
-if {$step eq "func"} {
-  repair_clock_nets
-  repair_design -slew_margin 5 -cap_margin 5
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100
-  repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -max_buffer_percent 5
-} else {
-  set_max_delay 16.0 -ignore_clock_latency -from [get_ports {trig ilock_n}] \
-    -to [get_pins {u_core.u_trig_sync.stage1_reg/D u_core.u_ilock_sync.stage1_reg/D}]
-  repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -max_buffer_percent 5
+proc extract_routed {database prefix} {
+  global flow_dir platform
+  set spef [dict create slow ${prefix}_slow.spef fast ${prefix}_fast.spef]
+  set extract [open ${prefix}_extract.tcl w]
+  puts $extract "read_db $database"
+  puts $extract "source [file join $flow_dir rename_nets.tcl]"
+  puts $extract "define_process_corner -ext_model_index 0 X"
+  puts $extract "extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules"
+  puts $extract "adjust_rc -cc_factor 1.12 -gndc_factor 1.12"
+  puts $extract "write_spef [dict get $spef slow]"
+  puts $extract "adjust_rc -cc_factor 0.88 -gndc_factor 0.88"
+  puts $extract "write_spef [dict get $spef fast]"
+  close $extract
+  exec openroad -no_init -exit ${prefix}_extract.tcl > ${prefix}_extract.log 2>@1
+  return $spef
 }
 
-# Legalize the new and changed cells alone
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+# Repair in rounds until the extraction is clean
+# Each round extracts the routed wires, repairs what they break, and routes the changes. A round's new nets
+# are costed from placement, so the next round's extraction can still find a miss on them.
+set rounds 3
+for {set round 1} {$round <= $rounds} {incr round} {
+  if {$round == 1} {
+    set database $out/$from
+  } else {
+    set database $out/${to}_round$round.odb
+    write_db $database
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] isCore]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-puts "eco: [llength $changed] cells added or changed"
+  set spef [extract_routed $database $out/${to}_round$round]
 
-# Drop the wires of every net that touches a new, changed or moved cell
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
+  # Read the parasitics over a placement estimate
+  # New and changed nets then take the placement estimate, where they otherwise get no wire at all, and the
+  # repair once hung 1x buffers on 600 fF of routed wire. The fillers go first, since the estimate must see no
+  # later change to the netlist before the repair starts.
+  remove_fillers
+  global_route -start_incremental
+  estimate_parasitics -placement
+  dict for {corner file} $spef {
+    read_spef -corner $corner $file
   }
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  puts [format "eco: round %d extraction: setup %s ns, hold %s ns, %d slew and %d capacitance pins over" \
+    $round [sta::format_time $setup 3] [sta::format_time $hold 3] $slews $caps]
+  if {$step eq "func"} {
+    set clean [expr {$slews == 0 && $caps == 0 && $hold >= 0.0 && $setup >= 0.0}]
+  } else {
+    set clean [expr {$hold >= 0.0}]
+  }
+  if {$round > 1 && $clean} {
+    global_route -end_incremental
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    break
+  }
+  if {$round == $rounds} {
+    puts "eco: $rounds rounds used, the last extraction's misses stay"
+    global_route -end_incremental
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    break
+  }
+
+  # Note each cell's master and place
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set known [known_cells]
+
+  # Repair the step
+  # Setup repair neither removes buffers nor swaps pins here. Either leaves a routed net whose wire misses a pin,
+  # and the incremental router then stops with GRT-0703, as it did in the first round of one trial.
+  # Long wires of the clock tree's upper levels reach leaf flops directly where the legalizer moved a buffer
+  # away from its cluster. The 1x and 2x buffers are kept out, since their delay grows fastest with the wire
+  # that a net really has. Shift mode keeps the functional bound on the asynchronous inputs, as in the tree's
+  # repair.
+  set_dont_use [concat $dont_use sg13g2_buf_1 sg13g2_buf_2]
+  if {$step eq "func"} {
+    repair_clock_nets
+    repair_design -slew_margin 5 -cap_margin 5
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_pin_swap
+    repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -max_buffer_percent 5
+  } else {
+    set_max_delay 16.0 -ignore_clock_latency -from [get_ports {trig ilock_n}] \
+      -to [get_pins {u_core.u_trig_sync.stage1_reg/D u_core.u_ilock_sync.stage1_reg/D}]
+    repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -max_buffer_percent 5
+  }
+
+  # Legalize the new and changed cells alone
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
     }
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] isCore]} {
+      $inst setPlacementStatus PLACED
+    }
   }
-}
-puts "eco: wires of [dict size $touched] nets dropped"
-global_route -end_incremental
+  puts "eco: round $round, [llength $changed] cells added or changed"
 
-# Route the changes
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-set violations [check_antennas -report_file $reports/eco_antenna.rpt]
-puts "eco: $violations nets in antenna violation"
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-check_placement -verbose
-global_connect
+  # Drop the wires of every net that touches a new, changed or moved cell
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: round $round, wires of [dict size $touched] nets dropped"
+  global_route -end_incremental
+
+  # Route the changes
+  detailed_route -output_drc $reports/eco_drc_$step$round.rpt -verbose 1
+  set violations [check_antennas -report_file $reports/eco_antenna_$step$round.rpt]
+  puts "eco: round $round, $violations nets in antenna violation"
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  check_placement -verbose
+  global_connect
+}
 
 write_stage $to

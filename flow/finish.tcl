@@ -4,9 +4,6 @@ load_stage 5_4_antenna.odb
 set reports $out/reports
 file mkdir $reports
 
-# Join the core supply pads at their own pins
-source [file join [file dirname [info script]] pad_joins.tcl]
-
 # Check the routed design
 check_placement -verbose
 global_connect

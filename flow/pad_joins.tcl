@@ -1,5 +1,5 @@
 # Core supply pad joins
-# The grid stage's stubs end 3 um inside each core supply pad. There the pads carry the VSS bus on TopMetal1
+# The pad stubs end 3 um inside each core supply pad. There the pads carry the VSS bus on TopMetal1
 # (2 to 20 um from the core edge), with the VDD bus behind it (TopMetal1 22 to 40 um, TopMetal2 23.5 to
 # 38.5 um, 7.5 um in from both ends of the pad). So every VDD stub end on TopMetal1 touched the VSS bus,
 # and no VDD stub reached its own pin. Each VDD stub is cut back to the pad edge, and each VDD pad is joined

@@ -210,6 +210,9 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# Join the core supply pads at their own pins
+source [file join [file dirname [info script]] pad_joins.tcl]
+
 # Check the grid of each supply net
 # Cells are not placed yet, so only the grid itself and the fixed pads and macros are judged here.
 foreach net_name {VDD VSS} {

@@ -64,6 +64,89 @@ foreach net [$block getNets] {
     incr trees
   }
 }
+# Bring each macro's pin cells to its pin edge
+# Global placement drew the read registers towards their loads and left the write data drivers up to 800 um
+# from the macros, so the data outputs saw 75 fF and the data inputs 0.53 ns of slew after routing. Each read
+# register is moved below its data output, and each input net from outside the bank gets a buffer at the pin,
+# shared by the two macros that face each other across the channel there. Rows start past the 20 um halo.
+set pin_reach [expr {round(24.0 * $dbu)}]
+set pin_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set pin_registers 0
+set pin_buffers 0
+set pin_clusters [dict create]
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] ne $sram_name} {
+    continue
+  }
+  set box [$macro getBBox]
+  set group [dict get $macro_group [$macro getName]]
+  set cell_y [expr {[$macro getOrient] eq "R0" ? [$box yMin] - $pin_reach : [$box yMax] + $pin_reach}]
+  foreach pin [$macro getITerms] {
+    set net [$pin getNet]
+    set name [[$pin getMTerm] getName]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lassign [$pin getAvgXY] found pin_x pin_y
+    if {[regexp {^A_DOUT\[} $name]} {
+      foreach load [$net getITerms] {
+        set register [$load getInst]
+        if {[$load isInputSignal] && [$register getGroup] eq $group && [regexp {^sg13g2_s?df} [[$register getMaster] getName]]} {
+          $register setLocation [expr {$pin_x - [[$register getMaster] getWidth] / 2}] $cell_y
+          $register setPlacementStatus PLACED
+          incr pin_registers
+        }
+      }
+    } elseif {[regexp {^A_(DIN\[|ADDR\[|MEN$|WEN$|REN$)} $name]} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getInst] getGroup] eq $group} {
+        continue
+      }
+      dict lappend pin_clusters [list [$net getName] $pin_x] [list $pin $cell_y $group]
+    }
+  }
+}
+dict for {key members} $pin_clusters {
+  lassign $key net_name pin_x
+  set net [$block findNet $net_name]
+  foreach member [lsort -integer -index 1 $members] {
+    lassign $member pin cell_y group
+    set last [expr {[info exists cluster] ? [lindex $cluster end] : ""}]
+    if {$last ne "" && abs($cell_y - [lindex $last 1]) < round(200.0 * $dbu)} {
+      lappend cluster $member
+      continue
+    }
+    if {[info exists cluster]} {
+      lappend clusters $cluster
+    }
+    set cluster [list $member]
+  }
+  lappend clusters $cluster
+  unset cluster
+  foreach cluster $clusters {
+    set y 0
+    foreach member $cluster {
+      set y [expr {$y + [lindex $member 1] / [llength $cluster]}]
+    }
+    set name pin_buffer_$pin_buffers
+    set buffer [odb::dbInst_create $block $pin_buffer_master $name]
+    $buffer setLocation [expr {int($pin_x - [$pin_buffer_master getWidth] / 2)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    [lindex $cluster 0 2] addInst $buffer
+    set output [odb::dbNet_create $block ${name}_out]
+    foreach member $cluster {
+      set pin [lindex $member 0]
+      $pin disconnect
+      $pin connect $output
+    }
+    [$buffer findITerm X] connect $output
+    [$buffer findITerm A] connect $net
+    incr pin_buffers
+  }
+  unset clusters
+}
+puts "place: $pin_registers read registers moved to their macro pins, $pin_buffers macro input buffers"
+
 global_connect
 adopt_by_location $known
 detailed_placement -max_displacement {1000 300}

@@ -149,16 +149,17 @@ names = ["scan_lockup_*"]
 reason = "scan lockup latches where a chain passes between clock branches, transparent while the clock is low"
 
 # Supply feeds
-# Each rail is fed only at its four core supply pads: VDD on each pad's TopMetal2 pin where the final stage joins
-# it, VSS where its stub meets the pad's TopMetal1 pin. The core supply pins that every I/O pad carries along the
-# pad ring are not fed.
+# Each rail is fed only at its four core supply pads: VDD on each pad's TopMetal2 pin where the grid stage joins
+# it, VSS where its stub meets the pad's TopMetal1 pin. The points are printed from the grid database by
+# flow/power_sources.tcl (make power-sources), and make check-power-sources compares them with this table.
+# The core supply pins that every I/O pad carries along the pad ring are not fed.
 [power]
-sources.VDD = [["TopMetal2", 289.00, 1579.00], ["TopMetal2", 1623.75, 2921.00], ["TopMetal2", 2921.00, 1612.00],
-  ["TopMetal2", 1586.75, 289.00]]
-sources.VSS = [["TopMetal2", 319.00, 1659.00], ["TopMetal1", 1703.00, 2891.00], ["TopMetal2", 2891.00, 1701.00],
-  ["TopMetal1", 1638.00, 319.00]]
+sources.VDD = [["TopMetal2", 289.00, 1554.25], ["TopMetal2", 1643.75, 2962.00], ["TopMetal2", 2962.00, 1636.00],
+  ["TopMetal2", 1603.75, 289.00]]
+sources.VSS = [["TopMetal2", 319.00, 1678.00], ["TopMetal1", 1725.00, 2932.00], ["TopMetal2", 2932.00, 1723.00],
+  ["TopMetal1", 1698.00, 319.00]]
 
 # Decks
-# The extra rules on the whole 3.2 mm die take over an hour. They are left out, as at a release of this size.
+# The extra rules on the whole 3.25 mm die take over an hour. They are left out, as at a release of this size.
 [decks]
 extra_rules = false
