@@ -1,0 +1,234 @@
+Bhangradrum-HFC integration notes
+=================================
+
+Bhangradrum-HFC is a 64-channel HIFU phase solver and burst driver on one IHP SG13G2 die of |die_width| um by
+|die_height| um. It has 100 pads, 25 on each side, with 78 signal pads and 22 supply pads. The core runs from
+1.2 V and the pad ring from 3.3 V. Every pad cell has a 70 um square bond pad on TopMetal2 outside it, towards
+the die edge. The registers, SPI frames and pin behaviour are given in the interface description
+("Bhangradrum-HFC interface"). This page gives what you need to place the die in a package and on a board.
+
+Pinout
+------
+
+Coordinates are in um from the south-west corner of the die. The pad centre is the centre of the pad cell and
+the bond centre is the centre of its bond pad. The index counts along each side from its south end (west and
+east sides) or its west end (north and south sides). The BIST column applies while the memory BIST runs, which
+it does in normal operation with ``test_mode`` low. In the test mode column, "unused" marks an output that follows
+its register and carries nothing that you need to compare.
+
+The table is generated from the final database by ``make pinout`` (``flow/pinout.py``), and ``make
+pinout-check`` fails when it no longer matches the database.
+
+.. include:: pinout.rst
+   :end-before: .. pads end
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 22 50
+
+   * - Net
+     - Nominal
+     - Range timed
+     - Pads
+   * - ``VDD``
+     - 1.2 V
+     - 1.08 V to 1.32 V
+     - 4, one at the centre of each side
+   * - ``VSS``
+     - 0 V
+     -
+     - 4, beside each ``VDD`` pad
+   * - ``IOVDD``
+     - 3.3 V
+     - 3.0 V to 3.6 V
+     - 7, two on the north, east and south sides and one on the west side
+   * - ``IOVSS``
+     - 0 V
+     -
+     - 7, beside each ``IOVDD`` pad
+
+You must bond every supply pad. The core grid is fed only from the four ``VDD`` and four ``VSS`` pads, through a
+ring around the core, and its drop and current density are analyzed with every one of them bonded. The pad cells
+abut, so their buses also carry all four nets around the pad ring.
+
+Power at the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+The workload is the solver iterating on a random-phase matrix while all 64 channels burst at a 3 MHz carrier. Its
+power comes from the activity of that simulation annotated on the final netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 18 32
+
+   * - Figure
+     - Value
+     - Source
+   * - Core power at the workload, typical corner
+     - TBD-release
+     - the release build's sign-off
+   * - Static drop at 1.25 times the workload, ``VDD`` and ``VSS``
+     - TBD-release
+     - ``make check-ir`` on the release build with its sign-off's power
+   * - Grid design basis
+     - 80 mW
+     - plan, section "Power grid"
+
+At the design basis, each core net carries 83 mA at 1.25 times peak power, or 21 mA through each core supply pad.
+A memory BIST draws about 8.4 mA in each macro under test (an estimate from the typical SRAM view), and it works
+on two macros at a time.
+
+The output pads draw their switching current from ``IOVDD``. With 10 pF on every channel and every channel
+toggling once per carrier period at 3 MHz, this is about 21 mW (6.3 mA), an estimate from the load alone.
+
+Timing at the pins
+------------------
+
+Every budget counts from the pin of its clock. The constraints of each mode are in the hand-off's SDC files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Pins
+     - Clock
+     - Requirement
+   * - ``clk``
+     -
+     - 100 MHz in use and during memory BIST, 25 MHz in test mode
+   * - ``ch_out[63:0]``, ``stat_*``
+     - ``clk`` rising
+     - Change between 2 ns and 12 ns after the edge, with 10 pF of board load. All 64 channels lie within 2 ns
+       of each other.
+   * - ``spi_sck``
+     -
+     - At most 25 MHz, with 1 ns of uncertainty
+   * - ``spi_mosi``, ``spi_cs_n``
+     - ``spi_sck`` rising
+     - Driven between 0 ns and 16 ns after an edge and sampled on the next edge
+   * - ``spi_miso``
+     - ``spi_sck`` rising
+     - Valid at most 20 ns after the edge that launches it, so you sample it on the next edge
+   * - ``trig``, ``ilock_n``, ``rst_n``
+     - none
+     - Asynchronous, each taken in by a two-stage synchronizer, with the minimum pulse lengths of the interface
+       description, section "Resets"
+
+A low level on ``ilock_n`` clears every channel output through an asynchronous clear, whether or not ``clk``
+runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Figure at the slow corner
+     - Budget
+     - Release build
+   * - Latest channel output after ``clk``
+     - 12 ns
+     - TBD-release
+   * - Spread of the 64 channel outputs
+     - 2 ns
+     - TBD-release
+   * - ``ilock_n`` to the last channel output
+     - 40 ns
+     - TBD-release
+
+These figures come from ``make check-channel-spread`` and ``make check-interlock`` on the release build, with the
+parasitics of its sign-off.
+
+Test
+----
+
+Scan
+~~~~
+
+The chip has four scan chains, which share their inputs with the SPI and trigger pins and their outputs with the
+first channel pad of each side.
+
+.. include:: pinout.rst
+   :start-after: .. chains start
+   :end-before: .. chains end
+
+To run a scan test:
+
+1. Hold ``ilock_n`` and ``rst_n`` high and set ``test_mode`` high. In test mode ``rst_n`` drives every
+   asynchronous reset directly, and the SPI logic runs on ``clk``.
+2. Run ``clk`` at 25 MHz.
+3. Set ``scan_en`` high to shift. The bit that you drive after rising edge ``n`` leaves its chain after rising
+   edge ``n + L``, where ``L`` is the chain's flip-flop count. Lockup latches add no edge.
+4. Set ``scan_en`` low for the capture cycles, which are timed at the same 25 MHz.
+
+Drive the scan inputs and ``scan_en`` at most 10 ns after a rising edge of ``clk``, and sample the scan outputs
+in the last 10 ns before the next rising edge.
+
+Memory BIST
+~~~~~~~~~~~
+
+The memory BIST runs in normal operation at 100 MHz. You start it by writing bit 5 of ``CTRL`` (``0x00000020``
+to address ``0x4001``) over SPI. ``stat_busy`` stays high while it runs, for about 41,000 cycles. Then
+``STATUS.BIST_DONE`` (bit 7) is set and ``STATUS.BIST_FAIL`` (bits 23:16) holds one fail bit for each bank. The
+BIST overwrites the whole matrix, so you must load it again afterwards.
+
+Keep-out for the analog group
+-----------------------------
+
+A 300 um square at the south-west corner of the core is kept free for a temperature sensor and a process monitor
+that will be placed later. On the die it spans x from |keepout_west| um to |keepout_east| um and y from
+|keepout_south| um to |keepout_north| um, as ``make pinout`` reads it from the database.
+
+The square holds no cells, macros, signal routing, core straps or fill, and every metal layer from Metal1 to
+TopMetal2 is obstructed in it. Only the wells of the cells along its edges reach into it, by less than 0.4 um.
+The core supply ring runs just outside its west and south edges. The first two pads of the west and south sides,
+next to it, are an ``IOVDD`` and ``IOVSS`` pair, so no signal pad faces the square.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views from the final database and the final stream of a finished build into
+``build/flow/handoff`` (``HANDOFF_OUT``). It builds no stage of the flow itself, so you run it after ``make
+flow-gds`` or ``make signoff``. It fails unless every file below exists and is not empty, and
+``manifest.txt`` lists each file with its size and checksum and says where the parasitics came from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Content
+   * - ``bhangradrum.gds``
+     - The sealed and filled stream that the sign-off checks
+   * - ``bhangradrum.lef``
+     - Abstract of the chip, with the bond pads as pins and every metal layer blocked elsewhere
+   * - ``bhangradrum.v``, ``bhangradrum_pg.v``
+     - Final netlist, without and with supply pins
+   * - ``bhangradrum_<corner>.lib``
+     - Timing model of the chip in ``func`` mode at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+       ``fast_1p32V_m40C``
+   * - ``bhangradrum_<corner>.spef``
+     - Parasitics at the same three corners
+   * - ``bhangradrum_<mode>.sdc``
+     - Constraints of ``func``, ``bist`` and ``shift`` as the timer reads them
+
+The parasitics are extracted with the kit's rules, with the capacitance scaled by 1.12 for the slow corner and
+0.88 for the fast one. When you give the sign-off's parasitics folder in ``CHECK_SPEF_DIR``, its files are taken
+instead. They hold the same extraction and state the corner's scale in their capacitance unit.
+
+Each timing model is written in an OpenROAD session of its own, because with several corners loaded the fast
+model takes the slow delays. The models cover the ``func`` mode only. The ``VDD`` and ``VSS`` pins of the
+abstract also list the core ring and straps, which the database holds as pins of those nets, so you bond only
+to the bond pads of the pinout. The netlists keep every physical cell (fill, decap, pad fillers, corners and bond
+pads). The kit has no Verilog model of ``bondpad_70x70``, so a simulation needs an empty module of that name
+with one ``inout pad``.
+
+Not signed off
+--------------
+
+.. TBD-release: the lead lists here the open items of the release build's sign-off.
+
+The release build is not signed off. These items remain open:
+
+- TBD-release
