@@ -196,11 +196,7 @@ foreach scenario $scenarios {
       -em_outfile $out/$scenario.$net_name.em.csv -voltage_file $out/$scenario.$net_name.voltage.csv
     if {![file exists $out/$net_name.sp]} {
       # Write the network once a net
-      # write_pg_spice stops with map::at on its sources section in this build, after the resistors and
-      # sinks are written. The reports read only the resistors and check that the sinks follow them.
-      if {[catch {write_pg_spice -net $net_name -vsrc $out/$net_name.vsrc $out/$net_name.sp} message]} {
-        puts "grid: write_pg_spice on $net_name stopped after the network: $message"
-      }
+      write_pg_spice -net $net_name -vsrc $out/$net_name.vsrc $out/$net_name.sp
     }
   }
 }

@@ -40,8 +40,9 @@ proc read_grid_database {} {
 }
 
 # Read the instance powers and scale them to the given core power
-# The table holds instance, master and power in watts, one instance a line after a header. Pads are left
-# out, since their drivers draw from the I/O supply.
+# The table holds instance, master and power in watts, one instance a line after a header. Pads take zero,
+# since their drivers draw from the I/O supply. A pad with no power at all stopped write_pg_spice with map::at
+# on its first supply pin.
 proc read_instance_powers {block table_file power_mw scale} {
   if {![file exists $table_file]} {
     fail "no power table $table_file"
@@ -73,6 +74,7 @@ proc read_instance_powers {block table_file power_mw scale} {
       fail "instance $name of $table_file is not in the database"
     }
     if {[[$inst getMaster] isPad]} {
+      lappend powers $inst 0.0
       continue
     }
     lappend powers $inst $power

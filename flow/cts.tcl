@@ -114,8 +114,9 @@ foreach name $tree_buffers {
 puts "cts: $stray stray registers buffered, $split nets over the fanout limit split"
 
 # Hang the macros on their own branch
-# Each column of four macros takes one leaf buffer (eight pins), fed by one trunk buffer at the centre of
-# the macro array from the net of the tree's root buffer.
+# Each pair of macros that face each other across a channel takes one leaf buffer (four pins), fed by one
+# trunk buffer at the centre of the macro array from the net of the tree's root buffer. With one leaf buffer for
+# each column of four, the clock pins saw 0.423 ns of slew at the fast corner (0.38 ns).
 set root_net ""
 foreach entry $macro_pins {
   lassign $entry inst pin_name net_name
@@ -129,12 +130,13 @@ foreach entry $macro_pins {
 }
 puts "cts: macro clock pins taken from [$root_net getName]"
 set core_centre [[$block getCoreArea] xCenter]
+set core_middle [[$block getCoreArea] yCenter]
 set column_pins [dict create]
 set column_boxes [dict create]
 foreach pin [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "name == A_CLK || name == A_BIST_CLK"] {
   set inst [[sta::sta_to_db_pin $pin] getInst]
   set box [$inst getBBox]
-  set column [expr {[$box xMin] < $core_centre ? "west" : "east"}]
+  set column [expr {[$box xMin] < $core_centre ? "west" : "east"}][expr {[$box yMin] < $core_middle ? "_south" : "_north"}]
   dict lappend column_pins $column $pin
   dict lappend column_boxes $column [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
@@ -143,7 +145,7 @@ set centre_x 0
 set centre_y 0
 dict for {column pins} $column_pins {
   if {[llength $pins] > 8} {
-    error "cts: [llength $pins] macro clock pins in the $column column, above the fanout limit"
+    error "cts: [llength $pins] macro clock pins at the $column pair, above the fanout limit"
   }
   set x_min 1e12
   set x_max -1e12
@@ -158,8 +160,8 @@ dict for {column pins} $column_pins {
   }
   set x [expr {($x_min + $x_max) / 2.0 / $dbu}]
   set y [expr {($y_min + $y_max) / 2.0 / $dbu}]
-  set centre_x [expr {$centre_x + $x / 2.0}]
-  set centre_y [expr {$centre_y + $y / 2.0}]
+  set centre_x [expr {$centre_x + $x / 4.0}]
+  set centre_y [expr {$centre_y + $y / 4.0}]
   set before [known_cells]
   insert_buffer -buffer_cell sg13g2_buf_16 -net [$root_net getName] -load_pins $pins \
     -location [list $x $y] -buffer_name clk_macro_$column -net_name clk_macro_$column
@@ -169,8 +171,8 @@ dict for {column pins} $column_pins {
     }
   }
 }
-if {[llength $leaf_buffers] != 2} {
-  error "cts: expected two macro leaf buffers, found [llength $leaf_buffers]"
+if {[llength $leaf_buffers] != 4} {
+  error "cts: expected four macro leaf buffers, found [llength $leaf_buffers]"
 }
 set leaf_inputs [lmap inst $leaf_buffers {sta::find_pin "[$inst getName]/A"}]
 set before [known_cells]

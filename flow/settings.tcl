@@ -160,6 +160,13 @@ proc read_constraints {{mode func} {files {}}} {
     error "constraints: [llength $warnings] warnings or errors while reading the $mode SDC"
   }
   puts "constraints: read the $mode SDC cleanly"
+
+  # Name the library's default limits
+  # Most output pins of the cell library carry no capacitance limit of their own, only the library's default,
+  # which the timer applies and the resizer does not. The bank read registers drove 370 fF of routed wire that
+  # repair_design found and left, and with these limits named it buffered them.
+  set_max_capacitance 0.3 [current_design]
+  set_max_transition 2.507 [current_design]
 }
 
 # Put new cells in the group of the cells that they serve
