@@ -67,14 +67,26 @@ foreach inst $macros {
 }
 set free_area [expr {[microns [$core dx]] * [microns [$core dy]] - $keepout_side * $keepout_side}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $free_area}]
-set text [format "%.1f%% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2), target %.0f%%" \
-  $utilization $cell_area $macro_area $free_area $utilization_target]
+
+# Hold each stage to the target less the growth still to come
+# The target holds for the final database. Placement's repairs, the clock tree, the routed repairs and the
+# antenna diodes add area after global placement, by about the points below: the first builds at this outline
+# read 49.5% after global placement, 51.3% after placement and 53.1% on the final database. Any other
+# database is held to the target itself.
+set growth [dict create 3_1_global 3.6 3_2_stitch 3.6 3_place 1.8]
+set stage [file rootname [file tail $design]]
+set expected [expr {$utilization_target - ([dict exists $growth $stage] ? [dict get $growth $stage] : 0.0)}]
+set text [format "%.1f%% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2), %.1f%% expected at this stage" \
+  $utilization $cell_area $macro_area $free_area $expected]
 if {$utilization_frozen} {
-  result [expr {abs($utilization - $utilization_target) <= 2.0}] utilization $text
+  result [expr {abs($utilization - $expected) <= 2.0}] utilization $text
 } else {
   puts "check: NOTE utilization: $text; the outline is not frozen yet, so it is not judged"
 }
-result [expr {[microns [$core dx]] == [microns [$core dy]]}] "square core" \
+
+# Square core within one row
+# Rows fill the core from its south edge, so its height is cut to whole rows of 3.78 um.
+result [expr {abs([microns [$core dx]] - [microns [$core dy]]) < 3.78}] "square core" \
   [format "%.2f x %.2f um" [microns [$core dx]] [microns [$core dy]]]
 
 # Keep-out clear of cells, rows and straps

@@ -24,11 +24,13 @@ foreach region [$block getRegions] {
 
 # Derate the layers
 # Metal2 and Metal3 carry the cell pins and their access, so most of their tracks are left to the detailed
-# router, which then spends less time on crowded Metal2.
+# router, which then spends less time on crowded Metal2. With the read registers and input buffers at the macro
+# pins, 0.5 on Metal3 and 0.15 above left 39 overflows at the ends of the upper channel's pin rows, mostly on
+# Metal5 and Metal3, at 22% usage overall.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 
 # Route
 global_route -congestion_iterations 20 -congestion_report_file $reports/grt_congestion.rpt -verbose
