@@ -106,36 +106,45 @@ foreach macro [$block getInsts] {
     }
   }
 }
+set pin_sources [dict create]
+dict for {key members} $pin_clusters {
+  foreach member $members {
+    dict set pin_sources [lindex $member 0] [lindex $key 0]
+  }
+}
 dict for {key members} $pin_clusters {
   lassign $key net_name pin_x
   set net [$block findNet $net_name]
+
+  # Split the net's pins at this x into groups that face each other across one channel
+  set groups {}
+  set group {}
   foreach member [lsort -integer -index 1 $members] {
-    lassign $member pin cell_y group
-    set last [expr {[info exists cluster] ? [lindex $cluster end] : ""}]
-    if {$last ne "" && abs($cell_y - [lindex $last 1]) < round(200.0 * $dbu)} {
-      lappend cluster $member
-      continue
+    if {[llength $group] && abs([lindex $member 1] - [lindex $group end 1]) >= round(200.0 * $dbu)} {
+      lappend groups $group
+      set group {}
     }
-    if {[info exists cluster]} {
-      lappend clusters $cluster
-    }
-    set cluster [list $member]
+    lappend group $member
   }
-  lappend clusters $cluster
-  unset cluster
-  foreach cluster $clusters {
+  lappend groups $group
+
+  # Drive each group from a buffer between its pins
+  foreach group $groups {
     set y 0
-    foreach member $cluster {
-      set y [expr {$y + [lindex $member 1] / [llength $cluster]}]
+    foreach member $group {
+      set y [expr {$y + [lindex $member 1] / [llength $group]}]
     }
     set name pin_buffer_$pin_buffers
     set buffer [odb::dbInst_create $block $pin_buffer_master $name]
     $buffer setLocation [expr {int($pin_x - [$pin_buffer_master getWidth] / 2)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
-    [lindex $cluster 0 2] addInst $buffer
+    [lindex $group 0 2] addInst $buffer
     set output [odb::dbNet_create $block ${name}_out]
-    foreach member $cluster {
+    foreach member $group {
       set pin [lindex $member 0]
+      if {[$pin getNet] ne $net} {
+        error "place: [[$pin getMTerm] getName] of a macro left net $net_name before its buffer"
+      }
       $pin disconnect
       $pin connect $output
     }
@@ -143,7 +152,15 @@ dict for {key members} $pin_clusters {
     [$buffer findITerm A] connect $net
     incr pin_buffers
   }
-  unset clusters
+}
+
+# Check that every buffered pin is still driven from its own net
+dict for {pin net_name} $pin_sources {
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match pin_buffer_* [[$driver getInst] getName]]
+      || [[[[$driver getInst] findITerm A] getNet] getName] ne $net_name} {
+    error "place: [[$pin getMTerm] getName] of [[$pin getInst] getName] is not buffered from $net_name"
+  }
 }
 puts "place: $pin_registers read registers moved to their macro pins, $pin_buffers macro input buffers"
 
