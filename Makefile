@@ -218,7 +218,8 @@ include $(sort $(wildcard mk/*.mk))
 # runs whatever failed before it, and the target fails if any step did.
 SIGNOFF_OUT := build/signoff/bhangradrum
 FINAL_NETLIST := $(FLOW_OUT)/6_final.v
-OWN_CHECKS := check-final-floorplan check-power-sources check-layout check-power scan-shift-final four-state-final
+OWN_CHECKS := check-final-floorplan check-power-sources check-layout check-power scan-shift-final four-state-final \
+  final-sim
 
 .PHONY: check-final-floorplan scan-shift-final four-state-final
 

@@ -130,3 +130,169 @@ pad lands on VSS.
    * - ``check-ir-pad-negative``
      - The database with every VSS wire and via that reaches into ``u_pad_vss_north`` removed
      - ``u_pad_vss_north`` not joined to the core ring
+
+Supply feed points
+------------------
+
+The sign-off analyzes the grid from the feed points that ``[power]`` of ``signoff/bhangradrum.toml`` lists, one
+on each core supply pad. ``make power-sources`` prints them from the grid database: ``VDD`` in the middle of the
+pad's TopMetal2 ``VDD`` bus where the grid stage joins it, and ``VSS`` 1 um inside the pad on its stub.
+``make check-power-sources`` compares them with the configuration within 0.01 um and fails on any other point,
+layer or count. CI runs it on the grid of its own build, and ``check-power-sources-negative`` shows it failing
+on a configuration whose north ``VDD`` point stayed at the previous outline
+(``tests/cases/power_sources_moved.toml``).
+
+Final netlist simulations
+-------------------------
+
+The requirements ask for three behaviours to be confirmed by simulation on the final netlist: memory BIST,
+interlock latency and a short burst with a register swap. ``make final-sim`` runs them on
+``$(FLOW_OUT)/6_final.v`` in Icarus Verilog, with the delays of the sign-off's extraction at the slow and the fast
+corner. The testbench ``tb/final_sim_tb.sv`` drives the chip at its pins alone, with ``clk`` at 100 MHz and SPI
+in mode 0 at 25 MHz, and it takes every figure that it checks from the interface description. The runner
+``checks/final_sim.py`` builds one simulation for each corner, runs three benches at a time and prints each
+run's progress and verdict. A run passes only when the bench ends with ``FINAL PASS`` and reports no failure.
+A missing file, a compile error, a crash or a run of more than an hour is a failure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 48 38
+
+   * - Run
+     - Stimulus
+     - Passes when
+   * - ``bist``
+     - ``BIST`` command, then a wait for ``stat_busy`` to fall
+     - ``BIST_DONE`` is set and ``BIST_FAIL`` is 0 within 82,000 cycles
+   * - ``bist-fault``
+     - The same, with bit 37 of bank 5's macro read data inverted on every read
+     - ``BIST_FAIL`` names bank 5 and no other bank
+   * - ``interlock``
+     - Every channel at phase 0 and duty 255, so that all 64 pads are high together in a burst. ``ilock_n``
+       falls six times, at 0.2 ns to 9.6 ns after a ``clk`` edge, in carrier periods 1 to 10 of the burst, for
+       5 ns to 250 ns.
+     - Every ``ch_out`` pad is low 40 ns after each fall and stays low while ``FAULT`` is set. ``STATUS.FAULT``
+       and ``stat_fault`` are set, ``stat_burst`` is low, and ``FAULT_CLEAR`` clears the fault.
+   * - ``swap``
+     - Set A made active between bursts. A burst of 300 carrier periods, during which set B is written to all 64
+       shadow registers and ``SWAP`` is issued, then a burst of 16 periods.
+     - Every cycle of the first burst follows the pulse rule with set A at every channel, and every cycle of the
+       second with set B. ``SWAP_PENDING`` is set during the first burst and clear after it.
+
+The bench samples the channel pads 1 ns after each rising edge of ``clk``, which sees the values that the edge
+before launched, because the outputs change between 2 ns and 12 ns after an edge. The specification gives the
+latency from the burst to the outputs only as fixed, so the bench searches for the one latency at which a whole
+burst matches the pulse rule, counting two cycles on each side that must be low.
+
+Delays
+~~~~~~
+
+The runner writes one SDF for each corner with OpenROAD. It reads the final database, the corner's Liberty of
+cells, pads and SRAM, the mission constraints (10 pF on every output, clocks propagated) and the sign-off's SPEF
+from ``CHECK_SPEF_DIR``, and it switches on the timer's clear arcs, without which the SDF gives no delay from a
+register's reset to its output. Icarus's own ``$sdf_annotate`` looks every name up by a linear search of the flat
+netlist's top scope, and it had read 15,000 of the 960,000 lines of the slow SDF after eight minutes. The kit's
+cell models also stop Icarus with edge-sensitive ``ifnone`` paths. The runner therefore reads the SDF itself and
+writes the delays into run-time copies of the kit's models and of the netlist:
+
+- Each timing arc of a cell, pad or macro model is one unconditional path, whose rise and fall delays are
+  parameters that the annotated netlist sets on every instance. Where the SDF gives an arc both with and without
+  conditions, the unconditional arc is used, and an arc given only with conditions takes the latest or
+  earliest of them.
+- The delay of the wire into a pin is added to every arc from that pin. A pin that a flip-flop, latch or clock
+  gate samples gets a buffer with the wire's delay, in place of the kit's delayed copy for timing checks, so a
+  register samples its data and its clock as late as they arrive.
+- The slow corner takes the late value of each SDF triple, and of a wire's rise and fall delays, and the fast
+  corner the early one.
+- The macro's Liberty times ``A_CLK`` alone, so its BIST clock takes the same arc. The 64 read data arcs become
+  one, at the latest or earliest of them.
+- The wires between the chip's ports and its pad cells are left out, because their delay models the board's
+  driver. Wires into pins that start no arc and sample nothing in the models are also left out, and the runner
+  prints their count and the largest of them (112 wires, at most 0.078 ns, all into the macros' inputs).
+
+The models have no timing checks, so a setup or hold violation does not show as an unknown value. The sign-off's
+timing covers setup and hold, with the uncertainty and the 5% variation that the simulation leaves out.
+
+``make final-sim-rtl`` runs the same benches on the RTL of ``design.json``. The kit cells that the RTL
+instantiates get 50 ps from clock to output there, because a kit flip-flop without delay changes its output in
+the same step as its clock edge and races the RTL registers that sample it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Variable
+     - Use
+   * - ``FLOW_OUT``
+     - Folder of ``6_final.v`` and ``6_final.odb``, by default ``build/flow``
+   * - ``CHECK_SPEF_DIR``
+     - Folder of the sign-off's ``slow_1p08V_125C.spef`` and ``fast_1p32V_m40C.spef``
+   * - ``FINAL_SIM_OUT``
+     - Folder for the SDF, the model and netlist copies, the simulations and their logs, by default
+       ``$(FLOW_OUT)/final_sim``
+   * - ``FINAL_SIM_CORNERS``, ``FINAL_SIM_JOBS``
+     - Corners to run, by default ``slow fast``, and the number of runs and OpenROAD threads at a time, by
+       default 3
+
+The targets build nothing of the flow, so run them once the final stage has written its database and netlist.
+
+Results
+~~~~~~~
+
+The figures below come from ``make final-sim``, ``make final-sim-rtl`` and ``make final-sim-negative`` on the
+final netlist, database and sign-off SPEF of the clean-checkout build of commit ``4ea3b15`` (run record "Repair
+on the routed wires and the first clean-checkout builds"), with three runs at a time on a shared machine. Writing
+each corner's SDF took about 22 s, annotating and compiling each netlist about a minute, and ``make final-sim``
+took 15 minutes in all. Every run passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Run
+     - Slow corner
+     - Fast corner
+     - RTL
+   * - ``bist``
+     - 40,960 cycles, no bank failing, 339 s
+     - 40,960 cycles, no bank failing, 380 s
+     - 40,960 cycles, no bank failing, 7 s
+   * - ``bist-fault``
+     - bank 5 alone failing (``STATUS`` 0x00200080), 348 s
+     - bank 5 alone failing, 358 s
+     - bank 5 alone failing, 8 s
+   * - ``interlock``
+     - all 64 channels low 12.99 ns after the fall at every trip, 115 s
+     - 5.09 ns, 148 s
+     - 0 ns, 4 s
+   * - ``swap``
+     - 10,001 cycles on set A and 534 on set B, both matching at every channel, 361 s
+     - the same, 258 s
+     - the same, 12 s
+
+The simulated interlock latency at the slow corner lies below the 13.9 ns of ``make check-interlock``, which adds
+the 5% variation. ``final-sim-interlock-negative`` failed as expected at the first trip, with every channel still
+high 40 ns after ``ilock_n`` fell (62 s), and ``final-sim-swap-negative`` failed at cycle 8,546 of the first
+burst, the first cycle after the ``SWAP`` command at which sets A and B differ (317 s).
+
+Failing cases
+~~~~~~~~~~~~~
+
+The ``bist-fault`` run is the failing case of the BIST check, since it passes only when the sequencer reports
+the injected fault in the right bank. ``make final-sim-negative`` runs the other two benches at the slow corner
+on a bad input and passes only when the bench reports the failure expected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Make target
+     - Bad input
+     - Expected verdict
+   * - ``final-sim-interlock-negative``
+     - ``tests/cases/final_sim_ilock_slow_pad.sdf``, read after the corner's SDF, sets the ``ilock_n`` input
+       pad to 35 ns
+     - channels still high 40 ns after ``ilock_n`` falls
+   * - ``final-sim-swap-negative``
+     - The swap bench expects set B from the ``SWAP`` command on, in the middle of the first burst
+     - no latency at which the first burst matches

@@ -1,0 +1,29 @@
+# Final netlist simulations
+
+# The runs read $(FLOW_OUT)/6_final.v, its database and the sign-off's parasitics in CHECK_SPEF_DIR, and build
+# nothing of the flow, so run them after the final stage.
+FINAL_SIM_OUT ?= $(FLOW_OUT)/final_sim
+FINAL_SIM_CORNERS ?= slow fast
+FINAL_SIM_JOBS ?= 3
+FINAL_SIM := FLOW_OUT=$(FLOW_OUT) FINAL_SIM_OUT=$(FINAL_SIM_OUT) CHECK_SPEF_DIR=$(CHECK_SPEF_DIR) \
+  python3 checks/final_sim.py --jobs $(FINAL_SIM_JOBS)
+
+.PHONY: final-sim final-sim-rtl final-sim-negative final-sim-interlock-negative final-sim-swap-negative
+
+# Run BIST with and without a read fault, the interlock and a register swap at each corner
+final-sim:
+	$(FINAL_SIM) --corners "$(FINAL_SIM_CORNERS)"
+
+# Run the same benches on the RTL
+final-sim-rtl:
+	$(FINAL_SIM) --rtl
+
+# Slow the ilock_n pad by 35 ns and expect channels still high at 40 ns
+final-sim-interlock-negative:
+	$(FINAL_SIM) --negative interlock
+
+# Expect the swapped settings right after the SWAP command, in the middle of a burst
+final-sim-swap-negative:
+	$(FINAL_SIM) --negative swap
+
+final-sim-negative: final-sim-interlock-negative final-sim-swap-negative
