@@ -214,6 +214,7 @@ ci:
 include $(sort $(wildcard mk/*.mk))
 
 # Whole sign-off
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 # The command runs first, then the project's own checks on the same final database and netlist. Every step
 # runs whatever failed before it, and the target fails if any step did.
 SIGNOFF_OUT := build/signoff/bhangradrum
@@ -236,7 +237,7 @@ four-state-final: $(FLOW_OUT)/6_final.odb
 
 signoff: $(FLOW_OUT)/6_final.gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_OUT) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_OUT) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics $(MAKE) --no-print-directory $$check \
 	    || { status=1; echo "signoff: $$check FAILED"; }; \
