@@ -59,7 +59,9 @@ run that covers it. Rows S1 to S3 come from a second reading of the plan and the
      - ``ilock_n`` clears the 64 channel output registers asynchronously in every mode, with a synchronous
        release. The tester holds ``ilock_n`` high in test mode.
      - The bench's ``interlock`` run at 24 phases (passes on RTL). The own interlock check on the routed chip
-       with extracted parasitics: 20.0 ns from the pin to the last channel pad at the slow corner.
+       with extracted parasitics: 13.9 ns from the pin to the last channel pad at the slow corner (clean build of
+       commit ``4ea3b15``). ``make final-sim`` on that build's routed netlist with extracted delays: every
+       channel pad low 12.99 ns after ``ilock_n`` falls at the slow corner, 5.09 ns at the fast one.
    * - R6
      - A reset synchronizer on ``spi_sck`` uses the first two SCK edges of the first frame after reset, so the
        command is read two bits late.
@@ -79,8 +81,9 @@ run that covers it. Rows S1 to S3 come from a second reading of the plan and the
        in test mode is never checked.
      - medium
      - ``shift`` holds only ``test_mode`` = 1 and leaves ``scan_en`` free.
-     - Sign-off timing in ``shift`` at every corner: setup passes, and hold misses by 0.043 ns on 2 of 24,662
-       endpoints at the fast corner (listed in ``signoff/pending``).
+     - Sign-off timing in ``shift`` at every corner: in the clean build of commit ``4ea3b15`` setup passes and
+       hold passes with +0.051 ns at the fast corner. A trial at the current outline missed hold by 0.006 ns on
+       1 of 24,662 endpoints (listed in ``signoff/pending``).
    * - R9
      - The channel and status outputs' minimum of -2 ns makes a 2 ns hold check, and the fast corner gives only
        about 1.6 ns from the register clock.

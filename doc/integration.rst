@@ -68,11 +68,11 @@ power comes from the activity of that simulation annotated on the final netlist.
      - Value
      - Source
    * - Core power at the workload, typical corner
-     - TBD-release
-     - the release build's sign-off
+     - 50.8 mW
+     - sign-off of the clean build of commit ``4ea3b15``
    * - Static drop at 1.25 times the workload, ``VDD`` and ``VSS``
-     - TBD-release
-     - ``make check-ir`` on the release build with its sign-off's power
+     - 0.24% and 0.27%
+     - ``make check-ir`` on the clean build of commit ``4ea3b15`` with its sign-off's power
    * - Grid design basis
      - 80 mW
      - plan, section "Power grid"
@@ -126,19 +126,20 @@ runs.
 
    * - Figure at the slow corner
      - Budget
-     - Release build
+     - Clean build of ``4ea3b15``
    * - Latest channel output after ``clk``
      - 12 ns
-     - TBD-release
+     - 8.750 ns
    * - Spread of the 64 channel outputs
      - 2 ns
-     - TBD-release
+     - 1.160 ns
    * - ``ilock_n`` to the last channel output
      - 40 ns
-     - TBD-release
+     - 13.9 ns
 
-These figures come from ``make check-channel-spread`` and ``make check-interlock`` on the release build, with the
-parasitics of its sign-off.
+These figures come from ``make check-channel-spread`` and ``make check-interlock`` on the clean build of commit
+``4ea3b15``, with the parasitics of its sign-off. That build had the previous outline (3,210 um die), and the
+figures of the current outline are given in the README once its clean build has been signed off.
 
 Test
 ----
@@ -227,8 +228,5 @@ with one ``inout pad``.
 Not signed off
 --------------
 
-.. TBD-release: the lead lists here the open items of the release build's sign-off.
-
-The release build is not signed off. These items remain open:
-
-- TBD-release
+The chip is not signed off. The README lists every open item with its figure and cause, and
+``signoff/pending`` holds the same items for the sign-off.

@@ -158,6 +158,38 @@ Runs
      - 0
      - 0
      - 1,127,149
+   * - Trial at the new outline (old RTL), global route
+     - global route
+     - +0.074
+     - 0.000
+     - -0.675
+     - 0
+     - not run
+     - not reported
+   * - Trial at the new outline (old RTL), sign-off
+     - sign-off
+     - met
+     - 0.000
+     - -0.006 (shift)
+     - 0
+     - 3 (M3Fil.h)
+     - 1,129,185
+   * - Clean build of ``a6ce7c0``, placement
+     - placement
+     - +0.220
+     - 0.000
+     - not reported
+     - not run
+     - not run
+     - 1,021,941
+   * - Clean build of ``a6ce7c0``, global route (not finished)
+     - global route
+     - +0.144
+     - 0.000
+     - -1.151
+     - 0
+     - not run
+     - not reported
 
 WNS and TNS are setup at the slow corner and hold is at the fast corner, with ideal clocks before the tree and
 propagated clocks after it, on placement parasitics unless the row says otherwise. Overflow is the global
@@ -165,6 +197,6 @@ router's total after one pass, or after its iterations where the row says so.
 The records are "First synthesis and the choice of LANES", "Placement at LANES = 2", "Placement at LANES = 1",
 "Chip select into the core clock", "Chip select kept in the SPI clock", "Clock tree and the floorplan for
 routing", "First pass to global route", "Single-rectangle regions and the focus unit's long paths" and "RTL
-freeze, routing and the first whole sign-off" and "Repair on the routed wires and the first clean-checkout
-builds". The sign-off rows gives the sign-off's own figures with
+freeze, routing and the first whole sign-off", "Repair on the routed wires and the first clean-checkout
+builds" and "Closure at the final outline". The sign-off rows gives the sign-off's own figures with
 extracted parasitics at every corner, and the sign-off's figures are also in ``runs/signoff.csv``.
