@@ -38,29 +38,6 @@ proc extract_routed {database prefix} {
   return $spef
 }
 
-# Count the slew and capacitance misses
-# The output pads' outer pins drive the 10 pF board load, which lies beyond their own limits and which nothing in
-# the core can change, so they are left out of the count.
-proc electrical_misses {report} {
-  report_check_types -max_slew -max_capacitance -violators -digits 3 > $report
-  set channel [open $report]
-  set section ""
-  set counts [dict create slew 0 capacitance 0]
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^max (slew|capacitance)} $line -> kind]} {
-      set section $kind
-    } elseif {[regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> pin] && ![string match */pad $pin]} {
-      if {$section eq ""} {
-        close $channel
-        error "eco: a violation outside any section of $report"
-      }
-      dict incr counts $section
-    }
-  }
-  close $channel
-  return [list [dict get $counts slew] [dict get $counts capacitance]]
-}
-
 # Repair in rounds until the extraction is clean
 # Each round extracts the routed wires, repairs what they break, and routes the changes. A round's new nets
 # are costed from placement, so the next round's extraction can still find a miss on them.
@@ -86,9 +63,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
-  lassign [electrical_misses $reports/eco_electrical_$step$round.rpt] slews caps
-  puts [format "eco: round %d extraction: setup %s ns, hold %s ns, %d slew and %d capacitance pins over, pads left out" \
-    $round [sta::format_time $setup 3] [sta::format_time $hold 3] $slews $caps]
+  lassign [electrical_misses $reports/eco_electrical_$step$round.rpt] slews caps ports
+  puts [format "eco: round %d extraction: setup %s ns, hold %s ns, %d slew and %d capacitance pins over, pads and %d port misses left out" \
+    $round [sta::format_time $setup 3] [sta::format_time $hold 3] $slews $caps $ports]
   if {$step eq "func"} {
     set clean [expr {$slews == 0 && $caps == 0 && $hold >= 0.0 && $setup >= 0.0}]
   } else {

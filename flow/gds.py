@@ -38,11 +38,14 @@ FRONT_END = [(1, 0), (1, FILLER), (1, NOFILL), (5, 0), (5, FILLER), (5, NOFILL),
 # the pin-access stubs in the rows. On the frozen chip's routed database, fixed grids at 3.8 and 1.5 um gave
 # Metal2 32.57% over the die and 22.45% in the centre band's worst 800 um window (35% and 25% asked). These
 # local passes at the 0.42 um space of M2Fil.c give 40.91% (sign-off DRC) and at least 35.6% in every window.
+# Metal3 takes the same passes: its fixed grids left Metal3 fill under 25% (M3Fil.h) in three 800 um windows over
+# the centre band of a trial at the final outline, where the horizontal routing is densest.
 METAL_FILL = {
     "Metal1": [("die", 3.0, 3.0, 4.2, 4.2, 0.6), ("rows", 3.0, 2.2, 3.6, 3.78, 0.5), ("die", 1.0, 1.0, 1.5, 1.5, 0.5)],
     "Metal2": [("local", 3.0, 3.0, 3.42, 3.42, 0.42), ("local", 1.0, 3.0, 1.42, 3.42, 0.42),
                ("local", 3.0, 1.0, 3.42, 1.42, 0.42), ("local", 1.0, 1.0, 1.42, 1.42, 0.42)],
-    "Metal3": [("die", 3.0, 3.0, 4.2, 4.2, 0.8), ("die", 1.0, 1.0, 1.5, 1.5, 0.6)],
+    "Metal3": [("local", 3.0, 3.0, 3.42, 3.42, 0.42), ("local", 1.0, 3.0, 1.42, 3.42, 0.42),
+               ("local", 3.0, 1.0, 3.42, 1.42, 0.42), ("local", 1.0, 1.0, 1.42, 1.42, 0.42)],
     "Metal4": [("die", 3.0, 3.0, 4.2, 4.2, 0.8), ("die", 1.0, 1.0, 1.5, 1.5, 0.6)],
     "Metal5": [("die", 3.0, 3.0, 4.2, 4.2, 0.8), ("die", 1.0, 1.0, 1.5, 1.5, 0.6)],
     "TopMetal1": [("die", 5.0, 10.0, 8.2, 13.2, 3.2)],

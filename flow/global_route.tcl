@@ -49,6 +49,23 @@ global_route -start_incremental
 detailed_placement -max_displacement {1000 300}
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
 
+# Repair what the new routes broke
+# Legalization and each incremental route move wires, and one stage ended with the bank read registers on
+# 0.49 pF of estimated wire after its repair had reported none left. Up to three more rounds follow, until the
+# estimate is clean.
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -global_routing
+  lassign [electrical_misses $reports/grt_electrical_$round.rpt] slews caps ports
+  puts "grt: round $round, $slews slew and $caps capacitance pins over, $ports port misses left out"
+  if {$slews == 0 && $caps == 0} {
+    break
+  }
+  repair_design -slew_margin 10 -cap_margin 10
+  global_route -start_incremental
+  detailed_placement -max_displacement {1000 300}
+  global_route -end_incremental
+}
+
 # Repair antennas
 # The margin covers the detailed router's longer wires. A diode can't join a dont_touch net.
 unset_dont_touch [get_nets {ch_out* stat_* spi_miso}]
@@ -62,6 +79,8 @@ set summary [open $reports/grt_summary.txt w]
 puts $summary "setup WNS (slow) [sta::format_time [sta::worst_slack_cmd max] 3] ns"
 puts $summary "setup TNS (slow) [sta::format_time [sta::total_negative_slack_cmd max] 3] ns"
 puts $summary "hold WNS (fast) [sta::format_time [sta::worst_slack_cmd min] 3] ns"
+lassign [electrical_misses $reports/grt_electrical.rpt] slews caps ports
+puts $summary "slew misses $slews, capacitance misses $caps, port misses left out $ports"
 close $summary
 puts [exec cat $reports/grt_summary.txt]
 report_checks -path_delay max -corner slow -group_path_count 3 -digits 3 > $reports/grt_paths.txt

@@ -69,10 +69,13 @@ foreach net [$block getNets] {
 # from the macros, so the data outputs saw 75 fF and the data inputs 0.53 ns of slew after routing. Each read
 # register is moved below its data output, and each input net from outside the bank gets a buffer at the pin,
 # shared by the two macros that face each other across the channel there. Rows start past the 20 um halo.
+# The tie cells of the BIST and mask pins stood at the channel's west end, up to 250 um from their pins, and
+# their nets reached 1.9 ns of slew on routes around the crowded channel: each tie goes below its pin too.
 set pin_reach [expr {round(24.0 * $dbu)}]
 set pin_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set pin_registers 0
 set pin_buffers 0
+set pin_ties 0
 set pin_clusters [dict create]
 foreach macro [$block getInsts] {
   if {[[$macro getMaster] getName] ne $sram_name} {
@@ -88,7 +91,13 @@ foreach macro [$block getInsts] {
       continue
     }
     lassign [$pin getAvgXY] found pin_x pin_y
-    if {[regexp {^A_DOUT\[} $name]} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+      set tie [$driver getInst]
+      $tie setLocation [expr {$pin_x - [[$tie getMaster] getWidth] / 2}] $cell_y
+      $tie setPlacementStatus PLACED
+      incr pin_ties
+    } elseif {[regexp {^A_DOUT\[} $name]} {
       foreach load [$net getITerms] {
         set register [$load getInst]
         if {[$load isInputSignal] && [$register getGroup] eq $group && [regexp {^sg13g2_s?df} [[$register getMaster] getName]]} {
@@ -162,7 +171,7 @@ dict for {pin net_name} $pin_sources {
     error "place: [[$pin getMTerm] getName] of [[$pin getInst] getName] is not buffered from $net_name"
   }
 }
-puts "place: $pin_registers read registers moved to their macro pins, $pin_buffers macro input buffers"
+puts "place: $pin_registers read registers and $pin_ties tie cells moved to their macro pins, $pin_buffers macro input buffers"
 
 global_connect
 adopt_by_location $known

@@ -161,11 +161,11 @@ proc read_constraints {{mode func} {files {}}} {
   }
   puts "constraints: read the $mode SDC cleanly"
 
-  # Name the library's default limits
-  # Most output pins of the cell library carry no capacitance limit of their own, only the library's default,
-  # which the timer applies and the resizer does not. The bank read registers drove 370 fF of routed wire that
-  # repair_design found and left, and with these limits named it buffered them.
-  set_max_capacitance 0.3 [current_design]
+  # Name the library's default slew limit
+  # Input pins carry no transition limit of their own, only the library's default, which the timer applies and
+  # the resizer did not. Output pins carry their own capacitance limits (0.3 pF for a 1x cell, 2.4 pF for
+  # sg13g2_buf_8), which the sign-off applies; a design-wide 0.3 pF held the strong buffers to the 1x limit and
+  # had the repair on the routed wires chase 584 pins that the sign-off does not count.
   set_max_transition 2.507 [current_design]
 }
 
@@ -389,6 +389,40 @@ proc remove_buffer_chains {} {
     estimate_parasitics -placement
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
   }
+}
+
+# Count the slew and capacitance misses
+# The output pads' outer pins and the chip's ports drive the 10 pF board load, which lies beyond the pads' own
+# limits and which nothing in the core can change, so they are left out of the count.
+proc electrical_misses {report} {
+  report_check_types -max_slew -max_capacitance -violators -digits 3 > $report
+  set channel [open $report]
+  set section ""
+  set counts [dict create slew 0 capacitance 0 ports 0]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^max (slew|capacitance)} $line -> kind]} {
+      set section $kind
+    } elseif {[regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} {
+      if {$section eq ""} {
+        close $channel
+        error "electrical_misses: a violation outside any section of $report"
+      }
+      if {[string match */pad $name]} {
+        continue
+      }
+      if {[llength [get_pins -quiet $name]] != 1} {
+        if {[llength [get_ports -quiet $name]] == 1} {
+          dict incr counts ports
+          continue
+        }
+        close $channel
+        error "electrical_misses: no single pin or port $name from $report"
+      }
+      dict incr counts $section
+    }
+  }
+  close $channel
+  return [list [dict get $counts slew] [dict get $counts capacitance] [dict get $counts ports]]
 }
 
 proc load_stage {name} {
