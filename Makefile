@@ -198,7 +198,8 @@ early: $(FLOW_OUT)/3_1_global.odb
 # Run every check of continuous integration and count the steps
 # The layout negatives here need no more than the global-placement database.
 CI_STEPS := model mutants ci-flow early ci-scan four-state four-state-negative check-utilization-negative \
-  check-keep-out-negative check-channel-spread-negative check-power-sources check-power-sources-negative
+  check-keep-out-negative check-channel-spread-negative check-power-sources check-power-sources-negative \
+  check-electrical-count
 
 ci:
 	@passed=0; failed=0; \
