@@ -134,9 +134,19 @@ proc read_libraries {} {
 }
 
 # Set the RC model and signal layers
+# Layer capacitance from the kit's extraction
+# The platform gives Metal5 0.086 fF/um. Fitted over the 66,221 routed nets of a clean build of this chip
+# (commit 8595628, the kit's rules at nominal, by layer length and via count), Metal5 takes 0.199 fF/um, Metal4
+# 0.159, Metal3 0.167 and Metal2 0.126. The long nets run on Metal5, so global routing costed them at less than
+# half their extracted load: that build read setup +0.271 ns and 6 slew misses on its global-route estimate,
+# and -1.586 ns and 292 slew misses on the extraction of its detailed routes. The estimate now takes the fitted
+# values; the platform's resistances and its average wire model for placement (0.173 fF/um, fitted 0.172) stay.
 proc set_layer_models {} {
   global platform signal_layers
   source $platform/setRC.tcl
+  foreach {layer capacitance} {Metal2 1.26E-04 Metal3 1.67E-04 Metal4 1.59E-04 Metal5 1.99E-04} {
+    set_layer_rc -layer $layer -capacitance $capacitance
+  }
   set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 }
 
