@@ -38,6 +38,56 @@ proc extract_routed {database prefix} {
   return $spef
 }
 
+# Size up the drivers of the misses that buffering left
+# In its second and third rounds on one build, repair_design left 37 bank read registers (sg13g2_sdfrbpq_1) up to
+# 24% over their 0.3 pF on the extraction and changed none of them. The driver of each pin that is still over
+# its slew or capacitance limit takes the next drive strength of its own family that is not barred.
+proc size_up_misses {report} {
+  global dont_use
+  report_check_types -max_slew -max_capacitance -violators -digits 3 > $report
+  set channel [open $report]
+  set drivers [dict create]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name] || [string match */pad $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  close $channel
+  set resized 0
+  foreach name [dict keys $drivers] {
+    set master [get_property [get_cells $name] ref_name]
+    if {![regexp {^(sg13g2_.*_)(\d+)$} $master -> family size]} {
+      continue
+    }
+    foreach bigger {2 4 8 16} {
+      set candidate $family$bigger
+      if {$bigger <= $size || ![llength [get_lib_cells -quiet */$candidate]]} {
+        continue
+      }
+      set barred 0
+      foreach pattern $dont_use {
+        if {[string match $pattern $candidate]} {
+          set barred 1
+        }
+      }
+      if {$barred} {
+        continue
+      }
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$candidate] 0]
+      incr resized
+      break
+    }
+  }
+  return $resized
+}
+
 # Repair in rounds until the extraction is clean
 # Each round extracts the routed wires, repairs what they break, and routes the changes. A round's new nets
 # are costed from placement, so the next round's extraction can still find a miss on them.
@@ -103,6 +153,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {$step eq "func"} {
     repair_clock_nets
     repair_design -slew_margin 5 -cap_margin 5
+    puts "eco: round $round, [size_up_misses $reports/eco_size_up_$step$round.rpt] drivers sized up"
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_pin_swap
     repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -max_buffer_percent 5
   } else {
