@@ -159,7 +159,28 @@ for {set round 1} {$round <= $rounds} {incr round} {
   } else {
     set_max_delay 16.0 -ignore_clock_latency -from [get_ports {trig ilock_n}] \
       -to [get_pins {u_core.u_trig_sync.stage1_reg/D u_core.u_ilock_sync.stage1_reg/D}]
+
+    # The scan links from the channel output registers run on their pad nets, which are held so that no cell
+    # comes between a register and its pad. Held, they left eight links up to 0.061 ns short of hold at the
+    # fast corner in one build, since the side branches clock the output registers before the slices' other
+    # registers. Hold repair puts its delay cells before the loads that miss, so the nets are freed for it,
+    # and the stage stops unless every channel pad is still driven by its register, or by its scan
+    # multiplexer with the register on the functional input.
+    unset_dont_touch [get_nets ch_out_core*]
     repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -max_buffer_percent 5
+    set_dont_touch [get_nets {ch_out* stat_* spi_miso}]
+    for {set c 0} {$c < 64} {incr c} {
+      set source [get_pins -of_objects [get_nets -of_objects [get_pins "g_ch_pad\[$c\].u_pad/c2p"]] \
+        -filter "direction == output"]
+      if {[string match *u_scan_mux/X [get_full_name $source]]} {
+        set mux [get_cells -of_objects $source]
+        set source [get_pins -of_objects [get_nets -of_objects [get_pins "[get_full_name $mux]/A0"]] \
+          -filter "direction == output"]
+      }
+      if {![string match "u_core.u_channel.g_slice\\\[$c\\\].u_slice.out_q_reg/Q" [get_full_name $source]]} {
+        error "eco: channel pad $c is driven from [get_full_name $source], not from its output register"
+      }
+    }
   }
 
   # Legalize the new and changed cells alone
