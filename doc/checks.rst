@@ -142,6 +142,23 @@ layer or count. CI runs it on the grid of its own build, and ``check-power-sourc
 on a configuration whose north ``VDD`` point stayed at the previous outline
 (``tests/cases/power_sources_moved.toml``).
 
+Flow self-checks
+----------------
+
+Two flow stages stop their repair rounds on a count of the pins over their slew or capacitance limit, read from
+the timer's violator report: global routing on its estimate, and the repair on the routed wires on each
+extraction. The count leaves out the output pads' outer pins and the chip's ports, which drive the board load,
+and stops on a line outside a section or a name that the design lacks. ``make check-electrical-count`` (in CI)
+runs it on three written reports on the global-placement database:
+``tests/cases/electrical_count_counted.rpt`` must give one slew, one capacitance and one port miss with the pad
+pin left out, and ``electrical_count_unknown_pin.rpt`` and ``electrical_count_no_section.rpt`` must stop it.
+With the pad rule removed from the counter, the test failed.
+
+The routed repair in ``shift`` stops unless each of the 64 channel pads is driven by its output register,
+directly or through its scan multiplexer's functional input, since that stage frees the pad nets for the scan
+links' hold repair. With one pad moved to its neighbour's net on a routed database, the check stopped the stage
+script's loop with the pad named. That case was run by hand and is not in CI.
+
 Final netlist simulations
 -------------------------
 
