@@ -256,11 +256,10 @@ The targets build nothing of the flow, so run them once the final stage has writ
 Results
 ~~~~~~~
 
-The figures below come from ``make final-sim``, ``make final-sim-rtl`` and ``make final-sim-negative`` on the
-final netlist, database and sign-off SPEF of the clean-checkout build of commit ``4ea3b15`` (run record "Repair
-on the routed wires and the first clean-checkout builds"), with three runs at a time on a shared machine. Writing
-each corner's SDF took about 22 s, annotating and compiling each netlist about a minute, and ``make final-sim``
-took 15 minutes in all. Every run passed.
+The figures below come from ``make final-sim`` on the final netlist, database and sign-off SPEF of the release
+build, commit ``fbb1ecf`` (run record "Routed loads, the layer model and the release build"), with three runs at
+a time, in ``make signoff``'s own checks; ``make final-sim`` took 995 s in all. Every run passed. The RTL column
+is from ``make final-sim-rtl`` on the build of commit ``4ea3b15`` and was not run again.
 
 .. list-table::
    :header-rows: 1
@@ -271,24 +270,24 @@ took 15 minutes in all. Every run passed.
      - Fast corner
      - RTL
    * - ``bist``
-     - 40,960 cycles, no bank failing, 339 s
-     - 40,960 cycles, no bank failing, 380 s
+     - 40,960 cycles, no bank failing, 428 s
+     - 40,960 cycles, no bank failing, 363 s
      - 40,960 cycles, no bank failing, 7 s
    * - ``bist-fault``
-     - bank 5 alone failing (``STATUS`` 0x00200080), 348 s
-     - bank 5 alone failing, 358 s
+     - bank 5 alone failing (``STATUS`` 0x00200080), 337 s
+     - bank 5 alone failing, 344 s
      - bank 5 alone failing, 8 s
    * - ``interlock``
-     - all 64 channels low 12.99 ns after the fall at every trip, 115 s
-     - 5.09 ns, 148 s
+     - all 64 channels low 12.481 ns after the fall at every trip, 166 s
+     - 4.977 ns, 134 s
      - 0 ns, 4 s
    * - ``swap``
-     - 10,001 cycles on set A and 534 on set B, both matching at every channel, 361 s
-     - the same, 258 s
+     - 10,001 cycles on set A and 534 on set B, both matching at every channel, 364 s
+     - the same, 261 s
      - the same, 12 s
 
-The simulated interlock latency at the slow corner lies below the 13.9 ns of ``make check-interlock``, which adds
-the 5% variation. ``final-sim-interlock-negative`` failed as expected at the first trip, with every channel still
+The simulated interlock latency at the slow corner lies below the 13.348 ns of ``make check-interlock``, which
+adds the 5% variation. On the build of commit ``4ea3b15`` (not run again), ``final-sim-interlock-negative`` failed as expected at the first trip, with every channel still
 high 40 ns after ``ilock_n`` fell (62 s), and ``final-sim-swap-negative`` failed at cycle 8,546 of the first
 burst, the first cycle after the ``SWAP`` command at which sets A and B differ (317 s).
 

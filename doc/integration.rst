@@ -68,11 +68,12 @@ power comes from the activity of that simulation annotated on the final netlist.
      - Value
      - Source
    * - Core power at the workload, typical corner
-     - 50.8 mW
-     - sign-off of the clean build of commit ``4ea3b15``
+     - 52.3 mW
+     - sign-off of the release build (commit ``fbb1ecf``), pads' own 3.5 mW included
    * - Static drop at 1.25 times the workload, ``VDD`` and ``VSS``
-     - 0.24% and 0.27%
-     - ``make check-ir`` on the clean build of commit ``4ea3b15`` with its sign-off's power
+     - 0.32% and 0.23%
+     - ``make check-ir`` on the release build with its sign-off's power; the check itself failed on its
+       accounting of the ``VDD`` pads' current (46.7 of 50.8 mA found in the stubs), see the README
    * - Grid design basis
      - 80 mW
      - plan, section "Power grid"
@@ -126,20 +127,19 @@ runs.
 
    * - Figure at the slow corner
      - Budget
-     - Clean build of ``4ea3b15``
+     - Release build (``fbb1ecf``)
    * - Latest channel output after ``clk``
      - 12 ns
-     - 8.750 ns
+     - 8.410 ns
    * - Spread of the 64 channel outputs
      - 2 ns
-     - 1.160 ns
+     - 0.715 ns
    * - ``ilock_n`` to the last channel output
      - 40 ns
-     - 13.9 ns
+     - 13.348 ns
 
-These figures come from ``make check-channel-spread`` and ``make check-interlock`` on the clean build of commit
-``4ea3b15``, with the parasitics of its sign-off. That build had the previous outline (3,210 um die), and the
-figures of the current outline are given in the README once its clean build has been signed off.
+These figures come from the timing report (latest output) and from ``make check-channel-spread`` and ``make
+check-interlock`` on the release build, commit ``fbb1ecf``, with the parasitics of its sign-off.
 
 Test
 ----

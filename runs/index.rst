@@ -190,6 +190,38 @@ Runs
      - 0
      - not run
      - not reported
+   * - Clean build of ``8595628``, global route
+     - global route
+     - +0.271
+     - 0.000
+     - -0.463
+     - 0 (7 iterations)
+     - not run
+     - not reported
+   * - Clean build of ``8595628``, routed repair, last round's extraction
+     - routed repair
+     - +0.185
+     - not reported
+     - +0.081
+     - 0
+     - not run
+     - not reported
+   * - Release build of ``fbb1ecf``, global route
+     - global route
+     - +0.344
+     - 0.000
+     - -0.429
+     - 0 (7 iterations)
+     - not run
+     - not reported
+   * - Release build of ``fbb1ecf``, sign-off
+     - sign-off
+     - -0.045
+     - -0.045
+     - +0.039
+     - 0
+     - 0
+     - 1,126,534
 
 WNS and TNS are setup at the slow corner and hold is at the fast corner, with ideal clocks before the tree and
 propagated clocks after it, on placement parasitics unless the row says otherwise. Overflow is the global
@@ -198,5 +230,5 @@ The records are "First synthesis and the choice of LANES", "Placement at LANES =
 "Chip select into the core clock", "Chip select kept in the SPI clock", "Clock tree and the floorplan for
 routing", "First pass to global route", "Single-rectangle regions and the focus unit's long paths" and "RTL
 freeze, routing and the first whole sign-off", "Repair on the routed wires and the first clean-checkout
-builds" and "Closure at the final outline". The sign-off rows gives the sign-off's own figures with
+builds", "Closure at the final outline" and "Routed loads, the layer model and the release build". The sign-off rows gives the sign-off's own figures with
 extracted parasitics at every corner, and the sign-off's figures are also in ``runs/signoff.csv``.
