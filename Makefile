@@ -106,23 +106,23 @@ $(FLOW_OUT)/5_2_route.key: $(FLOW_OUT)/5_1_grt.odb flow/detail_route.tcl $(FLOW_
 $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/5_2_route.key
 	$(call flow_stage,detail_route,$(OPENROAD) flow/detail_route.tcl)
 
-$(FLOW_OUT)/5_3_eco.key: $(FLOW_OUT)/5_2_route.odb flow/eco.tcl flow/rename_nets.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
-	$(call flow_key,$(FLOW_OUT)/5_2_route.odb flow/eco.tcl flow/rename_nets.tcl $(FLOW_COMMON) $(FLOW_SDC))
-$(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/5_3_eco.key
-	$(call flow_stage,eco,ECO_STEP=func $(OPENROAD) flow/eco.tcl)
-
-$(FLOW_OUT)/5_3_hold.key: $(FLOW_OUT)/5_3_eco.odb flow/eco.tcl flow/rename_nets.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
-	$(call flow_key,$(FLOW_OUT)/5_3_eco.odb flow/eco.tcl flow/rename_nets.tcl $(FLOW_COMMON) $(FLOW_SDC))
-$(FLOW_OUT)/5_3_hold.odb: $(FLOW_OUT)/5_3_hold.key
-	$(call flow_stage,eco_hold,ECO_STEP=shift $(OPENROAD) flow/eco.tcl)
-
-$(FLOW_OUT)/5_4_antenna.key: $(FLOW_OUT)/5_3_hold.odb flow/antenna.tcl $(FLOW_COMMON) FORCE
-	$(call flow_key,$(FLOW_OUT)/5_3_hold.odb flow/antenna.tcl $(FLOW_COMMON))
-$(FLOW_OUT)/5_4_antenna.odb: $(FLOW_OUT)/5_4_antenna.key
+$(FLOW_OUT)/5_3_antenna.key: $(FLOW_OUT)/5_2_route.odb flow/antenna.tcl flow/antenna_rounds.tcl $(FLOW_COMMON) FORCE
+	$(call flow_key,$(FLOW_OUT)/5_2_route.odb flow/antenna.tcl flow/antenna_rounds.tcl $(FLOW_COMMON))
+$(FLOW_OUT)/5_3_antenna.odb: $(FLOW_OUT)/5_3_antenna.key
 	$(call flow_stage,antenna,$(OPENROAD) flow/antenna.tcl)
 
-$(FLOW_OUT)/6_final.key: $(FLOW_OUT)/5_4_antenna.odb flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
-	$(call flow_key,$(FLOW_OUT)/5_4_antenna.odb flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC))
+$(FLOW_OUT)/5_4_eco.key: $(FLOW_OUT)/5_3_antenna.odb flow/eco.tcl flow/rename_nets.tcl flow/antenna_rounds.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+	$(call flow_key,$(FLOW_OUT)/5_3_antenna.odb flow/eco.tcl flow/rename_nets.tcl flow/antenna_rounds.tcl $(FLOW_COMMON) $(FLOW_SDC))
+$(FLOW_OUT)/5_4_eco.odb: $(FLOW_OUT)/5_4_eco.key
+	$(call flow_stage,eco,ECO_STEP=func $(OPENROAD) flow/eco.tcl)
+
+$(FLOW_OUT)/5_5_hold.key: $(FLOW_OUT)/5_4_eco.odb flow/eco.tcl flow/rename_nets.tcl flow/antenna_rounds.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+	$(call flow_key,$(FLOW_OUT)/5_4_eco.odb flow/eco.tcl flow/rename_nets.tcl flow/antenna_rounds.tcl $(FLOW_COMMON) $(FLOW_SDC))
+$(FLOW_OUT)/5_5_hold.odb: $(FLOW_OUT)/5_5_hold.key
+	$(call flow_stage,eco_hold,ECO_STEP=shift $(OPENROAD) flow/eco.tcl)
+
+$(FLOW_OUT)/6_final.key: $(FLOW_OUT)/5_5_hold.odb flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+	$(call flow_key,$(FLOW_OUT)/5_5_hold.odb flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC))
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/6_final.key
 	$(call flow_stage,finish,$(OPENROAD) flow/finish.tcl)
 

@@ -315,10 +315,13 @@ def classify(geometry, net, first, second):
 def feed_currents(geometry, network, currents, drops, net):
     """Current that each side's pads pass into the core ring.
 
-    Every resistor that crosses a line midway between the pads' inner edges and the ring's outer edge is a
-    stub from the pad ring to the core ring, so the currents across the four lines add up to the net's
-    current. The solver gives each current without its direction, and the pad ring's bus carries some current
-    out of the core ring and back in, so each current counts in the direction of rising drop.
+    Every resistor that crosses a line 1 um outside the ring's outer edge is a stub from the pad ring to the
+    core ring, so the currents across the four lines add up to the net's current. The lines stand that close
+    to the ring since a supply pad's own pin metal reaches into the gap: the solver joins a pin's points by
+    links of 1 milliohm and gives them no current, so a line midway between the pads and the ring missed
+    4.1 mA of 50.8 in one build, where the pad joins end on the pin. The solver gives each current without
+    its direction, and the pad ring's bus carries some current out of the core ring and back in, so each
+    current counts in the direction of rising drop.
     """
     rings = [box for (wire_net, _), items in geometry.wires.items() if wire_net == net
              for kind, box in items if kind == "RING"]
@@ -333,8 +336,12 @@ def feed_currents(geometry, network, currents, drops, net):
         pads[max(distances, key=distances.get)] = (pad_name, box)
     if sorted(pads) != ["east", "north", "south", "west"]:
         raise CheckError(f"{net} has no feed pad on every side")
-    lines = {"west": (pads["west"][1][2] + ring[0]) / 2, "east": (pads["east"][1][0] + ring[2]) / 2,
-             "south": (pads["south"][1][3] + ring[1]) / 2, "north": (pads["north"][1][1] + ring[3]) / 2}
+    gap = geometry.dbu
+    lines = {"west": ring[0] - gap, "east": ring[2] + gap, "south": ring[1] - gap, "north": ring[3] + gap}
+    for side, (pad_name, box) in pads.items():
+        inner = {"west": box[2], "east": box[0], "south": box[3], "north": box[1]}[side]
+        if (inner - lines[side]) * (ring[{"west": 0, "east": 2, "south": 1, "north": 3}[side]] - lines[side]) >= 0:
+            raise CheckError(f"{net} pad {pad_name} does not stand outside the line 1 um from the ring")
     result = {side: 0.0 for side in lines}
     for (first, second, _), current in zip(network.edges, currents):
         if current is None:

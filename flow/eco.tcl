@@ -1,9 +1,11 @@
 # Repair on the routed wires
 # The functional step repairs slew, capacitance, setup and hold in func. The shift step then repairs the scan
-# paths' hold, which only shift mode times.
+# paths' hold, which only shift mode times. Both run after the antenna repair, so that the last extraction of
+# the functional step sees the wires that ship but for the shift step's hold buffers.
 source [file join [file dirname [info script]] settings.tcl]
+source [file join $flow_dir antenna_rounds.tcl]
 set step $::env(ECO_STEP)
-lassign [dict get {func {5_2_route.odb 5_3_eco.odb} shift {5_3_eco.odb 5_3_hold.odb}} $step] from to
+lassign [dict get {func {5_3_antenna.odb 5_4_eco.odb} shift {5_4_eco.odb 5_5_hold.odb}} $step] from to
 load_stage $from
 set_thread_count $route_threads
 set ::clock_tree_built 1
@@ -38,19 +40,31 @@ proc extract_routed {database prefix} {
   return $spef
 }
 
-# Size up the drivers of the misses that buffering left
+# Size up the drivers of the misses that buffering left, and of the pins near their limits
 # In its second and third rounds on one build, repair_design left 37 bank read registers (sg13g2_sdfrbpq_1) up to
-# 24% over their 0.3 pF on the extraction and changed none of them. The driver of each pin that is still over
-# its slew or capacitance limit takes the next drive strength of its own family that is not barred.
+# 24% over their 0.3 pF on the extraction and changed none of them. The driver of each pin that is over, or within
+# 10% of, its slew or capacitance limit takes the next drive strength of its own family that is not barred: the
+# rerouting of later rounds took one such register from under its limit to 9% over it on one build. The report
+# lists the pins nearest their limits, met or not; if every pin that it lists is within the margin, the list may
+# have been cut short, and the step stops.
+set size_up_margin_pct 10.0
+set size_up_listed 2000
 proc size_up_misses {report} {
-  global dont_use
-  report_check_types -max_slew -max_capacitance -violators -digits 3 > $report
+  global dont_use size_up_margin_pct size_up_listed
+  report_check_types -max_slew -max_capacitance -max_count $size_up_listed -digits 3 -no_line_splits > $report
   set channel [open $report]
   set drivers [dict create]
+  set listed 0
+  set near 0
   while {[gets $channel line] >= 0} {
-    if {![regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name] || [string match */pad $name]} {
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)$} $line -> name limit value]} {
       continue
     }
+    incr listed
+    if {$value < $limit * (1.0 - $size_up_margin_pct / 100.0) || [string match */pad $name]} {
+      continue
+    }
+    incr near
     set pin [get_pins -quiet $name]
     if {[llength $pin] != 1} {
       continue
@@ -60,6 +74,9 @@ proc size_up_misses {report} {
     }
   }
   close $channel
+  if {$listed == 0 || $near >= $listed} {
+    error "eco: $near of $listed listed pins are within $size_up_margin_pct% of their limits in $report"
+  }
   set resized 0
   foreach name [dict keys $drivers] {
     set master [get_property [get_cells $name] ref_name]
@@ -90,8 +107,9 @@ proc size_up_misses {report} {
 
 # Repair in rounds until the extraction is clean
 # Each round extracts the routed wires, repairs what they break, and routes the changes. A round's new nets
-# are costed from placement, so the next round's extraction can still find a miss on them.
-set rounds 3
+# are costed from placement, so the next round's extraction can still find a miss on them. The last round
+# only measures.
+set rounds 4
 for {set round 1} {$round <= $rounds} {incr round} {
   if {$round == 1} {
     set database $out/$from
@@ -154,7 +172,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     repair_clock_nets
     repair_design -slew_margin 5 -cap_margin 5
     puts "eco: round $round, [size_up_misses $reports/eco_size_up_$step$round.rpt] drivers sized up"
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_pin_swap
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -skip_pin_swap
     repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -max_buffer_percent 5
   } else {
     set_max_delay 16.0 -ignore_clock_latency -from [get_ports {trig ilock_n}] \
@@ -226,11 +244,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   # Route the changes
   detailed_route -output_drc $reports/eco_drc_$step$round.rpt -verbose 1
-  set violations [check_antennas -report_file $reports/eco_antenna_$step$round.rpt]
-  puts "eco: round $round, $violations nets in antenna violation"
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   check_placement -verbose
   global_connect
+
+  # Repair the antennas that the new routes break
+  set violations [check_antennas -report_file $reports/eco_antenna_$step$round.rpt]
+  puts "eco: round $round, $violations nets in antenna violation"
+  if {$violations > 0} {
+    repair_antenna_rounds $reports eco_antenna_$step$round $violations
+    set_dont_touch [get_nets {ch_out* stat_* spi_miso}]
+  }
 }
 
 write_stage $to

@@ -1,6 +1,6 @@
 # Final database
 source [file join [file dirname [info script]] settings.tcl]
-load_stage 5_4_antenna.odb
+load_stage 5_5_hold.odb
 set reports $out/reports
 file mkdir $reports
 
