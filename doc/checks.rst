@@ -109,7 +109,11 @@ results go to ``POWER_CHECKS_OUT``, with ``POWER_THREADS`` threads.
 Each rail is fed at its four core supply pads alone. The analysis joins all pin shapes of a pad in one node,
 so a pad is fed on whichever layer its stub meets it, and the I/O cells' supply buses carry current along the
 pad ring as they do on the chip. A pad counts as joined when at least 5% of its net's current crosses into the
-core ring on its side. The IR check also fails when a wire or via of one supply net lies on a pad pin of the
+core ring on its side. The current is summed over the wires that cross a line 1 um outside the ring, and those
+sums must add up to the solver's current within 2%. The line stands that close to the ring because a supply
+pad's own pin metal reaches into the gap between the pads and the ring, and the solver joins a pin's points by
+links that carry no current in its table: summed midway in that gap, the release build of ``fbb1ecf`` lost
+4.1 mA of the 50.8 mA of ``VDD``, and the check failed on its own accounting. The IR check also fails when a wire or via of one supply net lies on a pad pin of the
 other net, because each net is analyzed alone and such a short would not show in the figures. Note that in
 every I/O cell the VSS bus lies between the VDD bus and the core edge, so a VDD stub that ends just inside a
 pad lands on VSS.

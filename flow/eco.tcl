@@ -139,17 +139,18 @@ for {set round 1} {$round <= $rounds} {incr round} {
   } else {
     set clean [expr {$hold >= 0.0}]
   }
+  # Ship the database that the extraction measured
+  # The round's database, written before the fillers came out, is the one whose wires were extracted. Filling
+  # the rows again in this session placed no filler at all on one build (DPL-0001, 0 instances), since no
+  # detailed placement had run since remove_fillers, and the stage wrote a database with empty sites, which
+  # broke the NWell notch rule (NW.b) at 5,053 places.
   if {$round > 1 && $clean} {
-    global_route -end_incremental
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
+    set measured $database
     break
   }
   if {$round == $rounds} {
     puts "eco: $rounds rounds used, the last extraction's misses stay"
-    global_route -end_incremental
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
+    set measured $database
     break
   }
 
@@ -257,4 +258,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 }
 
-write_stage $to
+if {[info exists measured]} {
+  file copy -force $measured $out/$to
+  puts "eco: wrote $out/$to, the database of the last extraction"
+} else {
+  write_stage $to
+}

@@ -5,6 +5,17 @@ set reports $out/reports
 file mkdir $reports
 
 # Check the routed design
+# The rows must be filled: a database without fillers leaves NWell notches between the cells.
+set fillers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    incr fillers
+  }
+}
+if {$fillers == 0} {
+  error "finish: the routed database has no filler cells"
+}
+puts "finish: $fillers filler cells"
 check_placement -verbose
 global_connect
 check_antennas -report_file $reports/final_antenna.rpt
