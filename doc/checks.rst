@@ -112,7 +112,7 @@ pad ring as they do on the chip. A pad counts as joined when at least 5% of its 
 core ring on its side. The current is summed over the wires that cross a line 1 um outside the ring, and those
 sums must add up to the solver's current within 2%. The line stands that close to the ring because a supply
 pad's own pin metal reaches into the gap between the pads and the ring, and the solver joins a pin's points by
-links that carry no current in its table: summed midway in that gap, the release build of ``fbb1ecf`` lost
+links that carry no current in its table: summed midway in that gap, the release build of commit ``fbb1ecf`` lost
 4.1 mA of the 50.8 mA of ``VDD``, and the check failed on its own accounting. The IR check also fails when a wire or via of one supply net lies on a pad pin of the
 other net, because each net is analyzed alone and such a short would not show in the figures. Note that in
 every I/O cell the VSS bus lies between the VDD bus and the core edge, so a VDD stub that ends just inside a
@@ -261,8 +261,8 @@ Results
 ~~~~~~~
 
 The figures below come from ``make final-sim`` on the final netlist, database and sign-off SPEF of the release
-build, commit ``fbb1ecf`` (run record "Routed loads, the layer model and the release build"), with three runs at
-a time, in ``make signoff``'s own checks; ``make final-sim`` took 995 s in all. Every run passed. The RTL column
+build, commit ``27ba661`` (run record "Antenna repair first, the last repair's database and the release build"),
+with three runs at a time, in ``make signoff``'s own checks; ``make final-sim`` took 1,016 s in all. Every run passed. The RTL column
 is from ``make final-sim-rtl`` on the build of commit ``4ea3b15`` and was not run again.
 
 .. list-table::
@@ -274,23 +274,23 @@ is from ``make final-sim-rtl`` on the build of commit ``4ea3b15`` and was not ru
      - Fast corner
      - RTL
    * - ``bist``
-     - 40,960 cycles, no bank failing, 428 s
-     - 40,960 cycles, no bank failing, 363 s
+     - 40,960 cycles, no bank failing, 440 s
+     - 40,960 cycles, no bank failing, 402 s
      - 40,960 cycles, no bank failing, 7 s
    * - ``bist-fault``
-     - bank 5 alone failing (``STATUS`` 0x00200080), 337 s
-     - bank 5 alone failing, 344 s
+     - bank 5 alone failing (``STATUS`` 0x00200080), 449 s
+     - bank 5 alone failing, 385 s
      - bank 5 alone failing, 8 s
    * - ``interlock``
-     - all 64 channels low 12.481 ns after the fall at every trip, 166 s
-     - 4.977 ns, 134 s
+     - all 64 channels low 12.522 ns after the fall at every trip, 179 s
+     - 4.918 ns, 140 s
      - 0 ns, 4 s
    * - ``swap``
-     - 10,001 cycles on set A and 534 on set B, both matching at every channel, 364 s
-     - the same, 261 s
+     - 10,001 cycles on set A and 534 on set B, both matching at every channel, 288 s
+     - the same, 352 s
      - the same, 12 s
 
-The simulated interlock latency at the slow corner lies below the 13.348 ns of ``make check-interlock``, which
+The simulated interlock latency at the slow corner lies below the 13.393 ns of ``make check-interlock``, which
 adds the 5% variation. On the build of commit ``4ea3b15`` (not run again), ``final-sim-interlock-negative`` failed as expected at the first trip, with every channel still
 high 40 ns after ``ilock_n`` fell (62 s), and ``final-sim-swap-negative`` failed at cycle 8,546 of the first
 burst, the first cycle after the ``SWAP`` command at which sets A and B differ (317 s).

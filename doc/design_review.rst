@@ -40,8 +40,8 @@ run that covers it. Rows S1 to S3 come from a second reading of the plan and the
        1.25 times the BIST current.
      - The bench's ``bist`` run (passes on RTL). The own current-density check (``make check-current-density``)
        adds the BIST current of banks ``b`` and ``b + 4`` on the Metal5 straps. On the routed chip the worst element is
-       at 29.4% of its limit (banks 0 and 4 under BIST, at the sign-off's power), run record "RTL freeze, routing and
-       the first whole sign-off".
+       at 28.2% of its limit (a Metal1 rail, banks 1 and 5 under BIST, at the sign-off's power), release build of
+       commit ``27ba661`` (run record "Antenna repair first, the last repair's database and the release build").
    * - R4
      - In scan shift ``spi_cs_n`` carries scan input 2, so every 1 shifted in would clear the SPI frame flops,
        and reset synchronizers in the chains would reset the core in mid-shift.
@@ -59,9 +59,9 @@ run that covers it. Rows S1 to S3 come from a second reading of the plan and the
      - ``ilock_n`` clears the 64 channel output registers asynchronously in every mode, with a synchronous
        release. The tester holds ``ilock_n`` high in test mode.
      - The bench's ``interlock`` run at 24 phases (passes on RTL). The own interlock check on the routed chip
-       with extracted parasitics: 13.348 ns from the pin to the last channel pad at the slow corner (release
-       build, commit ``fbb1ecf``). ``make final-sim`` on that build's routed netlist with extracted delays:
-       every channel pad low 12.481 ns after ``ilock_n`` falls at the slow corner, 4.977 ns at the fast one.
+       with extracted parasitics: 13.393 ns from the pin to the last channel pad at the slow corner (release
+       build, commit ``27ba661``). ``make final-sim`` on that build's routed netlist with extracted delays:
+       every channel pad low 12.522 ns after ``ilock_n`` falls at the slow corner, 4.918 ns at the fast one.
    * - R6
      - A reset synchronizer on ``spi_sck`` uses the first two SCK edges of the first frame after reset, so the
        command is read two bits late.
@@ -81,17 +81,18 @@ run that covers it. Rows S1 to S3 come from a second reading of the plan and the
        in test mode is never checked.
      - medium
      - ``shift`` holds only ``test_mode`` = 1 and leaves ``scan_en`` free.
-     - Sign-off timing in ``shift`` at every corner: in the release build (commit ``fbb1ecf``) setup passes and
-       hold passes with +0.039 ns at the fast corner. The routed repair frees the channel pad nets for the
-       scan links' hold repair; held, they had left eight links up to 0.061 ns short in the build before.
+     - Sign-off timing in ``shift`` at every corner: in the release build (commit ``27ba661``) setup passes and
+       hold passes with +0.051 ns at the fast corner. The routed repair frees the channel pad nets for the
+       scan links' hold repair; held, they had left eight links up to 0.061 ns short in an earlier build.
    * - R9
      - The channel and status outputs' minimum of -2 ns makes a 2 ns hold check, and the fast corner gives only
        about 1.6 ns from the register clock.
      - medium
      - The budgets count from the clock pad, which adds about 1 ns at the fast corner. Every channel output has
        the same structure, so any repair is equal on all 64.
-     - Output hold passes at every corner in the sign-off of the release build (commit ``fbb1ecf``). The
-       channel-spread script on that build gives 0.715 ns at the slow corner against 2 ns.
+     - Output hold passes at every corner in the sign-off of the release build (commit ``27ba661``), +0.539 ns
+       at the fast corner. The channel-spread script on that build gives 0.682 ns at the slow corner against
+       2 ns.
    * - R10
      - ``trig`` and ``ilock_n`` carry input delays, so without a crossing entry the sign-off takes them as
        synchronous and does not check their synchronizers.

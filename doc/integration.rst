@@ -69,11 +69,10 @@ power comes from the activity of that simulation annotated on the final netlist.
      - Source
    * - Core power at the workload, typical corner
      - 52.3 mW
-     - sign-off of the release build (commit ``fbb1ecf``), pads' own 3.5 mW included
+     - sign-off of the release build (commit ``27ba661``), pads' own 3.5 mW included
    * - Static drop at 1.25 times the workload, ``VDD`` and ``VSS``
      - 0.32% and 0.23%
-     - ``make check-ir`` on the release build with its sign-off's power; the check itself failed on its
-       accounting of the ``VDD`` pads' current (46.7 of 50.8 mA found in the stubs), see the README
+     - ``make check-ir`` on the release build with its sign-off's power
    * - Grid design basis
      - 80 mW
      - plan, section "Power grid"
@@ -127,19 +126,19 @@ runs.
 
    * - Figure at the slow corner
      - Budget
-     - Release build (``fbb1ecf``)
+     - Release build (``27ba661``)
    * - Latest channel output after ``clk``
      - 12 ns
-     - 8.410 ns
+     - 8.389 ns
    * - Spread of the 64 channel outputs
      - 2 ns
-     - 0.715 ns
+     - 0.682 ns
    * - ``ilock_n`` to the last channel output
      - 40 ns
-     - 13.348 ns
+     - 13.393 ns
 
 These figures come from the timing report (latest output) and from ``make check-channel-spread`` and ``make
-check-interlock`` on the release build, commit ``fbb1ecf``, with the parasitics of its sign-off.
+check-interlock`` on the release build, commit ``27ba661``, with the parasitics of its sign-off.
 
 Test
 ----
@@ -228,5 +227,8 @@ with one ``inout pad``.
 Not signed off
 --------------
 
-The chip is not signed off. The README lists every open item with its figure and cause, and
-``signoff/pending`` holds the same items for the sign-off.
+The chip is not signed off: the sign-off's verdict on the release build is SIGNOFF OPEN, with one row open in
+``signoff/pending``. The routing check counts the 78 signal ports on the bond pads' TopMetal2 as nets above
+Metal5; that row's reason starts with "tool:", and the own floorplan check, which finds signal wiring only up to
+Metal5, stands in for it. Every other check of the sign-off passes. The README lists the open items and the
+known weaknesses.

@@ -222,6 +222,30 @@ Runs
      - 0
      - 0
      - 1,126,534
+   * - Trial of ``e0e2ef9`` on the routed database of ``fbb1ecf``, last repair round
+     - extraction
+     - +0.145
+     - 0.000
+     - +0.116
+     - 0
+     - not run
+     - not reported
+   * - Trial of ``e0e2ef9``, sign-off
+     - sign-off
+     - +0.145
+     - 0.000
+     - +0.051
+     - 0
+     - 5,053
+     - 1,127,085
+   * - Release build of ``27ba661``, sign-off
+     - sign-off
+     - +0.145
+     - 0.000
+     - +0.051
+     - 0
+     - 0
+     - 1,127,085
 
 WNS and TNS are setup at the slow corner and hold is at the fast corner, with ideal clocks before the tree and
 propagated clocks after it, on placement parasitics unless the row says otherwise. Overflow is the global
@@ -230,5 +254,6 @@ The records are "First synthesis and the choice of LANES", "Placement at LANES =
 "Chip select into the core clock", "Chip select kept in the SPI clock", "Clock tree and the floorplan for
 routing", "First pass to global route", "Single-rectangle regions and the focus unit's long paths" and "RTL
 freeze, routing and the first whole sign-off", "Repair on the routed wires and the first clean-checkout
-builds", "Closure at the final outline" and "Routed loads, the layer model and the release build". The sign-off rows gives the sign-off's own figures with
+builds", "Closure at the final outline", "Routed loads, the layer model and the release build" and "Antenna repair
+first, the last repair's database and the release build". The sign-off rows gives the sign-off's own figures with
 extracted parasitics at every corner, and the sign-off's figures are also in ``runs/signoff.csv``.
