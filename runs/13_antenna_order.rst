@@ -116,7 +116,9 @@ empty build folder: SIGNOFF OPEN, 28 passed, open: routing. ``runs/signoff.csv``
 An earlier run of the same command reached the same commit by another path, described here, and gave the
 generated pages, the picture and the own checks' figures. Its final database (``6_final.odb``), DEF and netlist
 are byte for byte those of the release build, and its sign-off report has the same 102 figures but the RTL
-simulation's run time. The two GDS files differ in their bytes.
+simulation's run time. The two GDS files differ in their bytes. The release build's own checks, in its
+``make signoff``, all passed with the same figures as the earlier run's (final-netlist simulations 8 of 8 in
+985 s, interlock 12.522 ns slow and 4.918 ns fast).
 
 The earlier run began on a clean checkout of ``e0e2ef9`` in an empty build folder. When
 the trial found the missing fill, that run was in its sign-off; it was stopped, the checkout moved to
