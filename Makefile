@@ -111,18 +111,18 @@ $(FLOW_OUT)/5_3_antenna.key: $(FLOW_OUT)/5_2_route.odb flow/antenna.tcl flow/ant
 $(FLOW_OUT)/5_3_antenna.odb: $(FLOW_OUT)/5_3_antenna.key
 	$(call flow_stage,antenna,$(OPENROAD) flow/antenna.tcl)
 
-$(FLOW_OUT)/5_4_eco.key: $(FLOW_OUT)/5_3_antenna.odb flow/eco.tcl flow/rename_nets.tcl flow/antenna_rounds.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
-	$(call flow_key,$(FLOW_OUT)/5_3_antenna.odb flow/eco.tcl flow/rename_nets.tcl flow/antenna_rounds.tcl $(FLOW_COMMON) $(FLOW_SDC))
+$(FLOW_OUT)/5_4_eco.key: $(FLOW_OUT)/5_3_antenna.odb flow/eco.tcl flow/rename_nets.tcl flow/antenna_rounds.tcl flow/routed_checks.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+	$(call flow_key,$(FLOW_OUT)/5_3_antenna.odb flow/eco.tcl flow/rename_nets.tcl flow/antenna_rounds.tcl flow/routed_checks.tcl $(FLOW_COMMON) $(FLOW_SDC))
 $(FLOW_OUT)/5_4_eco.odb: $(FLOW_OUT)/5_4_eco.key
 	$(call flow_stage,eco,ECO_STEP=func $(OPENROAD) flow/eco.tcl)
 
-$(FLOW_OUT)/5_5_hold.key: $(FLOW_OUT)/5_4_eco.odb flow/eco.tcl flow/rename_nets.tcl flow/antenna_rounds.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
-	$(call flow_key,$(FLOW_OUT)/5_4_eco.odb flow/eco.tcl flow/rename_nets.tcl flow/antenna_rounds.tcl $(FLOW_COMMON) $(FLOW_SDC))
+$(FLOW_OUT)/5_5_hold.key: $(FLOW_OUT)/5_4_eco.odb flow/eco.tcl flow/rename_nets.tcl flow/antenna_rounds.tcl flow/routed_checks.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+	$(call flow_key,$(FLOW_OUT)/5_4_eco.odb flow/eco.tcl flow/rename_nets.tcl flow/antenna_rounds.tcl flow/routed_checks.tcl $(FLOW_COMMON) $(FLOW_SDC))
 $(FLOW_OUT)/5_5_hold.odb: $(FLOW_OUT)/5_5_hold.key
 	$(call flow_stage,eco_hold,ECO_STEP=shift $(OPENROAD) flow/eco.tcl)
 
-$(FLOW_OUT)/6_final.key: $(FLOW_OUT)/5_5_hold.odb flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
-	$(call flow_key,$(FLOW_OUT)/5_5_hold.odb flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC))
+$(FLOW_OUT)/6_final.key: $(FLOW_OUT)/5_5_hold.odb flow/finish.tcl flow/routed_checks.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+	$(call flow_key,$(FLOW_OUT)/5_5_hold.odb flow/finish.tcl flow/routed_checks.tcl $(FLOW_COMMON) $(FLOW_SDC))
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/6_final.key
 	$(call flow_stage,finish,$(OPENROAD) flow/finish.tcl)
 
@@ -199,7 +199,7 @@ early: $(FLOW_OUT)/3_1_global.odb
 # The layout negatives here need no more than the global-placement database.
 CI_STEPS := model mutants ci-flow early ci-scan four-state four-state-negative check-utilization-negative \
   check-keep-out-negative check-channel-spread-negative check-power-sources check-power-sources-negative \
-  check-electrical-count
+  check-electrical-count check-routed-checks
 
 ci:
 	@passed=0; failed=0; \

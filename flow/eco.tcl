@@ -4,6 +4,7 @@
 # the functional step sees the wires that ship but for the shift step's hold buffers.
 source [file join [file dirname [info script]] settings.tcl]
 source [file join $flow_dir antenna_rounds.tcl]
+source [file join $flow_dir routed_checks.tcl]
 set step $::env(ECO_STEP)
 lassign [dict get {func {5_3_antenna.odb 5_4_eco.odb} shift {5_4_eco.odb 5_5_hold.odb}} $step] from to
 load_stage $from
@@ -188,17 +189,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
     unset_dont_touch [get_nets ch_out_core*]
     repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -max_buffer_percent 5
     set_dont_touch [get_nets {ch_out* stat_* spi_miso}]
-    for {set c 0} {$c < 64} {incr c} {
-      set source [get_pins -of_objects [get_nets -of_objects [get_pins "g_ch_pad\[$c\].u_pad/c2p"]] \
-        -filter "direction == output"]
-      if {[string match *u_scan_mux/X [get_full_name $source]]} {
-        set mux [get_cells -of_objects $source]
-        set source [get_pins -of_objects [get_nets -of_objects [get_pins "[get_full_name $mux]/A0"]] \
-          -filter "direction == output"]
-      }
-      if {![string match "u_core.u_channel.g_slice\\\[$c\\\].u_slice.out_q_reg/Q" [get_full_name $source]]} {
-        error "eco: channel pad $c is driven from [get_full_name $source], not from its output register"
-      }
+    if {[catch check_channel_pads problem]} {
+      error "eco: $problem"
     }
   }
 

@@ -1,19 +1,14 @@
 # Final database
 source [file join [file dirname [info script]] settings.tcl]
+source [file join $flow_dir routed_checks.tcl]
 load_stage 5_5_hold.odb
 set reports $out/reports
 file mkdir $reports
 
 # Check the routed design
 # The rows must be filled: a database without fillers leaves NWell notches between the cells.
-set fillers 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-    incr fillers
-  }
-}
-if {$fillers == 0} {
-  error "finish: the routed database has no filler cells"
+if {[catch {check_fillers [ord::get_db_block]} fillers]} {
+  error "finish: $fillers"
 }
 puts "finish: $fillers filler cells"
 check_placement -verbose

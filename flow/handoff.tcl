@@ -53,7 +53,25 @@ switch $step {
     set corner $::env(HANDOFF_CORNER)
     load_corner $corner
     set ::clock_tree_built 1
-    read_constraints func
+    # The model is read with the board's own drivers, so it is written without the SDC's driving cell, whose
+    # delay write_timing_model would otherwise add to every arc from an input.
+    set files {}
+    foreach file [dict get $mode_sdc func] {
+      set path [file join $flow_dir constraints $file]
+      set channel [open $path]
+      set text [read $channel]
+      close $channel
+      set kept [regsub -all -line {^set_driving_cell .*$} $text "# driving cell left out of the timing model"]
+      if {$kept ne $text} {
+        set path [file join $out model_$corner\_$file]
+        set channel [open $path w]
+        puts -nonewline $channel $kept
+        close $channel
+        puts "handoff: $file read without its driving cell"
+      }
+      lappend files $path
+    }
+    read_constraints func $files
     read_spef $views/bhangradrum_$corner.spef
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3

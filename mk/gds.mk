@@ -11,3 +11,10 @@ $(FLOW_OUT)/6_gds.key: $(FLOW_OUT)/6_final.odb flow/gds.py FORCE
 	$(call flow_key,$(FLOW_OUT)/6_final.odb flow/gds.py,GDS_THREADS=$(GDS_THREADS))
 $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_gds.key
 	$(call flow_stage,gds,python3 flow/gds.py --odb $(FLOW_OUT)/6_final.odb --out $@ --threads $(GDS_THREADS))
+
+# Compare two streams as layouts: make gds-compare GDS_A=one.gds GDS_B=other.gds
+# Two streams of the same database differ in their bytes; this shows whether they hold the same layout.
+.PHONY: gds-compare
+gds-compare:
+	@test -n "$(GDS_A)" -a -n "$(GDS_B)" || { echo "gds-compare: give GDS_A and GDS_B"; exit 1; }
+	python3 checks/gds_compare.py $(GDS_A) $(GDS_B)
