@@ -158,10 +158,28 @@ runs it on three written reports on the global-placement database:
 pin left out, and ``electrical_count_unknown_pin.rpt`` and ``electrical_count_no_section.rpt`` must stop it.
 With the pad rule removed from the counter, the test failed.
 
-The routed repair in ``shift`` stops unless each of the 64 channel pads is driven by its output register,
-directly or through its scan multiplexer's functional input, since that stage frees the pad nets for the scan
-links' hold repair. With one pad moved to its neighbour's net on a routed database, the check stopped the stage
-script's loop with the pad named. That case was run by hand and is not in CI.
+Routed stage checks
+-------------------
+
+Two checks in ``flow/routed_checks.tcl`` stop routed stages of the flow. The routed repair in ``shift`` stops
+unless each of the 64 channel pads is driven by its output register, directly or through its scan multiplexer's
+functional input, since that stage frees the pad nets for the scan links' hold repair. The final stage stops on
+a database without filler cells, which leaves NWell notches between the cells. ``make check-routed-checks`` (in
+CI) runs both on the global-placement database in five cases: the pad check passes as the database stands,
+stops with pad 5 joined to slice 6's register and the pad named, and passes again with the pad joined back; the
+filler check stops on the database as it stands, which has no fillers yet, and passes with one
+``sg13g2_fill_1`` added. With the pad check made to print instead of stop, the self-test failed on the moved
+pad's case.
+
+Stream comparison
+-----------------
+
+Two streams of one database need not match byte for byte: the release build and the earlier run of the same
+commit wrote final databases that are byte for byte the same and GDS files that differ in 37 million bytes of
+296 million. ``make gds-compare GDS_A=... GDS_B=...`` reads both with KLayout and compares them with its
+``LayoutDiff`` (cells matched by content; instances, shapes and texts on every layer), and exits non-zero when
+the layouts differ. It found those two streams the same layout. It found the stream of an earlier build (commit
+``fbb1ecf``) different, and a copy of the release stream with one Metal2 path removed different.
 
 Final netlist simulations
 -------------------------
@@ -247,7 +265,9 @@ the same step as its clock edge and races the RTL registers that sample it.
    * - ``FLOW_OUT``
      - Folder of ``6_final.v`` and ``6_final.odb``, by default ``build/flow``
    * - ``CHECK_SPEF_DIR``
-     - Folder of the sign-off's ``slow_1p08V_125C.spef`` and ``fast_1p32V_m40C.spef``
+     - Folder of the sign-off's ``slow_1p08V_125C.spef`` and ``fast_1p32V_m40C.spef``, by default the
+       ``parasitics`` folder of the sign-off run in ``build/signoff/bhangradrum``; the runner stops when the
+       folder holds no SPEF of a corner that it runs (seen with a folder that does not exist)
    * - ``FINAL_SIM_OUT``
      - Folder for the SDF, the model and netlist copies, the simulations and their logs, by default
        ``$(FLOW_OUT)/final_sim``

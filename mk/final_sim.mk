@@ -1,11 +1,13 @@
 # Final netlist simulations
 
-# The runs read $(FLOW_OUT)/6_final.v, its database and the sign-off's parasitics in CHECK_SPEF_DIR, and build
-# nothing of the flow, so run them after the final stage.
+# The runs read $(FLOW_OUT)/6_final.v, its database and the sign-off's parasitics, and build nothing of the flow,
+# so run them after the final stage and the sign-off. The parasitics are those in CHECK_SPEF_DIR, or else those
+# of the sign-off run in SIGNOFF_OUT; the runner stops when the folder holds no SPEF of a corner.
 FINAL_SIM_OUT ?= $(FLOW_OUT)/final_sim
 FINAL_SIM_CORNERS ?= slow fast
 FINAL_SIM_JOBS ?= 3
-FINAL_SIM := FLOW_OUT=$(FLOW_OUT) FINAL_SIM_OUT=$(FINAL_SIM_OUT) CHECK_SPEF_DIR=$(CHECK_SPEF_DIR) \
+FINAL_SIM_SPEF_DIR = $(or $(CHECK_SPEF_DIR),$(SIGNOFF_OUT)/parasitics)
+FINAL_SIM = FLOW_OUT=$(FLOW_OUT) FINAL_SIM_OUT=$(FINAL_SIM_OUT) CHECK_SPEF_DIR=$(FINAL_SIM_SPEF_DIR) \
   python3 checks/final_sim.py --jobs $(FINAL_SIM_JOBS)
 
 .PHONY: final-sim final-sim-rtl final-sim-negative final-sim-interlock-negative final-sim-swap-negative
