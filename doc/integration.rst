@@ -220,7 +220,10 @@ instead. They hold the same extraction and state the corner's scale in their cap
 Each timing model is written in an OpenROAD session of its own, because with several corners loaded the fast
 model takes the slow delays. The models cover the ``func`` mode only. They are written from the ``func``
 constraints without their ``set_driving_cell``, so that the arcs from the inputs start at the pin and leave
-the board's driver to your own timing; with it, every such arc at the fast corner read 0.10 to 0.17 ns longer. The ``VDD`` and ``VSS`` pins of the
+the board's driver to your own timing. Against models written with it, 19 values of each model changed, by
+at most 0.36 ns at the slow corner, 0.23 ns at the typical and 0.17 ns at the fast one (the models of the
+clean build of commit ``7981a5d`` against those of the earlier run of commit ``27ba661``, whose databases are
+the same). The ``VDD`` and ``VSS`` pins of the
 abstract also list the core ring and straps, which the database holds as pins of those nets, so you bond only
 to the bond pads of the pinout. The netlists keep every physical cell (fill, decap, pad fillers, corners and bond
 pads). The kit has no Verilog model of ``bondpad_70x70``, so a simulation needs an empty module of that name

@@ -246,14 +246,23 @@ Runs
      - 0
      - 0
      - 1,127,085
+   * - Clean build of ``7981a5d``, sign-off
+     - sign-off
+     - +0.145
+     - 0.000
+     - +0.051
+     - 0
+     - 0
+     - 1,127,085
 
 WNS and TNS are setup at the slow corner and hold is at the fast corner, with ideal clocks before the tree and
 propagated clocks after it, on placement parasitics unless the row says otherwise. Overflow is the global
 router's total after one pass, or after its iterations where the row says so.
 The records are "First synthesis and the choice of LANES", "Placement at LANES = 2", "Placement at LANES = 1",
 "Chip select into the core clock", "Chip select kept in the SPI clock", "Clock tree and the floorplan for
-routing", "First pass to global route", "Single-rectangle regions and the focus unit's long paths" and "RTL
+routing", "First pass to global route", "Single-rectangle regions and the focus unit's long paths", "RTL
 freeze, routing and the first whole sign-off", "Repair on the routed wires and the first clean-checkout
-builds", "Closure at the final outline", "Routed loads, the layer model and the release build" and "Antenna repair
-first, the last repair's database and the release build". The sign-off rows gives the sign-off's own figures with
+builds", "Closure at the final outline", "Routed loads, the layer model and the release build", "Antenna repair
+first, the last repair's database and the release build" and "The kit's extra rules on the release stream, and a
+rebuild of the release". The sign-off rows give the sign-off's own figures with
 extracted parasitics at every corner, and the sign-off's figures are also in ``runs/signoff.csv``.
