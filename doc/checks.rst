@@ -178,8 +178,8 @@ Two streams of one database need not match byte for byte: the release build and 
 commit wrote final databases that are byte for byte the same and GDS files that differ in 37 million bytes of
 296 million. ``make gds-compare GDS_A=... GDS_B=...`` reads both with KLayout and compares them with its
 ``LayoutDiff`` (cells matched by content; instances, shapes and texts on every layer), and exits non-zero when
-the layouts differ. It found those two streams the same layout, and the stream of the later clean build of commit ``7981a5d``
-the same layout as the release build's. It found the stream of an earlier build (commit
+the layouts differ. It found those two streams the same layout, and the stream of the later clean build of
+commit ``7981a5d`` the same layout as the release build's. It found the stream of an earlier build (commit
 ``fbb1ecf``) different, and a copy of the release stream with one Metal2 path removed different.
 
 Final netlist simulations

@@ -10,7 +10,7 @@ Extra DRC rules
 ---------------
 
 The kit's ``sg13g2_maximal.drc`` ran in deep mode with four threads on the stream that the release build's
-sign-off checks (``drc/checked.gds`` of its sign-off folder: the final stream with seal ring and fill, SHA-256
+sign-off checks (``drc/checked.gds`` of its sign-off folder, the stream as the sign-off's DRC reads it, SHA-256
 ``42a0fbb2ab659c5c...``). It ended after 6,208 s with "Number of DRC errors for maximum rule set: 0": the report
 has 272 rule categories and no marker in any. Peak memory 7.2 GB. A second run of the same deck in one thread,
 started beside it, was stopped when the first had finished.
@@ -23,9 +23,10 @@ Antenna rules with diodes left out
 ----------------------------------
 
 The sign-off's notes on closing (``signoff help closing``, IHP SG13G2) give a copy of the kit's antenna deck in
-which a gate's protection diode does not lower its ratio, because the kit's deck passes a net whose only diode
-is joined through a higher metal. That copy ran on the release stream ``6_final.gds`` in 4,703 s. It marks 18
-shapes under ``Ant.b`` (Metal3 to TopMetal2), all on two nets, each at the two transistor gates of one cell:
+which a gate's protection diode does not lower its ratio, because the kit's deck passes a net whose only diode is
+joined through a higher metal. That copy ran on the release build's ``6_final.gds`` (the flow's stream with the
+kit's cell layouts merged, seal ring and fill) in 4,703 s. It marks 18 shapes under ``Ant.b`` (Metal3 to
+TopMetal2), all on two nets, each at the two transistor gates of one cell:
 
 .. list-table::
    :header-rows: 1
@@ -73,9 +74,9 @@ Clean build of ``7981a5d``
 
 Commit ``7981a5d`` moved the routed repair's channel pad check and the final stage's filler check into
 ``flow/routed_checks.tcl``, unchanged in what they judge, so that ``make check-routed-checks`` can run them in CI
-on the global-placement database. It also wrote the hand-off's timing models without the SDC's driving cell.
-The first change alters the routed stages' input keys, so the flow was run again: ``make signoff SIGNOFF_FLAGS=--record`` of
-a clean checkout into an empty build folder, six threads and eight for routing.
+on the global-placement database. It also wrote the hand-off's timing models without the SDC's driving cell. The
+first change alters the routed stages' input keys, so the flow was run again: ``make signoff
+SIGNOFF_FLAGS=--record`` of a clean checkout into an empty build folder, six threads and eight for routing.
 
 - The routed repair's database (``5_4_eco.odb``), the shift repair's (``5_5_hold.odb``), the final database,
   its DEF and its netlist are byte for byte those of the release build of ``27ba661``.
