@@ -199,7 +199,7 @@ early: $(FLOW_OUT)/3_1_global.odb
 # The layout negatives here need no more than the global-placement database.
 CI_STEPS := model mutants ci-flow early ci-scan four-state four-state-negative check-utilization-negative \
   check-keep-out-negative check-channel-spread-negative check-power-sources check-power-sources-negative \
-  check-electrical-count check-routed-checks
+  check-electrical-count check-routed-checks eco-bench antenna-strict-negative
 
 ci:
 	@passed=0; failed=0; \
@@ -216,14 +216,16 @@ include $(sort $(wildcard mk/*.mk))
 
 # Whole sign-off
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-# The command runs first, then the project's own checks on the same final database and netlist. Every step
-# runs whatever failed before it, and the target fails if any step did.
+# The target builds 1.0 and then revision 1.1 on it, and runs the two sign-offs and the stricter antenna reading
+# of the revision's stream side by side. Each sign-off runs the command first, then the project's own checks on
+# the same final database and netlist. Every step runs whatever failed before it, and the target fails if any
+# step did.
 SIGNOFF_OUT := build/signoff/bhangradrum
 FINAL_NETLIST := $(FLOW_OUT)/6_final.v
 OWN_CHECKS := check-final-floorplan check-power-sources check-layout check-power scan-shift-final four-state-final \
   final-sim
 
-.PHONY: check-final-floorplan scan-shift-final four-state-final
+.PHONY: check-final-floorplan scan-shift-final four-state-final signoff-base
 
 check-final-floorplan: $(FLOW_OUT)/6_final.odb
 	CHECK_DB=$(FLOW_OUT)/6_final.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 \
@@ -237,6 +239,10 @@ four-state-final: $(FLOW_OUT)/6_final.odb
 	NETLIST=$(FINAL_NETLIST) python3 checks/four_state.py
 
 signoff: $(FLOW_OUT)/6_final.gds
+	@$(MAKE) --no-print-directory eco
+	@$(MAKE) --no-print-directory -j3 signoff-base signoff-eco eco-antenna-strict SIGNOFF_JOBS=6
+
+signoff-base:
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_OUT) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \

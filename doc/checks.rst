@@ -337,3 +337,76 @@ on a bad input and passes only when the bench reports the failure expected.
    * - ``final-sim-swap-negative``
      - The swap bench expects set B from the ``SWAP`` command on, in the middle of the first burst
      - no latency at which the first burst matches
+
+Test-mode equivalence of revision 1.1
+-------------------------------------
+
+The sign-off's equivalence of revision 1.1 holds ``test_mode`` and ``scan_en`` at 0, so ``make eco-equiv`` proves
+test mode with its own script, ``checks/eco_equiv.py``. The script reads the 1.0 final netlist and the revision's
+netlist and takes the function of every logic cell from the kit's typical Liberty files. It cuts every flip-flop,
+latch, clock gate and SRAM macro into free state bits named by the instance, and each pad passes its signal
+straight through. Fillers, decaps, antenna diodes, bond pads and supply pads have no function and are left out.
+Any other cell without a model in the script fails the check, as does a sequential cell whose Liberty
+description differs from the script's model. Yosys writes the model as an AIG, ABC sweeps it, and ABC's solver
+decides each point that the sweep leaves open. The check fails on a point that differs or stays undecided, on a
+tool that stops or runs past 900 s, and on a netlist or Liberty file that is missing or cannot be read. It prints
+one verdict line for each proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Proof
+     - Conditions
+     - Passes when
+   * - ``interlock``
+     - The revision with ``ilock_n`` at 0 and ``test_mode`` at 0 and 1. Every other input and every state bit
+       is free, except that a register whose clear or set is active shows its reset value and an open latch
+       shows its ``D``.
+     - The ``c2p`` pin of every ``g_ch_pad[c].u_pad`` is 0.
+   * - ``unchanged``
+     - Both netlists with ``test_mode`` at 1 and ``scan_en``, ``ilock_n`` and every other input free. The state
+       bits are shared by instance name.
+     - The revision equals 1.0 in every flip-flop's next state, clock, clear and set, every latch's data, gate
+       and clear, every clock gate's enable and clock, every macro input and every output port.
+
+The ``unchanged`` proof compares ``ch_out[0]``, ``ch_out[7]``, ``ch_out[26]`` and ``ch_out[45]`` only while
+``ilock_n`` is 1, because the revision holds them low otherwise. It compares ``rdata_q[0]`` and ``rdata_q[1]`` of
+``u_core.u_regs`` on their scan data and scan enable alone, because the new ``ID`` value changes their functional
+data, which the sign-off's equivalence covers. Every flip-flop, latch, clock gate, macro and pad of 1.0 must keep
+its name in the revision, and the revision may add none of these.
+
+Note that the proofs leave out timing, so the 40 ns from ``ilock_n`` to the pads is for ``check-interlock`` and
+the sign-off's timing. The macros' contents and the pads' drive are also outside them. Each register is compared
+one cycle ahead from any state, reachable or not, which can only make the comparison stricter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Variable
+     - Use
+   * - ``ECO_EQUIV_REFERENCE``
+     - The 1.0 final netlist, by default ``$(FLOW_OUT)/6_final.v``
+   * - ``ECO_EQUIV_REVISION``
+     - The revision's netlist, routed or not, by default ``build/eco/flow/6_final.v``
+   * - ``ECO_EQUIV_OUT``
+     - Folder for the models, the AIGs and the tools' logs, by default ``build/eco/equiv``
+
+``make eco-equiv-negative`` runs each proof once on a bad input and passes only when it fails exactly as
+expected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Proof
+     - Bad input
+     - Expected verdict
+   * - ``interlock``
+     - The 1.0 final netlist
+     - ``ch_out[0]``, ``ch_out[7]``, ``ch_out[26]`` and ``ch_out[45]`` can be 1, and no other pad
+   * - ``unchanged``
+     - The revision with the ``D`` input of ``u_core.u_regs.rdata_q[2]_reg`` inverted by an added
+       ``sg13g2_inv_1``
+     - That register's next state differs, and no other point

@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work against concrete cases: area and pin counts against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each
 row below is a case that failed against the plan as first written, with the fix now in the plan and the test or
-run that covers it. Rows S1 to S3 come from a second reading of the plan and the requirements.
+run that covers it. Rows S1 to S3 come from a second reading of the plan and the requirements. Rows E1 to E9
+cover revision 1.1 (see "Revision 1.1"): E1 is the fault that the revision corrects, and E2 to E9 come from a
+reading of the revision's plan against the requirements and the change request, before its script was written.
 
 .. list-table::
    :header-rows: 1
@@ -123,3 +125,69 @@ run that covers it. Rows S1 to S3 come from a second reading of the plan and the
        65535. The model uses the same rule.
      - The bench's ``long`` run against the model (passes on RTL). The model's test on random matrices shows
        that a single over-served focus can still lose its weight, and stays as a listed miss.
+   * - E1
+     - With ``test_mode`` high and ``ilock_n`` low, ``ch_out[0]``, ``ch_out[7]``, ``ch_out[26]`` and
+       ``ch_out[45]`` follow the scan chains through their scan multiplexers, so a tester or board fault that
+       raises ``test_mode`` can drive four elements with the interlock open. The requirements make no exception
+       for test.
+     - high
+     - Revision 1.1: an AND gate with the ``ilock_n`` pad's net in front of each scan multiplexer's ``A1``.
+     - The own test-mode proof (``make eco-equiv``): all 64 pads low with ``ilock_n`` low on the 1.1 netlist, and
+       on 1.0 exactly these four pads can be high. The final-netlist test ``testmode-interlock`` at the slow and
+       fast corners, and the bench's ``testmode_ilock`` run in the sign-off's gate-level runs of the 1.1 netlist
+       (it fails on the 1.0 netlist at these four pads).
+   * - E2
+     - The RTL bench cannot see the new gate: the core's scan output is the constant 0 in the RTL, so the pad is 0
+       in test mode whether the gate is there, has ``B`` tied high or is missing.
+     - medium
+     - The bench run is kept as a smoke test on the RTL and is meaningful on the final netlist. A gate removed or
+       with ``B`` tied high passes the RTL run, which was seen. Mutants are drawn on the RTL's operators, and the
+       gate is a kit cell, so no mutant reaches it.
+     - The own test-mode proof, the final-netlist test and the sign-off's gate-level runs of the final netlist.
+   * - E3
+     - If the new gates on ``rdata_q[0]`` and ``rdata_q[1]`` sat on a pin that carries shift data, a shift state
+       with ``bus_addr`` = ``0x4000`` and ``register_read_q`` high would corrupt the chain.
+     - high
+     - None needed: ``rdata_q`` are scan flip-flops with separate ``D``, ``SCD`` and ``SCE`` pins, and the gates
+       drive the functional ``D`` only. The plan now says so.
+     - The own test-mode proof compares ``SCD`` and ``SCE`` of both flip-flops with 1.0 in test mode.
+   * - E4
+     - A test-mode proof that everything but the pads equals 1.0 fails on a correct netlist, because in capture
+       the ``ID`` bits' next state differs by design.
+     - low
+     - The proof leaves out only the functional ``D`` of the two ``ID`` bits, which the sign-off's functional
+       equivalence with the patched RTL covers.
+     - The own test-mode proof and the sign-off's equivalence.
+   * - E5
+     - A bound on removed cells of 120 fillers implies that the frozen check counts fillers. Then the fillers that
+       fill the gaps again would exceed the bound of 40 added cells.
+     - medium
+     - A trial on a copy of the 1.0 database, with one filler replaced by two, showed that the frozen check counts
+       no filler. The bounds were set before the first run to 45 added and 0 removed, moved or resized cells.
+     - The frozen check and the goals of the revision's sign-off.
+   * - E6
+     - About 47 nets touch the planned cells and up to 17 more the spare ones, so with neighbours the bound of 150
+       rerouted nets can be exceeded by a correct change.
+     - low
+     - The bound was raised to 200 before the first run.
+     - The goals of the revision's sign-off.
+   * - E7
+     - A proof of the four scan-output pads alone would miss the other 60 pads, if scan held their clears
+       inactive in test mode.
+     - medium
+     - The proof covers all 64 pads, with every asynchronous clear acting. The final-netlist test checks all 64
+       pads with ``clk`` stopped.
+     - The own test-mode proof and the final-netlist test.
+   * - E8
+     - The 40 ns from ``ilock_n`` to the pads is a pin-to-pin figure, while ``shift`` times the new path against
+       a clock.
+     - low
+     - None needed: ``shift`` gives the path 40 ns less 10 ns of input delay, 10 ns of output delay and 0.3 ns of
+       uncertainty, 19.7 ns in all, which is tighter than 40 ns.
+     - The revision's sign-off timing in ``shift`` at every corner, and the final-netlist test's latency.
+   * - E9
+     - The new interlock net runs up to 3 mm, and its top segments on Metal5 can break the stricter antenna
+       reading, which the plan did not rerun. No signal may go above Metal5, so only a diode can cure it.
+     - low
+     - A diode beside each input on the interlock net, and the stricter reading on the revision's stream.
+     - The stricter reading (``make antenna-strict``) on the revision's stream.

@@ -165,7 +165,7 @@ are ignored on writes. A read of an address that is not listed returns zero.
    * - ``0x4000``
      - ``ID``
      - R
-     - ``0x42480001``.
+     - ``0x42480002`` (revision 1.1). Release 1.0 reads ``0x42480001``.
    * - ``0x4001``
      - ``CTRL``
      - W
@@ -417,5 +417,10 @@ Test mode
 With ``test_mode`` high, the SPI slave runs on ``clk``, every asynchronous reset comes straight from
 ``rst_n``, the interlock clear comes straight from ``ilock_n``, and the ``spi_cs_n`` frame clear and arming are
 blocked. The four scan chains run from ``spi_sck``, ``spi_mosi``, ``spi_cs_n`` and ``trig`` to ``ch_out[0]``,
-``ch_out[7]``, ``ch_out[26]`` and ``ch_out[45]``. ``scan_en`` selects shift. Hold ``ilock_n`` high during test,
-because the four scan-output pads follow the chains and not the channel registers.
+``ch_out[7]``, ``ch_out[26]`` and ``ch_out[45]``. ``scan_en`` selects shift. Each scan output reaches its pad
+through an AND gate with ``ilock_n``, so ``ilock_n`` low holds all 64 channel pads low in test mode too, in shift
+and in capture and without ``clk``. The other 60 pads are held low by the interlock clear of their registers.
+With ``ilock_n`` high, the four scan-output pads follow the chains.
+
+Release 1.0 lacks the AND gates: there the four scan-output pads follow the chains whatever ``ilock_n`` does, so
+hold ``ilock_n`` high while testing a 1.0 chip. The ``ID`` register tells the two apart.

@@ -10,7 +10,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
 ECO_START ?= $(FLOW_OUT)/6_final.odb
 
-.PHONY: eco eco-src eco-synth eco-bench eco-flow
+.PHONY: eco eco-src eco-synth eco-bench eco-start eco-timing $(addprefix eco-timing-,func bist shift)
 
 # Copy the sources and apply the patches
 # The copy is rewritten only where its content changes, so that the synthesis key sees content alone.
@@ -41,3 +41,127 @@ eco-synth: eco-src
 # Run the patched bench on the patched RTL
 eco-bench: eco-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/eco_bench
+
+# Change stages
+# Each stage has a key of its inputs' content, as the flow's stages do. The route step starts only once the
+# edited netlist has passed the sign-off's equivalence with the patched RTL's synthesis.
+ECO_INPUTS := eco/eco.tcl $(FLOW_COMMON) flow/antenna_rounds.tcl flow/routed_checks.tcl flow/rename_nets.tcl \
+  $(FLOW_SDC)
+ECO_MODES := func bist shift
+
+define eco_stage
+	@mkdir -p $(ECO_OUT)
+	@echo "eco: $(1) started"
+	@start=$$SECONDS; FLOW_OUT=$(ECO_OUT) ECO_START=$(ECO_START) $(2) $(OPENROAD) eco/eco.tcl \
+	  > $(ECO_OUT)/$(1).log 2>&1 || { tail -30 $(ECO_OUT)/$(1).log; echo "eco: $(1) failed, see $(ECO_OUT)/$(1).log"; exit 1; }; \
+	  echo "eco: $(1) took $$((SECONDS - start)) s" | tee $(ECO_OUT)/$(1).time
+endef
+
+eco-start:
+	@test -s $(ECO_START) || { echo "eco: no 1.0 database $(ECO_START); build it with make flow-final"; exit 1; }
+
+$(ECO_OUT)/6_1_edit.key: eco-start FORCE
+	$(call flow_key,$(ECO_START) $(ECO_INPUTS))
+$(ECO_OUT)/6_1_edit.odb: $(ECO_OUT)/6_1_edit.key
+	$(call eco_stage,edit,ECO_STEP=edit)
+	@grep "^eco: .* cells added" $(ECO_OUT)/edit.log
+
+# Judge the edited netlist by equivalence
+# The sign-off compares functional mode with the patched RTL, and the own proof compares test mode with 1.0.
+$(ECO_OUT)/6_1_edit.equiv: $(ECO_OUT)/6_1_edit.odb $(ECO_SYNTH)/1_synth.v
+	signoff run $(ECO_CONFIG) -D flow=$(ECO_OUT) -D base=$(FLOW_OUT) -D final=6_1_edit --only equiv \
+	  -j $(SIGNOFF_JOBS) --out $(ECO_OUT)/equiv_edit
+	$(MAKE) --no-print-directory eco-equiv ECO_EQUIV_REVISION=$(ECO_OUT)/6_1_edit.v ECO_EQUIV_OUT=$(ECO_OUT)/equiv_edit_test
+	@date > $@
+
+$(ECO_OUT)/6_final.key: $(ECO_OUT)/6_1_edit.equiv FORCE
+	$(call flow_key,$(ECO_OUT)/6_1_edit.odb $(ECO_INPUTS))
+$(ECO_OUT)/6_final.odb: $(ECO_OUT)/6_final.key
+	$(call eco_stage,route,ECO_STEP=route)
+
+# Time the change on its own extraction
+$(ECO_OUT)/6_final_slow.spef: $(ECO_OUT)/6_final.odb
+	$(call eco_stage,extract,ECO_STEP=extract)
+
+eco-timing: $(ECO_OUT)/6_final_slow.spef
+	@$(MAKE) --no-print-directory -j3 $(addprefix eco-timing-,$(ECO_MODES))
+
+$(addprefix eco-timing-,$(ECO_MODES)): eco-timing-%:
+	$(call eco_stage,time_$*,ECO_STEP=time ECO_MODE=$*)
+
+$(ECO_OUT)/6_gds.key: $(ECO_OUT)/6_final.odb flow/gds.py FORCE
+	$(call flow_key,$(ECO_OUT)/6_final.odb flow/gds.py,GDS_THREADS=$(GDS_THREADS))
+$(ECO_OUT)/6_final.gds: $(ECO_OUT)/6_gds.key
+	@echo "eco: gds started"
+	@python3 flow/gds.py --odb $(ECO_OUT)/6_final.odb --out $@ --threads $(GDS_THREADS) > $(ECO_OUT)/gds.log 2>&1 \
+	  || { tail -30 $(ECO_OUT)/gds.log; echo "eco: gds failed, see $(ECO_OUT)/gds.log"; exit 1; }
+
+# Run the change alone on an existing 1.0 build
+eco: eco-start eco-synth
+	@$(MAKE) --no-print-directory $(ECO_OUT)/6_final.gds eco-timing
+
+# Sign-off of the change
+# The command runs on the change's database, then the own checks: the floorplan and scan check with the
+# patched chain trace, the layout and grid checks, scan shift, four states, the final-netlist runs and the
+# test-mode equivalence with 1.0.
+ECO_SPEF_DIR := $(ECO_SIGNOFF_OUT)/parasitics
+ECO_OWN_CHECKS := eco-check-final-floorplan eco-check-floorplan-negative eco-check-layout eco-check-power eco-scan-shift eco-four-state \
+  eco-final-sim eco-equiv-final eco-equiv-negative-final
+
+.PHONY: signoff-eco eco-check-floorplan-negative eco-antenna-strict eco-handoff eco-pinout-check $(ECO_OWN_CHECKS)
+
+signoff-eco:
+	@status=0; \
+	signoff run $(ECO_CONFIG) -D flow=$(ECO_OUT) -D base=$(FLOW_OUT) -D synth=$(ECO_SYNTH) -j $(SIGNOFF_JOBS) \
+	  --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { status=1; echo "signoff-eco: $$check FAILED"; }; \
+	done; \
+	exit $$status
+
+eco-check-final-floorplan: eco-src
+	CHECK_DB=$(ECO_OUT)/6_final.odb $(OPENROAD) $(ECO_SRC)/flow/check_floorplan.tcl 2>&1 \
+	  | tee $(ECO_OUT)/check_final_floorplan.log | grep "^check"
+	@grep -q "^check: 0 failed" $(ECO_OUT)/check_final_floorplan.log
+
+eco-check-layout:
+	@$(MAKE) --no-print-directory check-layout CHECK_DB=$(ECO_OUT)/6_final.odb CHECK_OUT=$(ECO_OUT)/checks \
+	  CHECK_SPEF_DIR=$(ECO_SPEF_DIR)
+
+eco-check-power:
+	@$(MAKE) --no-print-directory check-power POWER_DB=$(ECO_OUT)/6_final.odb \
+	  POWER_CHECKS_OUT=$(ECO_OUT)/checks/grid POWER_SIGNOFF_REPORT=$(ECO_SIGNOFF_OUT)/report.json
+
+eco-four-state:
+	NETLIST=$(ECO_OUT)/6_final.v python3 checks/four_state.py
+
+eco-equiv-final:
+	@$(MAKE) --no-print-directory eco-equiv ECO_EQUIV_REVISION=$(ECO_OUT)/6_final.v
+
+eco-equiv-negative-final:
+	@$(MAKE) --no-print-directory eco-equiv-negative ECO_EQUIV_REVISION=$(ECO_OUT)/6_final.v
+
+# Show the patched chain trace failing where the interlock gate takes another net than ilock_n
+eco-check-floorplan-negative: eco-src
+	@echo "eco-check-floorplan-negative: expecting chain 0 to break off at its interlock gate"
+	@CHECK_DB=$(ECO_OUT)/6_final.odb CASE_DB=$(ECO_OUT)/gate_off_interlock.odb $(OPENROAD) \
+	  tests/cases/eco_gate_off_interlock.tcl > $(ECO_OUT)/gate_off_interlock.log 2>&1 \
+	  || { tail -20 $(ECO_OUT)/gate_off_interlock.log; echo "eco-check-floorplan-negative: FAIL, no database"; exit 1; }
+	@if CHECK_DB=$(ECO_OUT)/gate_off_interlock.odb $(OPENROAD) $(ECO_SRC)/flow/check_floorplan.tcl \
+	    > $(ECO_OUT)/check_floorplan_negative.log 2>&1; then \
+	  echo "eco-check-floorplan-negative: FAIL, the check passed a gate off the interlock"; exit 1; fi
+	@grep "^check: FAIL scan chain 0: .*breaks off" $(ECO_OUT)/check_floorplan_negative.log \
+	  || { echo "eco-check-floorplan-negative: FAIL, not the failure expected"; exit 1; }
+	@echo "eco-check-floorplan-negative: PASS, the check failed as it should"
+
+# Read the change's stream with the stricter antenna deck
+eco-antenna-strict:
+	@$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(ECO_OUT)/6_final.gds ANTENNA_OUT=$(ECO_OUT)/checks/antenna_strict
+
+# Hand-off views of the change, with its sign-off's parasitics
+eco-handoff:
+	@$(MAKE) --no-print-directory handoff FLOW_OUT=$(ECO_OUT) CHECK_SPEF_DIR=$(ECO_SPEF_DIR)
+
+# Compare the pinout table with the change's database, tracing the chains through the interlock gates
+eco-pinout-check: eco-src
+	python3 $(ECO_SRC)/flow/pinout.py --db $(ECO_OUT)/6_final.odb --work $(ECO_OUT)/handoff_work --out doc/pinout.rst --check

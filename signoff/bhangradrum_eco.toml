@@ -11,12 +11,13 @@ patience = 3
 base = "build/flow"
 flow = "build/eco/flow"
 synth = "build/eco/synth"
+final = "6_final"
 
 # The patched RTL's synthesis is the reference of the equivalence
 [files]
 synth = "$synth/1_synth.v"
-odb = "$flow/6_final.odb"
-gds = "$flow/6_final.gds"
+odb = "$flow/$final.odb"
+gds = "$flow/$final.gds"
 
 # Start of the change
 [frozen]
