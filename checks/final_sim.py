@@ -331,7 +331,8 @@ def main():
     parser.add_argument("--rtl", action="store_true", help="run the benches on the RTL of design.json")
     parser.add_argument("--corners", default="slow fast", help="SDF corners, slow and fast")
     parser.add_argument("--tests", default=" ".join(TESTS))
-    parser.add_argument("--negative", choices=["interlock", "swap"],
+    parser.add_argument("--bench", default=str(BENCH), help="testbench file, such as a patched copy")
+    parser.add_argument("--negative", choices=["interlock", "swap", "testmode-interlock"],
                         help="run one bench on its bad input and require its failure")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--limit", type=int, default=3600, help="seconds allowed for each run")
@@ -342,6 +343,12 @@ def main():
     work = Path(os.environ.get("FINAL_SIM_OUT", flow_out / "final_sim"))
     work.mkdir(parents=True, exist_ok=True)
     kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref"
+    bench = Path(options.bench)
+    bench = bench if bench.is_absolute() else ROOT / bench
+    if not bench.exists():
+        fail(f"no testbench {bench}")
+    if bench != BENCH:
+        say(f"testbench {bench}")
     tests = options.tests.split()
     corners = options.corners.split()
     for corner in corners:
@@ -360,6 +367,13 @@ def main():
         tests = ["swap"]
         corners = ["slow"] if not options.rtl else []
         expected = r"^BENCH FAIL .*burst 1: no latency matches set A"
+
+    # Expect a 1.0 netlist's scan-output pads to follow the chains while ilock_n is low
+    elif options.negative == "testmode-interlock":
+        if options.rtl:
+            fail("the test-mode interlock needs the scan chains of a netlist")
+        tests, corners = ["testmode-interlock"], ["slow"]
+        expected = r"^BENCH FAIL .*scan-output pads [01xz]*1[01xz]* .*after ilock_n fell"
     for path in extra_sdf:
         if not path.exists():
             fail(f"no bad input {path}")
@@ -379,7 +393,7 @@ def main():
         (include / "final_sim_paths.vh").write_text(
             f"`define FAULT_MACRO dut.u_core.g_bank[{fault_bank}].u_bank.u_sram.u_macro\n"
             f"`define FAULT_BANK {fault_bank}\n`define FAULT_BIT {fault_bit}\n")
-        sources = [BENCH] + [ROOT / name for name in design["files"]] + models
+        sources = [bench] + [ROOT / name for name in design["files"]] + models
         say(f"RTL of design.json, {len(design['files'])} files, kit cells with 50 ps from clock to output")
         builds["rtl"] = build("rtl", sources, work, include)
     else:
@@ -414,13 +428,14 @@ def main():
             if unmatched or instances != cells:
                 fail(f"{len(unmatched)} SDF arcs without a model path, {cells - instances} SDF cells not found, "
                      f"first {unmatched[:3]}")
-            builds[corner] = build(f"netlist_{corner}{suffix}", [BENCH, annotated] + models, work, include)
+            builds[corner] = build(f"netlist_{corner}{suffix}", [bench, annotated] + models, work, include)
 
     # Run each test on each build
     jobs = []
     for name, binary in builds.items():
         for test in tests:
-            plusargs = [f"+test={test.split('-')[0]}"] + (["+fault"] if test == "bist-fault" else [])
+            bench_test = "bist" if test == "bist-fault" else test
+            plusargs = [f"+test={bench_test}"] + (["+fault"] if test == "bist-fault" else [])
             if options.negative == "swap":
                 plusargs.append("+expect_early_swap")
             log = work / f"{name}_{test}{'_negative' if options.negative else ''}.log"

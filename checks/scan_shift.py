@@ -94,7 +94,9 @@ def main():
     if run(["openroad", "-no_init", "-exit", "-threads", str(options.jobs), str(script)],
            work / "write_netlist.log") or not netlist.exists():
         fail("the netlist was not written")
-    lengths = chain_lengths(flow_out / "stitch.log")
+
+    # Take the chain lengths from the stitch stage, which an engineering change on the final database keeps
+    lengths = chain_lengths(ROOT / os.environ.get("STITCH_LOG", flow_out / "stitch.log"))
 
     # Take cell models from the Liberty
     # read_liberty leaves out the clock gate, whose model lies in the bench; the SRAM is a black box.

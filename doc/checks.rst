@@ -138,8 +138,8 @@ pad lands on VSS.
 Supply feed points
 ------------------
 
-The sign-off analyzes the grid from the feed points that ``[power]`` of ``signoff/bhangradrum.toml`` lists, one
-on each core supply pad. ``make power-sources`` prints them from the grid database: ``VDD`` in the middle of the
+The sign-off analyzes the grid from the feed points that ``[power]`` of ``signoff/bhangradrum_chip.toml`` lists,
+one on each core supply pad, for 1.0 and revision 1.1 alike. ``make power-sources`` prints them from the grid database: ``VDD`` in the middle of the
 pad's TopMetal2 ``VDD`` bus where the grid stage joins it, and ``VSS`` 1 um inside the pad on its stub.
 ``make check-power-sources`` compares them with the configuration within 0.01 um and fails on any other point,
 layer or count. CI runs it on the grid of its own build, and ``check-power-sources-negative`` shows it failing
@@ -410,3 +410,25 @@ expected.
      - The revision with the ``D`` input of ``u_core.u_regs.rdata_q[2]_reg`` inverted by an added
        ``sg13g2_inv_1``
      - That register's next state differs, and no other point
+
+Chain traces of revision 1.1
+----------------------------
+
+In revision 1.1 each chain reaches its scan multiplexer through an AND gate, which the chain traces of the
+floorplan check and of the pinout table took for the end of the chain. The revision's copies of both scripts,
+patched by ``eco/check_floorplan.patch`` and ``eco/handoff_pads.patch``, pass the gate as they pass a buffer, but
+only if its other input comes from the ``ilock_n`` pad. ``make eco-check-floorplan-negative`` moves that input of
+chain 0's gate to the ``test_mode`` net in a copy of the revision's database
+(``tests/cases/eco_gate_off_interlock.tcl``), and the check then fails with the chain breaking off at its last
+flip-flop.
+
+Stricter antenna reading
+------------------------
+
+The kit's antenna deck lets a diode on a net protect its gates even where only a higher metal joins the diode.
+``make antenna-strict`` writes a copy of the deck to the run folder in which a gate counts as protected only by
+a diode of more than 0.16 um2, as the sign-off's notes on the kit give it, runs it on ``ANTENNA_GDS`` and fails
+on any marker (``checks/antenna_strict.py``). The full die takes over an hour with two threads.
+``make antenna-strict-negative`` (in CI) feeds the marker count the report of the 1.0 stream, which holds 18
+markers on two nets (``tests/cases/antenna_strict_markers.lyrdb``), and passes only when the count fails on them.
+

@@ -156,7 +156,9 @@ first channel pad of each side.
 To run a scan test:
 
 1. Hold ``ilock_n`` and ``rst_n`` high and set ``test_mode`` high. In test mode ``rst_n`` drives every
-   asynchronous reset directly, and the SPI logic runs on ``clk``.
+   asynchronous reset directly, and the SPI logic runs on ``clk``. ``ilock_n`` low holds all 64 channel pads
+   low in test mode as well, the four scan outputs included (revision 1.1), so the chains can be read only
+   while it is high.
 2. Run ``clk`` at 25 MHz.
 3. Set ``scan_en`` high to shift. The bit that you drive after rising edge ``n`` leaves its chain after rising
    edge ``n + L``, where ``L`` is the chain's flip-flop count. Lockup latches add no edge.
@@ -172,6 +174,16 @@ The memory BIST runs in normal operation at 100 MHz. You start it by writing bit
 to address ``0x4001``) over SPI. ``stat_busy`` stays high while it runs, for about 41,000 cycles. Then
 ``STATUS.BIST_DONE`` (bit 7) is set and ``STATUS.BIST_FAIL`` (bits 23:16) holds one fail bit for each bank. The
 BIST overwrites the whole matrix, so you must load it again afterwards.
+
+Revision 1.1
+~~~~~~~~~~~~
+
+Revision 1.1 changes two things that you can see at the pins. The ``ID`` register (address ``0x4000``) reads
+``0x42480002``, where 1.0 reads ``0x42480001``. In test mode, the four scan-output pads (``ch_out[0]``,
+``ch_out[7]``, ``ch_out[26]`` and ``ch_out[45]``) now obey ``ilock_n``: with ``ilock_n`` low all 64 channel pads
+are low in every mode, with or without ``clk``. On a 1.0 chip those four pads follow the chains in test mode
+whatever ``ilock_n`` does, so a board that can raise ``test_mode`` must keep the transducers off a 1.0 chip
+while it does. Pinout, timing budgets, scan chains and supplies are the same in both revisions.
 
 Keep-out for the analog group
 -----------------------------

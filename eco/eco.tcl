@@ -161,11 +161,21 @@ proc add_diode {inst pin name} {
   return $diode
 }
 
-if {$step eq "edit"} {
+# Edit the netlist
+# The route step makes the same edit again in the router's own session, because the incremental router follows
+# only the changes made after it starts, and then checks that it wrote the netlist that passed equivalence.
+if {$step in {edit route}} {
   read_db $::env(ECO_START)
   read_libraries
   set_layer_models
   set block [ord::get_db_block]
+  if {$step eq "route"} {
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.4
+    set_global_routing_layer_adjustment Metal4 0.1
+    set_global_routing_layer_adjustment Metal5 0.1
+    global_route -start_incremental
+  }
   set known [known_cells]
   set masters [dict create]
   foreach inst [$block getInsts] {
@@ -354,36 +364,23 @@ if {$step eq "edit"} {
       odb::dbWire_destroy $wire
     }
   }
-  set channel [open $out/6_1_edit.nets w]
-  puts $channel [join [lsort [dict keys $touched]] \n]
-  close $channel
-  puts "eco: wires of [dict size $touched] nets dropped, listed in $out/6_1_edit.nets"
-  write_stage 6_1_edit.odb
-  write_verilog $out/6_1_edit.v
+  puts "eco: wires of [dict size $touched] nets dropped"
+  if {$step eq "edit"} {
+    write_stage 6_1_edit.odb
+    write_verilog $out/6_1_edit.v
+  }
 }
 
 if {$step eq "route"} {
-  load_stage 6_1_edit.odb
-  set_thread_count $route_threads
-  set block [ord::get_db_block]
-  set channel [open $out/6_1_edit.nets]
-  set touched [split [string trim [read $channel]] \n]
-  close $channel
+  write_verilog $out/6_2_route_edit.v
+  if {[exec cat $out/6_2_route_edit.v] ne [exec cat $out/6_1_edit.v]} {
+    error "eco: the route step's edit differs from the netlist that passed equivalence"
+  }
+  puts "eco: the edit repeats the netlist that passed equivalence"
 
   # Route the changed nets
-  # The incremental router follows only the netlist changes made in its own session, so each changed net has
-  # one pin taken off and put back once it has started. The layer adjustments are those of the 1.0 flow.
-  set_global_routing_layer_adjustment Metal2 0.65
-  set_global_routing_layer_adjustment Metal3 0.4
-  set_global_routing_layer_adjustment Metal4 0.1
-  set_global_routing_layer_adjustment Metal5 0.1
-  global_route -start_incremental
-  foreach name $touched {
-    set net [find_net $name]
-    set pin [lindex [$net getITerms] 0]
-    $pin disconnect
-    $pin connect $net
-  }
+  # The layer adjustments are those of the 1.0 flow.
+  set_thread_count $route_threads
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
   detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
 

@@ -44,7 +44,7 @@ eco-bench: eco-src
 
 # Change stages
 # Each stage has a key of its inputs' content, as the flow's stages do. The route step starts only once the
-# edited netlist has passed the sign-off's equivalence with the patched RTL's synthesis.
+# edited netlist has passed both equivalence checks, and it makes the same edit again in the router's session.
 ECO_INPUTS := eco/eco.tcl $(FLOW_COMMON) flow/antenna_rounds.tcl flow/routed_checks.tcl flow/rename_nets.tcl \
   $(FLOW_SDC)
 ECO_MODES := func bist shift
@@ -75,7 +75,7 @@ $(ECO_OUT)/6_1_edit.equiv: $(ECO_OUT)/6_1_edit.odb $(ECO_SYNTH)/1_synth.v
 	@date > $@
 
 $(ECO_OUT)/6_final.key: $(ECO_OUT)/6_1_edit.equiv FORCE
-	$(call flow_key,$(ECO_OUT)/6_1_edit.odb $(ECO_INPUTS))
+	$(call flow_key,$(ECO_START) $(ECO_OUT)/6_1_edit.v $(ECO_INPUTS))
 $(ECO_OUT)/6_final.odb: $(ECO_OUT)/6_final.key
 	$(call eco_stage,route,ECO_STEP=route)
 
@@ -103,10 +103,11 @@ eco: eco-start eco-synth
 # Sign-off of the change
 # The command runs on the change's database, then the own checks: the floorplan and scan check with the
 # patched chain trace, the layout and grid checks, scan shift, four states, the final-netlist runs and the
-# test-mode equivalence with 1.0.
+# test-mode equivalence with 1.0, each with its failing case.
 ECO_SPEF_DIR := $(ECO_SIGNOFF_OUT)/parasitics
-ECO_OWN_CHECKS := eco-check-final-floorplan eco-check-floorplan-negative eco-check-layout eco-check-power eco-scan-shift eco-four-state \
-  eco-final-sim eco-equiv-final eco-equiv-negative-final
+ECO_OWN_CHECKS := eco-check-final-floorplan eco-check-floorplan-negative eco-check-layout eco-check-power \
+  eco-scan-shift eco-scan-shift-negative eco-four-state eco-four-state-negative eco-final-sim eco-final-sim-negative \
+  eco-equiv-final eco-equiv-negative-final
 
 .PHONY: signoff-eco eco-check-floorplan-negative eco-antenna-strict eco-handoff eco-pinout-check $(ECO_OWN_CHECKS)
 
@@ -131,9 +132,6 @@ eco-check-layout:
 eco-check-power:
 	@$(MAKE) --no-print-directory check-power POWER_DB=$(ECO_OUT)/6_final.odb \
 	  POWER_CHECKS_OUT=$(ECO_OUT)/checks/grid POWER_SIGNOFF_REPORT=$(ECO_SIGNOFF_OUT)/report.json
-
-eco-four-state:
-	NETLIST=$(ECO_OUT)/6_final.v python3 checks/four_state.py
 
 eco-equiv-final:
 	@$(MAKE) --no-print-directory eco-equiv ECO_EQUIV_REVISION=$(ECO_OUT)/6_final.v
@@ -165,3 +163,43 @@ eco-handoff:
 # Compare the pinout table with the change's database, tracing the chains through the interlock gates
 eco-pinout-check: eco-src
 	python3 $(ECO_SRC)/flow/pinout.py --db $(ECO_OUT)/6_final.odb --work $(ECO_OUT)/handoff_work --out doc/pinout.rst --check
+
+# Final netlist simulations of the change
+# The runs take the change's database and netlist, its sign-off's parasitics and the patched bench. The
+# test-mode interlock shifts through the scan chains, so it runs on netlists alone.
+ECO_BENCH := $(ECO_SRC)/tb/final_sim_tb.sv
+ECO_FINAL_SIM_TESTS := bist bist-fault interlock swap testmode-interlock
+ECO_FINAL_SIM = FLOW_OUT=$(ECO_OUT) FINAL_SIM_OUT=$(ECO_OUT)/final_sim CHECK_SPEF_DIR=$(ECO_SPEF_DIR) \
+  python3 checks/final_sim.py --jobs $(FINAL_SIM_JOBS) --bench $(ECO_BENCH)
+
+.PHONY: eco-final-sim-negative eco-scan-shift-negative eco-four-state-negative
+
+# Run the 1.0 benches and the test-mode interlock at each corner
+eco-final-sim: eco-src
+	$(ECO_FINAL_SIM) --corners "$(FINAL_SIM_CORNERS)" --tests "$(ECO_FINAL_SIM_TESTS)"
+
+# Expect the 1.0 netlist's scan-output pads to stay high with ilock_n low
+eco-final-sim-negative: eco-src
+	FLOW_OUT=$(FLOW_OUT) FINAL_SIM_OUT=$(ECO_OUT)/final_sim_1p0 CHECK_SPEF_DIR=$(FINAL_SIM_SPEF_DIR) \
+	  python3 checks/final_sim.py --jobs $(FINAL_SIM_JOBS) --bench $(ECO_BENCH) --negative testmode-interlock
+
+# Shift random data through every chain of the change's database, with ilock_n high
+# The change keeps the chains, so their lengths come from the 1.0 stitch log.
+ECO_SCAN_SHIFT = FLOW_OUT=$(ECO_OUT) SCAN_DB=$(ECO_OUT)/6_final.odb STITCH_LOG=$(FLOW_OUT)/stitch.log \
+  python3 checks/scan_shift.py
+
+eco-scan-shift:
+	$(ECO_SCAN_SHIFT)
+
+# Break one link and expect that chain alone to fail
+eco-scan-shift-negative:
+	$(ECO_SCAN_SHIFT) --broken
+
+# Reset the change's netlist in four states and watch the control outputs
+# FLOW_OUT keeps the run's files in the change's folder, apart from the 1.0 run that signoff-base makes.
+eco-four-state:
+	FLOW_OUT=$(ECO_OUT) NETLIST=$(ECO_OUT)/6_final.v python3 checks/four_state.py
+
+# Leave the reset behind spi_miso open and expect an unknown spi_miso
+eco-four-state-negative:
+	FLOW_OUT=$(ECO_OUT) NETLIST=$(ECO_OUT)/6_final.v python3 checks/four_state.py --broken
