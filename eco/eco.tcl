@@ -266,11 +266,24 @@ if {$step in {edit route}} {
     lappend placed [list $cell [place_in_fill $cell {*}[pin_xy $flop D]]]
     lappend bit_cells $cell
   }
-  lappend placed [list $and3 [place_in_fill $and3 {*}[pin_xy [lindex $bit_cells 0] A]]]
-  lappend placed [list $and4 [place_in_fill $and4 {*}[pin_xy $and3 A]]]
+
+  # Place the decode beside the address registers
+  # The 1.0 address and read nets then gain only a short wire: one trial that put the decode beside rdata_q
+  # left addr_q[1] 8 fF over its 0.3 pF on the extraction. Only id_read runs to the two read data bits.
   foreach {cell net} $zeros {
-    lappend placed [list $cell [place_in_fill $cell {*}[pin_xy $and4 A]]]
+    set x 0
+    set y 0
+    set inputs [lmap pin [$cell getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+    foreach pin $inputs {
+      set driver [lindex [lmap load [[$pin getNet] getITerms] {expr {[$load isOutputSignal] ? $load : [continue]}}] 0]
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set x [expr {$x + $driver_x / [llength $inputs]}]
+      set y [expr {$y + $driver_y / [llength $inputs]}]
+    }
+    lappend placed [list $cell [place_in_fill $cell [expr {int($x)}] [expr {int($y)}]]]
   }
+  lappend placed [list $and3 [place_in_fill $and3 {*}[pin_xy [find_inst u_core.u_regs.register_read_q_reg] Q]]]
+  lappend placed [list $and4 [place_in_fill $and4 {*}[pin_xy $and3 A]]]
 
   # Buffer the interlock branches
   # Only the interlock net and the new cells may change here: every 1.0 cell and every other net is held, so
@@ -448,6 +461,8 @@ if {$step eq "time"} {
   puts $channel "$mode slew misses $slews, capacitance misses $caps, port misses left out $ports"
   close $channel
   puts [exec cat $report]
+  set setup [tcl::mathfunc::min [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -max]]
+  set hold [tcl::mathfunc::min [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
 
   # Report the changed paths
   set paths $reports/eco_paths_$mode.txt
@@ -462,5 +477,11 @@ if {$step eq "time"} {
     report_checks -to [get_pins {u_core.u_regs.rdata_q[0]_reg/D u_core.u_regs.rdata_q[1]_reg/D}] -corner slow \
       -group_path_count 2 -endpoint_path_count 2 -digits 3 > $paths
     report_checks -from [get_ports ilock_n] -corner slow -digits 3 >> $paths
+  }
+
+  # Stop on a miss
+  # The change may not leave a negative slack or a pin over its slew or capacitance limit in any mode.
+  if {$setup < 0.0 || $hold < 0.0 || $slews > 0 || $caps > 0} {
+    error "eco: $mode misses a limit, see $report"
   }
 }

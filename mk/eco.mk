@@ -83,8 +83,9 @@ $(ECO_OUT)/6_final.odb: $(ECO_OUT)/6_final.key
 $(ECO_OUT)/6_final_slow.spef: $(ECO_OUT)/6_final.odb
 	$(call eco_stage,extract,ECO_STEP=extract)
 
+# The modes run one after another, because each session writes the corners' Liberty copies to the same folder.
 eco-timing: $(ECO_OUT)/6_final_slow.spef
-	@$(MAKE) --no-print-directory -j3 $(addprefix eco-timing-,$(ECO_MODES))
+	@$(MAKE) --no-print-directory -j1 $(addprefix eco-timing-,$(ECO_MODES))
 
 $(addprefix eco-timing-,$(ECO_MODES)): eco-timing-%:
 	$(call eco_stage,time_$*,ECO_STEP=time ECO_MODE=$*)
