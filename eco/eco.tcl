@@ -485,3 +485,30 @@ if {$step eq "time"} {
     error "eco: $mode misses a limit, see $report"
   }
 }
+
+if {$step eq "paths"} {
+  # Report the interlock paths of shift mode at one corner
+  # The session reads the sign-off's parasitics and only the corner's own views, and keeps its Liberty copies
+  # in a folder of its own.
+  set corner $::env(ECO_CORNER)
+  set short [lindex [split $corner _] 0]
+  dict set corner_libs typ [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $platform/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib $platform/lib/${sram_name}_typ_1p20V_25C.lib]
+  set corner_libs [dict create $short [dict get $corner_libs $short]]
+  read_db $out/6_final.odb
+  set out $out/paths_$short
+  file mkdir $out
+  read_libraries
+  set_layer_models
+  set ::clock_tree_built 1
+  read_constraints shift
+  read_spef $::env(ECO_SPEF_DIR)/$corner.spef
+  set gates [get_pins {g_ch_pad*.g_scan.u_scan_gate/B}]
+  set paths $reports/eco_shift_paths_$short.txt
+  report_checks -from [get_ports ilock_n] -through $gates -group_path_count 4 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint -format end -digits 3 > $paths
+  report_checks -from [get_ports ilock_n] -through $gates -group_path_count 4 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint -path_delay min -format end -digits 3 >> $paths
+  report_checks -from [get_ports ilock_n] -through $gates -digits 3 >> $paths
+  puts [exec cat $paths]
+}

@@ -108,9 +108,9 @@ eco: eco-start eco-synth
 ECO_SPEF_DIR := $(ECO_SIGNOFF_OUT)/parasitics
 ECO_OWN_CHECKS := eco-check-final-floorplan eco-check-floorplan-negative eco-check-layout eco-check-power \
   eco-scan-shift eco-scan-shift-negative eco-four-state eco-four-state-negative eco-final-sim eco-final-sim-negative \
-  eco-equiv-final eco-equiv-negative-final
+  eco-equiv-final eco-equiv-negative-final eco-shift-paths
 
-.PHONY: signoff-eco eco-check-floorplan-negative eco-antenna-strict eco-handoff eco-pinout-check $(ECO_OWN_CHECKS)
+.PHONY: signoff-eco eco-shift-paths eco-check-floorplan-negative eco-antenna-strict eco-handoff eco-pinout-check $(ECO_OWN_CHECKS)
 
 signoff-eco:
 	@status=0; \
@@ -204,3 +204,14 @@ eco-four-state:
 # Leave the reset behind spi_miso open and expect an unknown spi_miso
 eco-four-state-negative:
 	FLOW_OUT=$(ECO_OUT) NETLIST=$(ECO_OUT)/6_final.v python3 checks/four_state.py --broken
+
+# Report the shift-mode paths from ilock_n through the interlock gates at each corner, on the sign-off's
+# parasitics
+ECO_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+eco-shift-paths:
+	@for corner in $(ECO_CORNERS); do \
+	  FLOW_OUT=$(ECO_OUT) ECO_STEP=paths ECO_CORNER=$$corner ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(OPENROAD) eco/eco.tcl \
+	    > $(ECO_OUT)/paths_$$corner.log 2>&1 || { tail -20 $(ECO_OUT)/paths_$$corner.log; exit 1; }; \
+	  echo "eco-shift-paths: $$corner"; grep -A12 "^max_delay\|^min_delay\|^Endpoint" $(ECO_OUT)/reports/eco_shift_paths_$${corner%%_*}.txt | head -30; \
+	done
