@@ -133,9 +133,11 @@ reading of the revision's plan against the requirements and the change request, 
      - high
      - Revision 1.1: an AND gate with the ``ilock_n`` pad's net in front of each scan multiplexer's ``A1``.
      - The own test-mode proof (``make eco-equiv``): all 64 pads low with ``ilock_n`` low on the 1.1 netlist, and
-       on 1.0 exactly these four pads can be high. The final-netlist test ``testmode-interlock`` at the slow and
-       fast corners, and the bench's ``testmode_ilock`` run in the sign-off's gate-level runs of the 1.1 netlist
-       (it fails on the 1.0 netlist at these four pads).
+       on 1.0 exactly these four pads can be high. The final-netlist test ``testmode-interlock``: the latest
+       scan-output pad is low 6.549 ns (slow) and 2.519 ns (fast) after ``ilock_n`` falls with ``clk`` stopped,
+       and on the 1.0 netlist the four pads are still high at 40 ns. The bench's ``testmode_ilock`` run passes in
+       the sign-off's gate-level runs of the 1.1 netlist and fails on the 1.0 netlist at these four pads. Run
+       record "Revision 1.1 on the routed database of release 1.0".
    * - E2
      - The RTL bench cannot see the new gate: the core's scan output is the constant 0 in the RTL, so the pad is 0
        in test mode whether the gate is there, has ``B`` tied high or is missing.
@@ -164,13 +166,14 @@ reading of the revision's plan against the requirements and the change request, 
      - medium
      - A trial on a copy of the 1.0 database, with one filler replaced by two, showed that the frozen check counts
        no filler. The bounds were set before the first run to 45 added and 0 removed, moved or resized cells.
-     - The frozen check and the goals of the revision's sign-off.
+     - The frozen check and the goals of the revision's sign-off: 18 cells added, none moved, removed or
+       resized.
    * - E6
      - About 47 nets touch the planned cells and up to 17 more the spare ones, so with neighbours the bound of 150
        rerouted nets can be exceeded by a correct change.
      - low
      - The bound was raised to 200 before the first run.
-     - The goals of the revision's sign-off.
+     - The goals of the revision's sign-off: 66 nets rerouted.
    * - E7
      - A proof of the four scan-output pads alone would miss the other 60 pads, if scan held their clears
        inactive in test mode.
@@ -184,7 +187,8 @@ reading of the revision's plan against the requirements and the change request, 
      - low
      - None needed: ``shift`` gives the path 40 ns less 10 ns of input delay, 10 ns of output delay and 0.3 ns of
        uncertainty, 19.7 ns in all, which is tighter than 40 ns.
-     - The revision's sign-off timing in ``shift`` at every corner, and the final-netlist test's latency.
+     - The revision's sign-off timing in ``shift`` at every corner (worst slack +12.579 ns slow, on this path),
+       ``make eco-shift-paths`` (7.121 ns pin to pin at the slow corner), and the final-netlist test's latency.
    * - E9
      - The new interlock net runs up to 3 mm, and its top segments on Metal5 can break the stricter antenna
        reading, which the plan did not rerun. No signal may go above Metal5, so only a diode can cure it.

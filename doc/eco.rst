@@ -87,9 +87,10 @@ multiplexers by name, the ``ilock_n`` pad's ``p2c`` net, the ``bus_addr`` nets, 
      - The functional ``D`` of bit 0 becomes ``D & ~id_read`` and that of bit 1 ``D | id_read``. ``rdata_q`` are
        scan flip-flops, so ``SCD`` and ``SCE`` are untouched.
    * - ``eco_antenna_*``, ``sg13g2_antennanp``
-     - 11
+     - 11 + 3
      - One beside each input on the interlock net, and one beside each of the two gate inputs that the
-       stricter antenna reading of 1.0 marked at ratios of 200.81 and 200.36.
+       stricter antenna reading of 1.0 marked at ratios of 200.81 and 200.36. The flow's antenna repair adds
+       three more after routing, on ``net3922``.
 
 Each new cell is placed in filler sites beside the pin that it drives, the buffers of the interlock net beside
 the place where ``repair_design`` put them. Only the fillers under a new cell are removed, so no 1.0 cell moves.

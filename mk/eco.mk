@@ -110,7 +110,7 @@ ECO_OWN_CHECKS := eco-check-final-floorplan eco-check-floorplan-negative eco-che
   eco-scan-shift eco-scan-shift-negative eco-four-state eco-four-state-negative eco-final-sim eco-final-sim-negative \
   eco-equiv-final eco-equiv-negative-final eco-shift-paths
 
-.PHONY: signoff-eco eco-shift-paths eco-check-floorplan-negative eco-antenna-strict eco-handoff eco-pinout-check $(ECO_OWN_CHECKS)
+.PHONY: signoff-eco eco-picture eco-shift-paths eco-check-floorplan-negative eco-antenna-strict eco-handoff eco-pinout-check $(ECO_OWN_CHECKS)
 
 signoff-eco:
 	@status=0; \
@@ -215,3 +215,7 @@ eco-shift-paths:
 	    > $(ECO_OUT)/paths_$$corner.log 2>&1 || { tail -20 $(ECO_OUT)/paths_$$corner.log; exit 1; }; \
 	  echo "eco-shift-paths: $$corner"; grep -A12 "^max_delay\|^min_delay\|^Endpoint" $(ECO_OUT)/reports/eco_shift_paths_$${corner%%_*}.txt | head -30; \
 	done
+
+# Pictures of the new cells for the run record
+eco-picture:
+	ECO_OUT=$(ECO_OUT) PICTURE_OUT=runs/images QT_QPA_PLATFORM=offscreen openroad -no_init -gui eco/picture.tcl

@@ -44,7 +44,38 @@ build's database) and adds:
      - 9 beside the inputs of the interlock net, 2 beside the gates that the stricter reading marked in 1.0,
        and 3 that the antenna repair added after routing on ``net3922``
 
-FIGURES_FROZEN
+All of them are placed in filler sites. The frozen check of the revision's sign-off, against the 1.0 database,
+gives the figures below against the goals that the plan set before the first run. It counts no filler and no
+antenna diode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Goal
+     - Revision 1.1
+     - Kept items
+   * - ``cells_added``
+     - at most 45
+     - 18
+     - ports, pins, pin order, outline, clock tree and placement: 0 changes each
+   * - ``cells_moved``, ``cells_removed``, ``cells_resized``
+     - 0
+     - 0, 0, 0
+     -
+   * - ``nets_rerouted``
+     - at most 200
+     - 66
+     -
+
+Before routing, ``make`` judged the edited netlist twice. The sign-off's equivalence with the synthesis of the
+patched RTL passed its 6 items (functional mode). The own test-mode proof passed both proofs: all 64 pads are 0
+with ``ilock_n`` low, in every register state, and test mode equals 1.0 at 25,541 points but for the functional
+``D`` of the two ``ID`` bits. On the 1.0 netlist the first proof fails at exactly ``ch_out[0]``, ``ch_out[7]``,
+``ch_out[26]`` and ``ch_out[45]``.
+
+The rerouted wire is 7,707 um longer than in 1.0 (5,842,221 um against 5,834,514 um), with 240 more vias.
 
 What failed on the way
 ----------------------
@@ -68,4 +99,127 @@ In both the second and third routes the antenna check after routing found one ne
 ``g_side[1].theta[8]_reg``, which the rerouting of the net to the new diode beside ``g_side[2].theta[8]_reg``
 had lengthened. One round of the flow's antenna repair added three diodes and cleared it.
 
-FIGURES_SIGNOFF
+Sign-off
+--------
+
+``signoff run signoff/bhangradrum_eco.toml --record`` on the revision's database, netlist and stream, with the
+1.0 database as the frozen start and the patched RTL's synthesis as the equivalence reference:
+
+::
+
+    PASS  frozen       6 of 6 items passed, 292 s
+    PASS  electrical   28 of 28 items passed, 270 s
+    PASS  slack        63 of 63 items passed, 276 s
+    PASS  drc          3 of 3 items passed, 2029 s
+    PASS  lvs          24 of 24 items passed, 2202 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF OPEN bhangradrum-eco (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record
+
+The open item is the 'tool:' row of the bond pads' TopMetal2 ports, the same as in 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off unless named)
+     - 1.0, clean build of ``7981a5d``
+     - Revision 1.1
+   * - Setup ``func``/``bist``, slow / typical / fast
+     - +0.145 / +2.534 / +3.720 ns
+     - +0.153 / +2.534 / +3.720 ns
+   * - Hold ``func``/``bist``, slow / typical / fast
+     - +0.265 / +0.169 / +0.116 ns
+     - +0.265 / +0.170 / +0.116 ns
+   * - Setup ``shift``, slow / typical / fast
+     - +17.361 / +18.264 / +18.780 ns
+     - +12.579 / +15.499 / +16.822 ns
+   * - Hold ``shift``, slow / typical / fast
+     - +0.061 / +0.054 / +0.051 ns
+     - +0.061 / +0.054 / +0.051 ns
+   * - TNS, every mode and corner
+     - 0
+     - 0
+   * - Slew, capacitance and fanout misses
+     - 0
+     - 0
+   * - Clock slew, port skew (``func``, slow)
+     - 138 ps, 0.346 ns
+     - 138 ps, 0.346 ns
+   * - IR drop VDD / VSS at the workload
+     - 0.255% / 0.186% at 52.31 mW
+     - 0.255% / 0.186% at 52.31 mW
+   * - IR drop at 1.25 times the workload (``make check-ir``)
+     - 0.32% / 0.23%
+     - 0.32% / 0.23%
+   * - DRC (591 rules, density), LVS
+     - clean; 279,837 instances, 66,616 nets
+     - clean; 279,847 instances, 66,634 nets
+   * - Channel spread (``make check-channel-spread``)
+     - 0.682 ns
+     - 0.682 ns
+   * - ``ilock_n`` to the last channel pad (``make check-interlock``)
+     - 13.393 ns
+     - 13.402 ns
+   * - Final-netlist interlock, slow / fast (``make final-sim``)
+     - 12.522 / 4.918 ns
+     - 12.531 / 4.922 ns
+   * - Test mode, ``ilock_n`` to the latest scan-output pad, slow / fast
+     - pads stay high (the failing case)
+     - 6.549 / 2.519 ns
+   * - Utilization (``make check-utilization``)
+     - 53.06%
+     - 53.06%
+
+The worst ``shift`` setup path is now the new one, from ``ilock_n`` through the interlock net to ``ch_out[26]``.
+``make eco-shift-paths`` reports it on the sign-off's parasitics at each corner, with the tester's 10 ns of input
+and output delay at a 40 ns period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Corner
+     - ``ilock_n`` to the latest pad (``ch_out[26]``), pin to pin
+     - Setup slack
+     - Hold slack (earliest pad, ``ch_out[0]``)
+   * - slow
+     - 7.121 ns
+     - +12.579 ns
+     - +5.418 ns
+   * - typical
+     - 4.201 ns
+     - +15.499 ns
+     - +3.293 ns
+   * - fast
+     - 2.878 ns
+     - +16.822 ns
+     - +2.165 ns
+
+The functional interlock is 9 ps slower, from the new buffer on the ``ilock_n`` pad's net. The setup figure of
+``func`` moved by 8 ps on the rerouted read data paths, and stays positive.
+
+Own checks
+----------
+
+All passed on the revision's database with the sign-off's parasitics:
+
+- floorplan and scan with the patched chain trace, 26 of 26; its failing case, with chain 0's gate taken off the
+  interlock, breaks chain 0 off as it should;
+- utilization, keep-out, channel spread and interlock, 4 of 4;
+- own IR at 1.25 times the workload and current density;
+- scan shift through all four chains, 4 of 4 (the broken chain 3 alone fails in the failing case);
+- four-state, 69 of 69 outputs known;
+- final-netlist runs, 10 of 10: the eight runs of 1.0 and ``testmode-interlock`` at the slow and fast corners;
+  on the 1.0 netlist ``testmode-interlock`` fails ("scan-output pads 1111 ... 40.0 ns after ilock_n fell with
+  clk stopped, expected 0000");
+- the test-mode proof against 1.0, and both of its failing cases;
+- the pinout table, traced through the interlock gates, matches ``doc/pinout.rst``.
+
+CURRENT_DENSITY_AND_ANTENNA
+
+Not run
+-------
+
+One ``make signoff`` from a clean checkout, which builds 1.0 and the revision in one run and signs both off, has
+not been made. The figures above come from the revision's scripts run on the existing clean build of
+``7981a5d``, whose final database is byte for byte the release build's.

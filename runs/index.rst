@@ -254,6 +254,30 @@ Runs
      - 0
      - 0
      - 1,127,085
+   * - Revision 1.1, first route on the 1.0 build of ``7981a5d``
+     - sign-off (stopped)
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - not run
+     - not reported
+   * - Revision 1.1, second route
+     - sign-off (stopped)
+     - +0.153
+     - 0.000
+     - +0.051
+     - 0
+     - not run
+     - 1,127,417
+   * - Revision 1.1 of ``d2e501e`` on the 1.0 build of ``7981a5d``, sign-off
+     - sign-off
+     - +0.153
+     - 0.000
+     - +0.051
+     - 0
+     - 0
+     - 1,127,417
 
 WNS and TNS are setup at the slow corner and hold is at the fast corner, with ideal clocks before the tree and
 propagated clocks after it, on placement parasitics unless the row says otherwise. Overflow is the global
@@ -263,6 +287,7 @@ The records are "First synthesis and the choice of LANES", "Placement at LANES =
 routing", "First pass to global route", "Single-rectangle regions and the focus unit's long paths", "RTL
 freeze, routing and the first whole sign-off", "Repair on the routed wires and the first clean-checkout
 builds", "Closure at the final outline", "Routed loads, the layer model and the release build", "Antenna repair
-first, the last repair's database and the release build" and "The kit's extra rules on the release stream, and a
-rebuild of the release". The sign-off rows give the sign-off's own figures with
+first, the last repair's database and the release build", "The kit's extra rules on the release stream, and a
+rebuild of the release" and "Revision 1.1 on the routed database of release 1.0". The first two revision rows were
+stopped on the sign-off's routing check (18 new nets open) and electrical check (one pin 8 fF over its limit). The sign-off rows give the sign-off's own figures with
 extracted parasitics at every corner, and the sign-off's figures are also in ``runs/signoff.csv``.
