@@ -122,23 +122,34 @@ runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 40 14 23 23
 
    * - Figure at the slow corner
      - Budget
      - Release build (``27ba661``)
+     - Revision 1.1
    * - Latest channel output after ``clk``
      - 12 ns
+     - 8.389 ns
      - 8.389 ns
    * - Spread of the 64 channel outputs
      - 2 ns
      - 0.682 ns
+     - 0.682 ns
    * - ``ilock_n`` to the last channel output
      - 40 ns
      - 13.393 ns
+     - 13.402 ns
+   * - ``ilock_n`` to the last scan-output pad in test mode
+     - 40 ns
+     - not bounded
+     - 7.121 ns
 
-These figures come from the timing report (latest output) and from ``make check-channel-spread`` and ``make
-check-interlock`` on the release build, commit ``27ba661``, with the parasitics of its sign-off.
+The release figures come from the timing report (latest output) and from ``make check-channel-spread`` and
+``make check-interlock`` on the release build, commit ``27ba661``, with the parasitics of its sign-off. The
+revision's come from ``make check-channel-spread`` (latest output and spread), ``make check-interlock`` and
+``make eco-shift-paths`` on its database, with the parasitics of its sign-off (run record "Revision 1.1 on the
+routed database of release 1.0").
 
 Test
 ----
@@ -204,6 +215,8 @@ Hand-off views
 ``build/flow/handoff`` (``HANDOFF_OUT``). It builds no stage of the flow itself, so you run it after ``make
 flow-gds`` or ``make signoff``. It fails unless every file below exists and is not empty, and
 ``manifest.txt`` lists each file with its size and checksum and says where the parasitics came from.
+``make eco-handoff`` writes the same views of revision 1.1 from ``build/eco/flow`` into
+``build/eco/flow/handoff``, with the parasitics of the revision's sign-off.
 
 .. list-table::
    :header-rows: 1

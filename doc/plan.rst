@@ -451,7 +451,8 @@ Test
 Full scan uses four chains of equal length within 1%, stitched by placement. Scan inputs 0 to 3 share
 ``spi_sck``, ``spi_mosi``, ``spi_cs_n`` and ``trig``. Scan output ``k`` shares the first channel pad of side
 ``k`` (west, north, east, south), so each chain runs from the west edge to its own side. No chain ends on a
-synchronizer's first stage.
+synchronizer's first stage. From revision 1.1 each scan output passes an AND gate with ``ilock_n`` before its
+pad multiplexer, so that the interlock holds all 64 pads low in test mode too ("Revision 1.1").
 
 The memory BIST runs a March C- test (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) through the
 macros' BIST ports on banks ``b`` and ``b + 4`` together. All eight banks at once would draw about 81 mW in the

@@ -158,8 +158,11 @@ eco-antenna-strict:
 	@$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(ECO_OUT)/6_final.gds ANTENNA_OUT=$(ECO_OUT)/checks/antenna_strict
 
 # Hand-off views of the change, with its sign-off's parasitics
+# The sub-make's FLOW_OUT is the change's folder, so its ECO_OUT moves aside, or the flow's and the change's
+# stage rules would name the same files.
 eco-handoff:
-	@$(MAKE) --no-print-directory handoff FLOW_OUT=$(ECO_OUT) CHECK_SPEF_DIR=$(ECO_SPEF_DIR)
+	@$(MAKE) --no-print-directory handoff FLOW_OUT=$(ECO_OUT) ECO_OUT=$(ECO_OUT)/handoff_work/eco \
+	  CHECK_SPEF_DIR=$(ECO_SPEF_DIR)
 
 # Compare the pinout table with the change's database, tracing the chains through the interlock gates
 eco-pinout-check: eco-src

@@ -4,7 +4,7 @@
 # touches a finished build folder, and every scratch file goes to HANDOFF_WORK.
 HANDOFF_OUT ?= $(FLOW_OUT)/handoff
 HANDOFF_WORK ?= $(FLOW_OUT)/handoff_work
-HANDOFF_JOBS ?= 3
+HANDOFF_JOBS ?= 1
 HANDOFF_DB := $(FLOW_OUT)/6_final.odb
 HANDOFF_GDS := $(FLOW_OUT)/6_final.gds
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -19,7 +19,9 @@ HANDOFF_SDC := $(HANDOFF_MODES:%=handoff-sdc-%)
   handoff-parasitics $(HANDOFF_MODELS) $(HANDOFF_SDC) handoff-manifest pinout pinout-check pinout-check-negative
 
 # Run one hand-off step in an OpenROAD session of its own
-# The arguments are the step's name and its environment. Sessions run one thread each, HANDOFF_JOBS at once.
+# The arguments are the step's name and its environment. Sessions run one thread each and one at a time by
+# default, because each writes the corners' Liberty copies to the same work folder, and two at once once left
+# one of them reading half a file.
 define handoff_step
 	@echo "handoff: $(1) started"
 	@start=$$SECONDS; FLOW_OUT=$(FLOW_OUT) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_THREADS=1 \

@@ -263,7 +263,7 @@ Runs
      - not run
      - not reported
    * - Revision 1.1, second route
-     - sign-off (stopped)
+     - extraction
      - +0.153
      - 0.000
      - +0.051
@@ -288,6 +288,7 @@ routing", "First pass to global route", "Single-rectangle regions and the focus 
 freeze, routing and the first whole sign-off", "Repair on the routed wires and the first clean-checkout
 builds", "Closure at the final outline", "Routed loads, the layer model and the release build", "Antenna repair
 first, the last repair's database and the release build", "The kit's extra rules on the release stream, and a
-rebuild of the release" and "Revision 1.1 on the routed database of release 1.0". The first two revision rows were
-stopped on the sign-off's routing check (18 new nets open) and electrical check (one pin 8 fF over its limit). The sign-off rows give the sign-off's own figures with
+rebuild of the release" and "Revision 1.1 on the routed database of release 1.0". The first revision run was
+stopped on the sign-off's routing check (18 new nets open), and the second on its electrical check (one pin 8 fF
+over its limit), whose figures here come from the change's own extraction. The sign-off rows give the sign-off's own figures with
 extracted parasitics at every corner, and the sign-off's figures are also in ``runs/signoff.csv``.
