@@ -338,6 +338,20 @@ on a bad input and passes only when the bench reports the failure expected.
      - The swap bench expects set B from the ``SWAP`` command on, in the middle of the first burst
      - no latency at which the first burst matches
 
+Final netlist runs of revision 1.1
+----------------------------------
+
+``make eco-final-sim`` runs the same benches on the revision's netlist with the patched bench
+(``--bench build/eco/src/tb/final_sim_tb.sv``), which expects ``ID`` = ``0x42480002`` and adds the test
+``testmode-interlock``. That test resets the chip in test mode, shifts zeros and then ones through the four chains
+until every channel pad is high, stops ``clk`` and drops ``ilock_n``. It measures the time to the latest of the four
+scan-output pads and to the latest of all 64, and fails unless all 64 are low at 40 ns and stay low through a
+microsecond and 16 shift edges. Once ``ilock_n`` rises it shifts a mark through the chains, which must reach each
+scan-output pad at the chain's length, and it repeats the trip in capture. ``make eco-final-sim-negative`` runs
+the test on the 1.0 netlist, where the four scan-output pads stay high, and passes only on that failure. The
+revision's scan shift reads the chain lengths from the 1.0 stitch log (``STITCH_LOG``), since the change adds
+no flip-flop.
+
 Test-mode equivalence of revision 1.1
 -------------------------------------
 

@@ -194,4 +194,5 @@ reading of the revision's plan against the requirements and the change request, 
        reading, which the plan did not rerun. No signal may go above Metal5, so only a diode can cure it.
      - low
      - A diode beside each input on the interlock net, and the stricter reading on the revision's stream.
-     - The stricter reading (``make antenna-strict``) on the revision's stream.
+     - The stricter reading (``make antenna-strict``) on the revision's stream: no marker in 31 rule categories,
+       where the 1.0 stream had 18 markers on two nets.

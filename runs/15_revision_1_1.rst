@@ -213,9 +213,17 @@ All passed on the revision's database with the sign-off's parasitics:
   on the 1.0 netlist ``testmode-interlock`` fails ("scan-output pads 1111 ... 40.0 ns after ilock_n fell with
   clk stopped, expected 0000");
 - the test-mode proof against 1.0, and both of its failing cases;
-- the pinout table, traced through the interlock gates, matches ``doc/pinout.rst``.
+- the pinout table, traced through the interlock gates, matches ``doc/pinout.rst``;
+- current density, worst 28.2% of the limit on a Metal1 rail with banks 1 and 5 under BIST, as in 1.0;
+- ``make eco-handoff``: 14 views, with the sign-off's parasitics.
 
-CURRENT_DENSITY_AND_ANTENNA
+The stricter antenna reading (``make antenna-strict``) on the revision's stream took 4,159 s with two threads
+and found no marker in its 31 rule categories ("check: PASS antenna-strict: no marker in 31 rule categories").
+On the 1.0 stream it had marked ``g_slice[48].u_slice._45_/A1`` at 200.81 and ``g_side[2].theta[8]_reg/D`` at
+200.36. The diodes beside both gates cured them, and the diodes on the interlock net kept its 3 mm branches clear.
+
+The stream differs from 1.0's as a layout (``make gds-compare``), as it must: the new cells change the base
+layers where they stand.
 
 Not run
 -------
