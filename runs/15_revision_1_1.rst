@@ -44,7 +44,18 @@ build's database) and adds:
      - 9 beside the inputs of the interlock net, 2 beside the gates that the stricter reading marked in 1.0,
        and 3 that the antenna repair added after routing on ``net3922``
 
-All of them are placed in filler sites. The frozen check of the revision's sign-off, against the 1.0 database,
+The script places its own cells in filler sites, and the flow's antenna repair, which takes every filler out
+and fills the rows again, places its three diodes in free sites. The pictures show the ``ID`` decode beside the
+address registers and the interlock gate and its diode beside the scan multiplexer of ``ch_out[26]``, with the
+new cells highlighted (``make eco-picture``).
+
+.. image:: images/revision_1_1_id_decode.png
+   :width: 400
+
+.. image:: images/revision_1_1_scan_gate_26.png
+   :width: 300
+
+The frozen check of the revision's sign-off, against the 1.0 database,
 gives the figures below against the goals that the plan set before the first run. It counts no filler and no
 antenna diode.
 
@@ -93,7 +104,8 @@ Three routes were needed.
    corner, the only miss of that sign-off ("capacitance/func/slow_1p08V_125C: 1 pins over"). Resizing the register
    would change a 1.0 cell, which the goals forbid, so the decode moved beside the address registers, and only
    ``id_read`` runs to the read data bits. The timing step of ``make eco`` now stops on any miss.
-3. The third route is the one signed off below.
+3. The third route is the one signed off below. It ran twice: a step added to the script afterwards changed the
+   route stage's input key, and the second run wrote a database with the same content, so the stream was kept.
 
 In both the second and third routes the antenna check after routing found one net, ``net3922``, in violation at
 ``g_side[1].theta[8]_reg``, which the rerouting of the net to the new diode beside ``g_side[2].theta[8]_reg``
