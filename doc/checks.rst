@@ -182,6 +182,13 @@ the layouts differ. It found those two streams the same layout, and the stream o
 commit ``7981a5d`` the same layout as the release build's. It found the stream of an earlier build (commit
 ``fbb1ecf``) different, and a copy of the release stream with one Metal2 path removed different.
 
+The check's verdict of "different" is not always repeatable: run ten times on the same two streams of revision
+1.1 (the release build's and the earlier run's, whose databases are byte for byte the same), it reported
+different layouts in the first run and the same layout in the nine after it, with neither file changed in
+between (run record "Revision 1.1 on the routed database of release 1.0", section "The release build"). The
+cause is not found, so a single verdict is not taken as proof, and the release builds are also compared by
+their databases, DEF files and netlists, byte for byte.
+
 Final netlist simulations
 -------------------------
 

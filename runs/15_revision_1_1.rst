@@ -237,9 +237,50 @@ On the 1.0 stream it had marked ``g_slice[48].u_slice._45_/A1`` at 200.81 and ``
 The stream differs from 1.0's as a layout (``make gds-compare``), as it must: the new cells change the base
 layers where they stand.
 
-Not run
--------
+The release build
+-----------------
 
-One ``make signoff`` from a clean checkout, which builds 1.0 and the revision in one run and signs both off, has
-not been made. The figures above come from the revision's scripts run on the existing clean build of
-``7981a5d``, whose final database is byte for byte the release build's.
+``make signoff SIGNOFF_FLAGS=--record`` of commit ``f797fa5``, from a clean checkout into an empty build folder
+with an empty ``HOME``, at the flow's pinned threads (six, and eight for routing), took 3 h 6 min (11,135 s):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Part
+     - Ended after
+     - Result
+   * - 1.0, synthesis to the filled stream
+     - 1 h 30 min
+     - database, DEF and netlist byte for byte those of the 1.0 release build
+   * - Revision 1.1: patches, synthesis, edit, both proofs, route, stream, timing in each mode
+     - 1 h 53 min
+     - the edit placed 29 cells (18 logic cells, 11 diodes) and the antenna round after routing 3 more diodes
+       (905 diodes on the chip against 891); database, DEF and netlist byte for byte those of the revision run
+       above
+   * - Both sign-offs side by side
+     - 2 h 37 min
+     - ``bhangradrum``: SIGNOFF OPEN, 28 passed; ``bhangradrum-eco``: SIGNOFF OPEN, 29 passed; open in both:
+       routing (the 'tool:' row)
+   * - Own checks of both, and the stricter antenna reading beside them
+     - 3 h 6 min
+     - all passed; the stricter reading took 4,176 s and found no marker in 31 rule categories
+
+The figures of both sign-off reports equal those of the runs above in every one of their 101 (1.0) and 106
+(1.1) figures except ``rtl_simulation_s`` (7.088 s and 7.391 s in this run), and ``--record`` wrote a
+``runs/signoff.csv`` equal to the committed one. The own checks gave the same figures: floorplan and scan 26 of
+26 on both databases, with the revision's failing case breaking chain 0 off; utilization 53.06%; channel spread
+0.682 ns; interlock 13.393 ns (1.0) and 13.402 ns (1.1); IR at 1.25 times the workload VDD 0.32%, VSS 0.23% on
+both; current density 28.2%; scan shift 4 of 4 on both, with the broken chain 3 alone failing; four-state 69 of
+69 on both, with the open reset failing; final-netlist runs 8 of 8 on 1.0 (interlock 12.522 ns slow, 4.918 ns
+fast) and 10 of 10 on 1.1 (interlock 12.531 and 4.922 ns; test mode with ``clk`` stopped, the latest scan-output
+pad 6.549 and 2.519 ns, all 64 pads 12.281 and 4.823 ns), with ``testmode-interlock`` failing on the 1.0 netlist
+as it should; the test-mode proof 64 of 64 pads and 25,541 of 25,541 points, with both failing cases; the
+shift-mode paths from ``ilock_n`` to ``ch_out[26]`` with setup slack +12.579, +15.499 and +16.822 ns and hold
+slack on ``ch_out[0]`` of +5.418, +3.293 and +2.165 ns at the slow, typical and fast corners.
+
+After the run, on the same build: ``make eco-pinout-check`` passed ("doc/pinout.rst matches the database"), and
+``make eco-handoff`` wrote its 14 views ("handoff: PASS 14 files"). ``make gds-compare``'s script, run ten times on
+the revision's stream against the earlier run's, reported different layouts in the first run, started while the
+hand-off was reading the same build, and the same layout in the nine after it, on two files that had not changed.
+That check's verdict is therefore not taken as proof on its own (README, open items).
