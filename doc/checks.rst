@@ -182,12 +182,20 @@ the layouts differ. It found those two streams the same layout, and the stream o
 commit ``7981a5d`` the same layout as the release build's. It found the stream of an earlier build (commit
 ``fbb1ecf``) different, and a copy of the release stream with one Metal2 path removed different.
 
-The check's verdict of "different" is not always repeatable: run ten times on the same two streams of revision
-1.1 (the release build's and the earlier run's, whose databases are byte for byte the same), it reported
-different layouts in the first run and the same layout in the nine after it, with neither file changed in
-between (run record "Revision 1.1 on the routed database of release 1.0", section "The release build"). The
-cause is not found, so a single verdict is not taken as proof, and the release builds are also compared by
-their databases, DEF files and netlists, byte for byte.
+The check's verdict of "different" is not always repeatable: run sixteen times on the same two streams of revision
+1.1 (the release build's and the earlier run's, whose databases are byte for byte the same), it reported different
+layouts in the first run and the same layout in the fifteen after it, six of them three at a time, with neither
+file changed in between (run record "Revision 1.1 on the routed database of release 1.0", section "The release
+build"). The cause is not found, so a single verdict is not taken as proof, and the release builds are also
+compared by their databases, DEF files and netlists, byte for byte. That first run printed only its verdict. The
+script now compares in KLayout's verbose mode and prints, with a verdict of "different", the first ten differences
+(cell, layer, and the shape, instance or bounding box) and how many there were. ``make gds-compare-cases`` (in CI)
+writes two copies of a small layout of its own and a copy without the middle one of three Metal2 paths: it expects
+"same" for the copies, and "different" with that path named for the third. With the comparison forced to "same",
+the cases fail ("a copy with one Metal2 path removed was reported the same"). Run on the release build's streams of
+revision 1.1 and of 1.0, the script reported 18,443 differences and showed the first ten, Via1 instances in the top
+cell that only the revision's stream holds. Run four times on the two streams of revision 1.1 in verbose mode, it
+found the same layout each time.
 
 Final netlist simulations
 -------------------------

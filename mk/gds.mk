@@ -18,3 +18,9 @@ $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_gds.key
 gds-compare:
 	@test -n "$(GDS_A)" -a -n "$(GDS_B)" || { echo "gds-compare: give GDS_A and GDS_B"; exit 1; }
 	python3 checks/gds_compare.py $(GDS_A) $(GDS_B)
+
+# Its cases: two copies of a small layout of its own are the same, and a copy without one path differs,
+# with that path named
+.PHONY: gds-compare-cases
+gds-compare-cases:
+	python3 checks/gds_compare.py --self-test $(CI_OUT)/gds_compare

@@ -280,7 +280,8 @@ shift-mode paths from ``ilock_n`` to ``ch_out[26]`` with setup slack +12.579, +1
 slack on ``ch_out[0]`` of +5.418, +3.293 and +2.165 ns at the slow, typical and fast corners.
 
 After the run, on the same build: ``make eco-pinout-check`` passed ("doc/pinout.rst matches the database"), and
-``make eco-handoff`` wrote its 14 views ("handoff: PASS 14 files"). ``make gds-compare``'s script, run ten times on
-the revision's stream against the earlier run's, reported different layouts in the first run, started while the
-hand-off was reading the same build, and the same layout in the nine after it, on two files that had not changed.
-That check's verdict is therefore not taken as proof on its own (README, open items).
+``make eco-handoff`` wrote its 14 views ("handoff: PASS 14 files"). ``make gds-compare``'s script, run sixteen
+times on the revision's stream against the earlier run's, reported different layouts in the first run, started
+while the hand-off was reading the same build, and the same layout in the fifteen after it (six of them three at a
+time), on two files that had not changed. That check's verdict is therefore not taken as proof on its own (README,
+open items), and the script now names the first differences with its verdict.
