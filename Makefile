@@ -199,7 +199,7 @@ early: $(FLOW_OUT)/3_1_global.odb
 # The layout negatives here need no more than the global-placement database.
 CI_STEPS := model mutants ci-flow early ci-scan four-state four-state-negative check-utilization-negative \
   check-keep-out-negative check-channel-spread-negative check-power-sources check-power-sources-negative \
-  check-electrical-count check-routed-checks eco-bench antenna-strict-negative gds-compare-cases
+  check-electrical-count check-routed-checks antenna-strict-negative gds-compare-cases
 
 ci:
 	@passed=0; failed=0; \
@@ -216,10 +216,9 @@ include $(sort $(wildcard mk/*.mk))
 
 # Whole sign-off
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-# The target builds 1.0 and then revision 1.1 on it, and runs the two sign-offs and the stricter antenna reading
-# of the revision's stream side by side. Each sign-off runs the command first, then the project's own checks on
-# the same final database and netlist. Every step runs whatever failed before it, and the target fails if any
-# step did.
+# The target builds the chip to its filled stream, then runs the sign-off and the stricter antenna reading of the
+# stream side by side. The sign-off runs the command first, then the project's own checks on the same final
+# database and netlist. Every step runs whatever failed before it, and the target fails if any step did.
 SIGNOFF_OUT := build/signoff/bhangradrum
 FINAL_NETLIST := $(FLOW_OUT)/6_final.v
 OWN_CHECKS := check-final-floorplan check-power-sources check-layout check-power scan-shift-final four-state-final \
@@ -239,8 +238,7 @@ four-state-final: $(FLOW_OUT)/6_final.odb
 	NETLIST=$(FINAL_NETLIST) python3 checks/four_state.py
 
 signoff: $(FLOW_OUT)/6_final.gds
-	@$(MAKE) --no-print-directory eco
-	@$(MAKE) --no-print-directory -j3 signoff-base signoff-eco eco-antenna-strict SIGNOFF_JOBS=6
+	@$(MAKE) --no-print-directory -j2 signoff-base antenna-strict SIGNOFF_JOBS=8
 
 signoff-base:
 	@status=0; \

@@ -63,7 +63,8 @@
       "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=testmode +seed=9"
+      "+test=testmode +seed=9",
+      "+test=testmode_ilock +seed=10"
     ]
   },
   "spec": "doc/plan.rst",

@@ -15,7 +15,7 @@ ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tb" / "final_sim_tb.sv"
 SRAM = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
-TESTS = ["bist", "bist-fault", "interlock", "swap"]
+TESTS = ["bist", "bist-fault", "interlock", "swap", "testmode-interlock"]
 
 # Write the SDF of one corner from the final database and the sign-off's parasitics
 # Clocks are propagated, so that every register sees the slew of its own tree, and the timer's clear arcs are
@@ -350,6 +350,10 @@ def main():
     if bench != BENCH:
         say(f"testbench {bench}")
     tests = options.tests.split()
+    # The test-mode interlock shifts through the scan chains, which only a netlist has
+    if options.rtl and "testmode-interlock" in tests:
+        tests.remove("testmode-interlock")
+        say("the test-mode interlock is left out of the RTL run: the RTL has no scan chains")
     corners = options.corners.split()
     for corner in corners:
         if corner not in CORNERS:

@@ -54,7 +54,7 @@ module regs (
   input          shadow_busy
 );
 
-  localparam [31:0] ID_VALUE = 32'h42480001;
+  localparam [31:0] ID_VALUE = 32'h42480002;
   localparam [4:0] RESET_NUM_FOCI = 5'd16;
   localparam [7:0] RESET_ITERATIONS = 8'd1;
   localparam [23:0] RESET_CARRIER = 24'd503316;

@@ -14,8 +14,12 @@ top_supply_layer = "TopMetal2"
 density = true
 
 [power]
+# The grid basis is the peak workload: the solve of three iterations with all lanes busy and every channel
+# bursting, the window that the workload run marks with its FIGURE lines peak_start_ns and peak_end_ns
 mode = "func"
 corner = "typ_1p20V_25C"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
 
 [[corner]]
 name = "slow_1p08V_125C"
