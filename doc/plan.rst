@@ -458,3 +458,48 @@ The memory BIST runs a March C- test (up w0; up r0 w1; up r1 w0; down r0 w1; dow
 macros' BIST ports on banks ``b`` and ``b + 4`` together. All eight banks at once would draw about 81 mW in the
 macros alone, since a BIST access costs about 100 pJ at the typical corner. Each bank wrapper compares its own read
 data and keeps a sticky fail bit.
+
+Release 2.0
+-----------
+
+Release 2.0 keeps the function, the register map and the ``ID`` of revision 1.1 (``0x42480002``) and changes the
+base layers for power. Its grid is judged on the peak window of the workload run, the solve of three iterations
+with all lanes busy and every channel bursting, which the bench marks with ``FIGURE peak_start_ns`` and
+``FIGURE peak_end_ns``. Revision 1.1 draws 107.61 mW there (38.89 mW in the clock network, 23.52 mW in the
+pads), against 52.31 mW over the whole run (run record "Revision 1.1 on the peak window"). Release 2.0 must draw
+at most 91.47 mW on that window, 15% less.
+
+The kit has no flip-flop with an enable, so a register that holds its value is clocked in every cycle and fed back
+through a multiplexer. At the peak a holding channel register still takes about 4.3 uW at its clock pin, and the
+clock network about 5 uW for each of its 7,721 flip-flops. Release 2.0 therefore puts the registers that hold for
+most of the peak window behind clock gates of their own and removes their feedback multiplexers.
+
+Clock gates
+~~~~~~~~~~~
+
+GATE_TABLES
+
+Every new gate is a ``clock_gate`` (``sg13g2_slgcp_1``) whose test input takes ``scan_en``, so that scan shift
+clocks every flip-flop behind it. In capture (``test_mode`` high, ``scan_en`` low) each gate follows its functional
+enable, so capture also tests the enable logic. The three unit gates of 1.0 keep ``test_mode`` on their test input.
+The channel output registers, the lanes' pipeline and every register that changes in nearly every cycle stay on
+the free-running clock or on their unit's gate.
+
+The gate's latch is open while ``clk`` is low, so an enable must settle within the first half of the cycle after
+its launch edge plus the half period, that is one cycle less the latch's setup, like any other flip-flop input.
+Hold is checked at the gate's ``GATE`` pin against the rising edge, as for a flip-flop.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder gives each gate's branch a tree of its own and balances it on its own, so a gated branch of a
+few flip-flops arrives early. As for the unit gates of 1.0, a delay cell ahead of each gate's clock pin brings its
+branch to within 0.2 ns of the free registers' mean arrival at the slow corner. The channel output registers keep
+their four side branches, so the port skew (0.5 ns) and the channel spread (2 ns from the clock pad to the output
+pads) are set by the same branches as in 1.0. The skew and insertion delay of every gated branch are reported by
+the tree stage's own script.
+
+Spare cells and outline
+~~~~~~~~~~~~~~~~~~~~~~~
+
+SPARE_TEXT
