@@ -199,7 +199,7 @@ early: $(FLOW_OUT)/3_1_global.odb
 # The layout negatives here need no more than the global-placement database.
 CI_STEPS := model mutants ci-flow early ci-scan four-state four-state-negative check-utilization-negative \
   check-keep-out-negative check-channel-spread-negative check-power-sources check-power-sources-negative \
-  check-electrical-count check-routed-checks antenna-strict-negative gds-compare-cases
+  check-electrical-count check-routed-checks antenna-strict-negative gds-compare-cases enable-activity-units-negative
 
 ci:
 	@passed=0; failed=0; \

@@ -461,3 +461,28 @@ on any marker (``checks/antenna_strict.py``). The full die takes over an hour wi
 ``make antenna-strict-negative`` (in CI) feeds the marker count the report of the 1.0 stream, which holds 18
 markers on two nets (``tests/cases/antenna_strict_markers.lyrdb``), and passes only when the count fails on them.
 
+
+Enable activity
+---------------
+
+A register behind its own clock gate saves power only when its enable is low in most cycles of the peak window.
+``make enable-activity-units`` measures that share for the enables of the element unit's phase store, the focus
+unit's per-focus registers and the register file's configuration and focus table. The script
+``checks/enable_activity_units.py`` builds the bench with Verilator and a probe module bound into it, runs
+``+test=workload``, and traces only the probe. It then counts, at each rising edge of each signal's clock between
+``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns``, the cycles in which each bit was high just before the edge.
+
+The signals are listed in ``checks/enable_activity_units.list``. A line ``scope PATH`` sets the instance below the
+bench's ``dut`` that the following names live in, ``clock EXPRESSION`` sets the clock for the signals that follow,
+and ``NAME[WIDTH] = EXPRESSION`` adds a signal, a Verilog expression of that scope. A ``#`` in the expression
+stands for the bit index, so ``phase_element[64] = init || cordic_valid && cordic_tag == #`` gives one share for
+each element. The script prints each signal's share in cycles where any bit was high, the mean share of its bits
+and the largest, and writes every bit's count to ``enable_activity.csv`` in its work folder. It fails when the
+bench run does not pass, when the log has no ``FIGURE`` lines, when a listed signal is missing from the trace and
+when a clock has no edge in the window.
+
+The cell models come from the kit's Liberty through Yosys, with the clock gate of ``tb/scan_shift_cells.v``. They
+lack the kit flip-flops' clear from power-on, so a resets run with a random start can fail under this script (the
+one with ``+seed=8`` does), and only the workload run is measured. ``make enable-activity-units-negative`` (in CI) reads a trace of ten cycles from
+``tests/cases``: it expects 5 of 10 edges, and then a failure on a log without ``FIGURE`` lines and on a window
+after the end of the trace.
