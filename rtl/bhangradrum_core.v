@@ -491,6 +491,7 @@ module bhangradrum_core #(
   ) u_element (
     .clk(element_clock),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .init(unit_init),
     .in_valid(backward_valid),
     .in_element(backward_element),

@@ -4,6 +4,7 @@ module element_unit #(
 ) (
   input clk,
   input rst_n,
+  input scan_en,
   input init,
   input [LANES-1:0] in_valid,
   input [LANES*6-1:0] in_element,
@@ -150,17 +151,29 @@ module element_unit #(
   );
 
   // Phase store
+  // Each element has its own clock gate in place of a hold multiplexer. The gate is also open during reset, so
+  // that the element sees clock edges then and is cleared even where the reset edge itself is missed.
   reg [9:0] phase [0:63];
 
   genvar e;
   generate
     for (e = 0; e < 64; e = e + 1) begin : g_element
-      always @(posedge clk or negedge rst_n) begin
+      wire phase_write = !rst_n || init || (cordic_valid && cordic_tag == e);
+      wire phase_clock;
+
+      clock_gate u_cg_phase (
+        .clk(clk),
+        .enable(phase_write),
+        .test_mode(scan_en),
+        .gclk(phase_clock)
+      );
+
+      always @(posedge phase_clock or negedge rst_n) begin
         if (!rst_n) begin
           phase[e] <= 10'd0;
         end else if (init) begin
           phase[e] <= 10'd0;
-        end else if (cordic_valid && cordic_tag == e) begin
+        end else begin
           phase[e] <= cordic_phase;
         end
       end
