@@ -469,6 +469,7 @@ module bhangradrum_core #(
   ) u_focus (
     .clk(focus_clock),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .init(unit_init),
     .num_foci(num_foci),
     .focus_target(focus_target),

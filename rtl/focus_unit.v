@@ -7,6 +7,7 @@ module focus_unit #(
 ) (
   input clk,
   input rst_n,
+  input scan_en,
   input init,
   input [4:0] num_foci,
   input [255:0] focus_target,
@@ -326,37 +327,89 @@ module focus_unit #(
       wire selected = f < num_foci;
       wire zero = write_entry ? product_zero : entry_zero[f];
 
-      always @(posedge clk or negedge rst_n) begin
+      // Open each register's gate when it takes a new value
+      // The gates take the place of hold multiplexers. They are also open during reset, so that the registers see
+      // clock edges then and are cleared even where the reset edge itself is missed. A normalization that keeps
+      // a focus's mantissa still writes its shift, so the two have gates of their own.
+      wire weight_normalize = normalize && selected && !keep;
+      wire weight_take = write_entry && !product_zero;
+      wire mantissa_write = !rst_n || init || (weight_normalize && (zero || write_entry)) || weight_take;
+      wire shift_write = !rst_n || init || weight_normalize || weight_take;
+      wire magnitude_write = !rst_n || (divide_load && multiply_focus == f);
+      wire entry_write = !rst_n || write_entry;
+      wire mantissa_clock;
+      wire shift_clock;
+      wire magnitude_clock;
+      wire entry_clock;
+
+      clock_gate u_cg_mantissa (
+        .clk(clk),
+        .enable(mantissa_write),
+        .test_mode(scan_en),
+        .gclk(mantissa_clock)
+      );
+
+      clock_gate u_cg_shift (
+        .clk(clk),
+        .enable(shift_write),
+        .test_mode(scan_en),
+        .gclk(shift_clock)
+      );
+
+      clock_gate u_cg_magnitude (
+        .clk(clk),
+        .enable(magnitude_write),
+        .test_mode(scan_en),
+        .gclk(magnitude_clock)
+      );
+
+      clock_gate u_cg_entry (
+        .clk(clk),
+        .enable(entry_write),
+        .test_mode(scan_en),
+        .gclk(entry_clock)
+      );
+
+      // Update the weight
+      always @(posedge mantissa_clock or negedge rst_n) begin
         if (!rst_n) begin
           weight_mantissa[f] <= 16'd32768;
-          weight_shift[f] <= 4'd0;
         end else if (init) begin
           weight_mantissa[f] <= 16'd32768;
-          weight_shift[f] <= 4'd0;
-        end else if (normalize && selected && !keep) begin
-          weight_mantissa[f] <= zero ? 16'd0 : (write_entry ? product_quotient : weight_mantissa[f]);
-          weight_shift[f] <= zero ? 4'd0 : product_shift;
-        end else if (write_entry && !product_zero) begin
+        end else if (weight_normalize && zero) begin
+          weight_mantissa[f] <= 16'd0;
+        end else begin
           weight_mantissa[f] <= product_quotient;
+        end
+      end
+
+      always @(posedge shift_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          weight_shift[f] <= 4'd0;
+        end else if (weight_normalize && !init && !zero) begin
+          weight_shift[f] <= product_shift;
+        end else begin
           weight_shift[f] <= 4'd0;
         end
       end
 
-      always @(posedge clk or negedge rst_n) begin
+      // Keep the magnitude
+      always @(posedge magnitude_clock or negedge rst_n) begin
         if (!rst_n) begin
           magnitude[f] <= 26'd0;
-        end else if (divide_load && multiply_focus == f) begin
+        end else begin
           magnitude[f] <= cordic_magnitude;
         end
       end
 
-      always @(posedge clk or negedge rst_n) begin
+      // Store the phasor entry
+      always @(posedge entry_clock or negedge rst_n) begin
         if (!rst_n) begin
           entry_re[f] <= 12'sd0;
           entry_im[f] <= 12'sd0;
           entry_shift[f] <= 4'd0;
           entry_zero[f] <= 1'b0;
-        end else if (write_entry) begin
+        end else begin
           entry_re[f] <= product_re[15:4];
           entry_im[f] <= product_im[15:4];
           entry_shift[f] <= product_shift;
