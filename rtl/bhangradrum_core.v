@@ -215,6 +215,7 @@ module bhangradrum_core #(
   regs u_regs (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .bus_valid(bus_valid),
     .bus_write(bus_write),
     .bus_addr(bus_addr),

@@ -3,6 +3,7 @@
 module regs (
   input          clk,
   input          rst_n,
+  input          scan_en,
   input          bus_valid,
   input          bus_write,
   input  [15:0]  bus_addr,
@@ -87,6 +88,8 @@ module regs (
   wire write_rejected = locked_write & solver_busy;
 
   // Configuration
+  // Each register has a clock gate in place of a hold multiplexer. The gates are also open during reset, so that
+  // the registers see clock edges then and are cleared even where the reset edge itself is missed.
   reg [4:0]  num_foci_q;
   reg [7:0]  iterations_q;
   reg        trig_enable_q;
@@ -94,13 +97,41 @@ module regs (
   reg [23:0] carrier_q;
   reg [15:0] burst_length_q;
 
-  always @(posedge clk or negedge rst_n) begin
+  wire cfg_load = !rst_n || cfg_write;
+  wire carrier_load = !rst_n || (write_strobe && select_carrier);
+  wire burst_length_load = !rst_n || (write_strobe && select_burst_length);
+  wire cfg_clock;
+  wire carrier_clock;
+  wire burst_length_clock;
+
+  clock_gate u_cg_cfg (
+    .clk(clk),
+    .enable(cfg_load),
+    .test_mode(scan_en),
+    .gclk(cfg_clock)
+  );
+
+  clock_gate u_cg_carrier (
+    .clk(clk),
+    .enable(carrier_load),
+    .test_mode(scan_en),
+    .gclk(carrier_clock)
+  );
+
+  clock_gate u_cg_burst_length (
+    .clk(clk),
+    .enable(burst_length_load),
+    .test_mode(scan_en),
+    .gclk(burst_length_clock)
+  );
+
+  always @(posedge cfg_clock or negedge rst_n) begin
     if (!rst_n) begin
       num_foci_q <= RESET_NUM_FOCI;
       iterations_q <= RESET_ITERATIONS;
       trig_enable_q <= 1'b0;
       auto_apply_q <= 1'b0;
-    end else if (cfg_write) begin
+    end else begin
       num_foci_q <= bus_wdata[4:0];
       iterations_q <= bus_wdata[15:8];
       trig_enable_q <= bus_wdata[16];
@@ -108,18 +139,18 @@ module regs (
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge carrier_clock or negedge rst_n) begin
     if (!rst_n) begin
       carrier_q <= RESET_CARRIER;
-    end else if (write_strobe && select_carrier) begin
+    end else begin
       carrier_q <= bus_wdata[23:0];
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge burst_length_clock or negedge rst_n) begin
     if (!rst_n) begin
       burst_length_q <= RESET_BURST_LENGTH;
-    end else if (write_strobe && select_burst_length) begin
+    end else begin
       burst_length_q <= bus_wdata[15:0];
     end
   end
@@ -138,11 +169,21 @@ module regs (
   genvar f;
   generate
     for (f = 0; f < 16; f = f + 1) begin : g_focus
-      always @(posedge clk or negedge rst_n) begin
+      wire point_load = !rst_n || (focus_write && bus_addr[3:0] == f);
+      wire point_clock;
+
+      clock_gate u_cg_point (
+        .clk(clk),
+        .enable(point_load),
+        .test_mode(scan_en),
+        .gclk(point_clock)
+      );
+
+      always @(posedge point_clock or negedge rst_n) begin
         if (!rst_n) begin
           point_q[f] <= 8'd0;
           target_q[f] <= 16'd0;
-        end else if (focus_write && bus_addr[3:0] == f) begin
+        end else begin
           point_q[f] <= bus_wdata[7:0];
           target_q[f] <= bus_wdata[31:16];
         end
