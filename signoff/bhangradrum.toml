@@ -13,3 +13,11 @@ flow = "build/flow"
 synth = "$flow/1_synth.v"
 odb = "$flow/6_final.odb"
 gds = "$flow/6_final.gds"
+
+# Zero target weights
+# The locked bench never gives a selected focus a zero target while the other foci keep theirs, so no run sees the
+# normalization write a zero weight. This bench does, for every focus.
+[[extra_bench]]
+top = "zero_target_tb"
+files = ["tests/zero_target_tb.sv"]
+plusargs = ["+test=zero_target"]
