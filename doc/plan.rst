@@ -269,6 +269,49 @@ Each lane, the focus unit and the element unit sit behind one ``clock_gate`` (th
 enable, open in test mode). The macros' clocks come from an early branch of the tree, about 1 ns ahead of the
 register leaves, because the macro's clock-to-output is 7.3 ns at the slow corner and its input hold is 0.85 ns.
 
+Registers that hold in most cycles have clock gates of their own in place of hold multiplexers. Each gate opens
+in exactly the cycles in which the register takes a new value, and during reset, so that the register is
+cleared by a clock edge even where the reset edge itself is missed, as at the start of a simulation. Its test
+enable is ``scan_en``, so every gated register shifts, and in capture the gate follows its functional enable.
+The gates behind the unit gates are nested in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 40 12 12
+
+   * - Gate
+     - Registers
+     - Flip-flops
+     - Gates
+   * - ``u_element.g_element[e].u_cg_phase``
+     - phase of element ``e``
+     - 10
+     - 64
+   * - ``u_focus.g_focus[f].u_cg_mantissa``
+     - weight mantissa of focus ``f``
+     - 16
+     - 16
+   * - ``u_focus.g_focus[f].u_cg_shift``
+     - weight shift of focus ``f``, which a normalization writes alone
+     - 4
+     - 16
+   * - ``u_focus.g_focus[f].u_cg_magnitude``
+     - magnitude of focus ``f``
+     - 26
+     - 16
+   * - ``u_focus.g_focus[f].u_cg_entry``
+     - phasor entry of focus ``f`` (real, imaginary, shift, zero)
+     - 29
+     - 16
+   * - ``u_regs.u_cg_cfg``, ``u_cg_carrier``, ``u_cg_burst_length``
+     - ``CFG``, ``CARRIER``, ``BURST_LEN``
+     - 15, 24, 16
+     - 3
+   * - ``u_regs.g_focus[f].u_cg_point``
+     - ``FOCUS[f]`` (point and target)
+     - 24
+     - 16
+
 The tree is built from the ``clk`` pad on the west side with leaf clusters of at most eight sinks, since the
 kit's fanout limit of 8 holds on the clock too. The macro clock pins are kept off it and hung on a branch of
 their own from the root: one buffer at the centre of the macro array and one for each column of four macros.
