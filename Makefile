@@ -200,7 +200,7 @@ early: $(FLOW_OUT)/3_1_global.odb
 CI_STEPS := model mutants ci-flow early ci-scan four-state four-state-negative check-utilization-negative \
   check-keep-out-negative check-channel-spread-negative check-power-sources check-power-sources-negative \
   check-electrical-count check-routed-checks antenna-strict-negative gds-compare-cases \
-  power-groups-negative
+  power-groups-negative enable-activity-units-negative
 
 ci:
 	@passed=0; failed=0; \

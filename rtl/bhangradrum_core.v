@@ -215,6 +215,7 @@ module bhangradrum_core #(
   regs u_regs (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .bus_valid(bus_valid),
     .bus_write(bus_write),
     .bus_addr(bus_addr),
@@ -469,6 +470,7 @@ module bhangradrum_core #(
   ) u_focus (
     .clk(focus_clock),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .init(unit_init),
     .num_foci(num_foci),
     .focus_target(focus_target),
@@ -491,6 +493,7 @@ module bhangradrum_core #(
   ) u_element (
     .clk(element_clock),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .init(unit_init),
     .in_valid(backward_valid),
     .in_element(backward_element),
