@@ -25,13 +25,14 @@ define flow_stage
 	  echo "flow: $(1) took $$((SECONDS - start)) s" | tee $(FLOW_OUT)/$(1).time
 endef
 
-.PHONY: flow flow-synth flow-floorplan flow-grid flow-global flow-place ci-flow check-floorplan \
+.PHONY: flow flow-synth flow-floorplan flow-grid flow-spares flow-global flow-place ci-flow check-floorplan \
   check-floorplan-negative check-constraints-negative FORCE
 
 flow: $(FLOW_OUT)/3_place.odb
 flow-synth: $(FLOW_OUT)/1_synth.v
 flow-floorplan: $(FLOW_OUT)/2_1_floorplan.odb
 flow-grid: $(FLOW_OUT)/2_3_grid.odb
+flow-spares: $(FLOW_OUT)/2_4_spares.odb
 flow-global: $(FLOW_OUT)/3_1_global.odb
 flow-place: $(FLOW_OUT)/3_place.odb
 
@@ -56,8 +57,14 @@ $(FLOW_OUT)/2_3_grid.key: $(FLOW_OUT)/2_2_scan.odb flow/pdn.tcl flow/pad_joins.t
 $(FLOW_OUT)/2_3_grid.odb: $(FLOW_OUT)/2_3_grid.key
 	$(call flow_stage,grid,$(OPENROAD) flow/pdn.tcl)
 
-$(FLOW_OUT)/3_1_global.key: $(FLOW_OUT)/2_3_grid.odb flow/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
-	$(call flow_key,$(FLOW_OUT)/2_3_grid.odb flow/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC))
+$(FLOW_OUT)/2_4_spares.key: $(FLOW_OUT)/2_3_grid.odb flow/spare_cells.tcl $(FLOW_COMMON) FORCE
+	$(call flow_key,$(FLOW_OUT)/2_3_grid.odb flow/spare_cells.tcl $(FLOW_COMMON))
+$(FLOW_OUT)/2_4_spares.odb: $(FLOW_OUT)/2_4_spares.key
+	$(call flow_stage,spares,$(OPENROAD) flow/spare_cells.tcl)
+	@grep "^spares: .* groups from" $(FLOW_OUT)/spares.log
+
+$(FLOW_OUT)/3_1_global.key: $(FLOW_OUT)/2_4_spares.odb flow/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+	$(call flow_key,$(FLOW_OUT)/2_4_spares.odb flow/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC))
 $(FLOW_OUT)/3_1_global.odb: $(FLOW_OUT)/3_1_global.key
 	$(call flow_stage,global_place,$(OPENROAD) flow/global_place.tcl)
 
@@ -197,8 +204,9 @@ early: $(FLOW_OUT)/3_1_global.odb
 
 # Run every check of continuous integration and count the steps
 # The layout negatives here need no more than the global-placement database.
-CI_STEPS := model mutants ci-flow early ci-scan four-state four-state-negative check-utilization-negative \
-  check-keep-out-negative check-channel-spread-negative check-power-sources check-power-sources-negative \
+CI_STEPS := model mutants ci-flow early check-spare-cells-global check-spare-cells-negative ci-scan four-state \
+  four-state-negative check-utilization-negative check-keep-out-negative check-channel-spread-negative \
+  check-power-sources check-power-sources-negative \
   check-electrical-count check-routed-checks antenna-strict-negative gds-compare-cases
 
 ci:
@@ -221,8 +229,8 @@ include $(sort $(wildcard mk/*.mk))
 # database and netlist. Every step runs whatever failed before it, and the target fails if any step did.
 SIGNOFF_OUT := build/signoff/bhangradrum
 FINAL_NETLIST := $(FLOW_OUT)/6_final.v
-OWN_CHECKS := check-final-floorplan check-power-sources check-layout check-power scan-shift-final four-state-final \
-  final-sim
+OWN_CHECKS := check-final-floorplan check-power-sources check-layout check-spare-cells check-power scan-shift-final \
+  four-state-final final-sim
 
 .PHONY: check-final-floorplan scan-shift-final four-state-final signoff-base
 

@@ -1,6 +1,6 @@
 # Global placement
 source [file join [file dirname [info script]] settings.tcl]
-load_stage 2_3_grid.odb
+load_stage 2_4_spares.odb
 read_constraints
 set_dont_use $dont_use
 

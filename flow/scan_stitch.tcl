@@ -61,12 +61,13 @@ proc clock_root {pin} {
 }
 
 # Collect the scan flip-flops by branch
-# Both synchronizer modules name their first stage stage1, and no chain may end there.
+# Both synchronizer modules name their first stage stage1, and no chain may end there. Spare cells stay out of
+# the chains.
 set flops {}
 set branch_of [dict create]
 set members [dict create]
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set name [$inst getName]

@@ -53,6 +53,16 @@ proc bank_place {bank} {
   return [list $row $column $orient]
 }
 
+# Spare cells
+# Groups are planned so that every point of the standard-cell rows lies within spare_reach of a group's
+# centre, measured along rows and columns. Each tie cell serves at most spare_tie_fanout inputs, the kit's
+# fanout limit.
+set spare_reach 350.0
+set spare_group {sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_and2_1 1 sg13g2_or2_1 1 \
+  sg13g2_mux2_1 1 sg13g2_buf_4 1 sg13g2_dfrbp_1 1}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+
 # Placement
 set place_density 0.60
 
@@ -435,9 +445,54 @@ proc electrical_misses {report} {
   return [list [dict get $counts slew] [dict get $counts capacitance] [dict get $counts ports]]
 }
 
+# Sample the standard-cell rows for spare coverage
+# Each row is sampled along its middle every 10 um and at its east end. Any point of a row then lies within
+# half a step and half a row of a sample, and since the distance to the nearest group grows by at most the
+# distance moved, the worst sample plus that margin bounds every point. Returns the flat x y list and the
+# margin, in database units.
+proc spare_samples {block} {
+  set step [expr {10 * [$block getDbUnitsPerMicron]}]
+  set samples {}
+  set height 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set height [expr {max($height, [$box dy])}]
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x $step} {
+      lappend samples $x $y
+    }
+    lappend samples [$box xMax] $y
+  }
+  return [list $samples [expr {$step / 2 + ($height + 1) / 2}]]
+}
+
+# Give each sample its distance along rows and columns to the nearest of the centres
+# A list from an earlier call may be passed in, so that new centres are added to it.
+proc spare_nearest {samples centres {nearest {}}} {
+  if {![llength $nearest]} {
+    set nearest [lrepeat [expr {[llength $samples] / 2}] inf]
+  }
+  set result {}
+  foreach {x y} $samples best $nearest {
+    foreach {cx cy} $centres {
+      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$distance < $best} {
+        set best $distance
+      }
+    }
+    lappend result $best
+  }
+  return $result
+}
+
 proc load_stage {name} {
   global out
   read_db $out/$name
+
+  # Silence the spare cells' skipped connections
+  # Spare cells join their supply nets at their own stage and are held dont_touch from then on, so every later
+  # global_connect would warn once for each of them.
+  suppress_message ODB 383
   read_libraries
   set_layer_models
 }

@@ -7,15 +7,16 @@ HANDOFF_WORK ?= $(FLOW_OUT)/handoff_work
 HANDOFF_JOBS ?= 1
 HANDOFF_DB := $(FLOW_OUT)/6_final.odb
 HANDOFF_GDS := $(FLOW_OUT)/6_final.gds
+HANDOFF_SPARES := $(FLOW_OUT)/spare_cells.csv
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func bist shift
 HANDOFF_FILES := bhangradrum.gds bhangradrum.lef bhangradrum.v bhangradrum_pg.v \
   $(HANDOFF_CORNERS:%=bhangradrum_%.lib) $(HANDOFF_CORNERS:%=bhangradrum_%.spef) \
-  $(HANDOFF_MODES:%=bhangradrum_%.sdc) manifest.txt
+  $(HANDOFF_MODES:%=bhangradrum_%.sdc) spare_cells.csv manifest.txt
 HANDOFF_MODELS := $(HANDOFF_CORNERS:%=handoff-model-%)
 HANDOFF_SDC := $(HANDOFF_MODES:%=handoff-sdc-%)
 
-.PHONY: handoff handoff-check handoff-check-negative handoff-inputs handoff-gds handoff-abstract \
+.PHONY: handoff handoff-check handoff-check-negative handoff-inputs handoff-gds handoff-spares handoff-abstract \
   handoff-parasitics $(HANDOFF_MODELS) $(HANDOFF_SDC) handoff-manifest pinout pinout-check pinout-check-negative
 
 # Run one hand-off step in an OpenROAD session of its own
@@ -57,7 +58,7 @@ handoff-check-negative:
 
 # Check the inputs and clear the old views
 handoff-inputs:
-	@for input in $(HANDOFF_DB) $(HANDOFF_GDS); do \
+	@for input in $(HANDOFF_DB) $(HANDOFF_GDS) $(HANDOFF_SPARES); do \
 	  test -s $$input || { echo "handoff: no $$input, build it with make flow-gds"; exit 1; }; \
 	done
 	@mkdir -p $(HANDOFF_OUT) $(HANDOFF_WORK)
@@ -66,6 +67,13 @@ handoff-inputs:
 # Copy the sealed and filled stream that the sign-off reads
 handoff-gds: handoff-inputs
 	cp $(HANDOFF_GDS) $(HANDOFF_OUT)/bhangradrum.gds
+
+# Copy the spare cells' planned places for a later metal-only change, once the final database is held to them
+handoff-spares: handoff-inputs
+	@$(MAKE) --no-print-directory check-spare-cells CHECK_DB=$(HANDOFF_DB) SPARE_PLAN=$(HANDOFF_SPARES) \
+	  CHECK_OUT=$(HANDOFF_WORK) > $(HANDOFF_WORK)/spare_cells.log 2>&1 \
+	  || { grep "^check" $(HANDOFF_WORK)/spare_cells.log; echo "handoff: the final database is not the spare plan"; exit 1; }
+	cp $(HANDOFF_SPARES) $(HANDOFF_OUT)/spare_cells.csv
 
 handoff-abstract: handoff-inputs
 	$(call handoff_step,abstract,HANDOFF_STEP=abstract)
@@ -94,7 +102,7 @@ $(HANDOFF_SDC): handoff-sdc-%: handoff-inputs
 	$(call handoff_step,sdc_$*,HANDOFF_STEP=sdc HANDOFF_MODE=$*)
 
 # List the views with their sources, sizes and checksums
-handoff-manifest: handoff-gds handoff-abstract $(HANDOFF_MODELS) $(HANDOFF_SDC)
+handoff-manifest: handoff-gds handoff-spares handoff-abstract $(HANDOFF_MODELS) $(HANDOFF_SDC)
 	@{ echo "Bhangradrum-HFC hand-off views"; \
 	  echo "database: $(abspath $(HANDOFF_DB))"; \
 	  echo "stream: $(abspath $(HANDOFF_GDS))"; \
