@@ -171,6 +171,57 @@ filler check stops on the database as it stands, which has no fillers yet, and p
 ``sg13g2_fill_1`` added. With the pad check made to print instead of stop, the self-test failed on the moved
 pad's case.
 
+Spare cell check
+----------------
+
+``make check-spare-cells`` holds the spare cells of ``CHECK_DB`` (by default ``build/flow/6_final.odb``) to the
+plan that the spare stage wrote, ``SPARE_PLAN`` (by default ``build/flow/spare_cells.csv``), and to the rules of
+"Spare cells" in the plan. It prints one line for each item below and fails when any fails, or when the plan
+is missing, lacks its header or holds a line that it can't read. ``make check-spare-cells-global`` (in CI) runs it
+on the global-placement database, and ``make signoff`` and ``make handoff`` on the final one, the hand-off before
+it copies the plan into the views. The scan chains need not be stitched,
+because the check looks at the nets of the spares alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Item
+     - Passes when
+   * - ``plan``
+     - The ``spare_*`` instances of the database are exactly those of the plan
+   * - ``places``
+     - Each stands at its planned place and orientation, to the database unit, FIRM or LOCKED
+   * - ``masters``
+     - Each is of its planned cell, so none was resized or swapped
+   * - ``contents``
+     - Each group holds at least the cells that ``spare_group`` in ``flow/settings.tcl`` lists
+   * - ``inputs``
+     - Every input pin, clock and reset included, is on a ``spare_*`` net driven by one ``spare_*`` tie cell,
+       with at most eight loads
+   * - ``outputs``
+     - Every output pin of a spare gate or flip-flop is on no net
+   * - ``isolation``
+     - No spare is a scan flip-flop, and no spare net reaches another cell or a port, so no spare is in a chain
+   * - ``held``
+     - Every spare cell and spare net is ``dont_touch``
+   * - ``rows``
+     - Every spare lies on a row's sites with the row's orientation, and overlaps neither the keep-out nor a macro
+   * - ``coverage``
+     - The worst of the row samples plus the 6.89 um between samples is within 350 um of a group's centre
+
+The constraint check of ``make ci-flow`` runs ``check_setup``, which lists each spare flip-flop's clock pin as
+unclocked. The check leaves out only those pins that a ``spare_*`` tie cell holds low, and drops a warning when
+every pin that it lists is left out. The sign-off's own constraint check passes these pins without an entry.
+
+``make check-spare-cells-negative`` (in CI) copies the global-placement database with three faults
+(``tests/cases/spare_cells_faults.tcl``): ``spare_00_nand2_0`` moved ten sites east inside its group, so that
+the coverage is unchanged, the output of ``spare_00_inv_0`` joined to a net, and the clock pin of
+``spare_00_dfrbp_0`` left open. It expects exactly three failures, ``places``, ``outputs`` and ``inputs``, each
+naming its pin or cell, and then the constraint check in ``func`` failing on the open clock pin alone. Before the
+check counted clock pins as inputs, its first draft passed a flip-flop with an open clock pin, because the LEF
+gives that pin the signal type CLOCK.
+
 Stream comparison
 -----------------
 

@@ -237,6 +237,9 @@ flow-gds`` or ``make signoff``. It fails unless every file below exists and is n
      - Parasitics at the same three corners
    * - ``bhangradrum_<mode>.sdc``
      - Constraints of ``func``, ``bist`` and ``shift`` as the timer reads them
+   * - ``spare_cells.csv``
+     - Group, instance, cell, place (um, lower left) and orientation of every spare cell, as the spare stage
+       planned them ("Spare cells" in the plan), copied once the final database has passed the spare check
 
 The parasitics are extracted with the kit's rules, with the capacitance scaled by 1.12 for the slow corner and
 0.88 for the fast one. When you give the sign-off's parasitics folder in ``CHECK_SPEF_DIR``, its files are taken

@@ -371,6 +371,66 @@ pad faces the keep-out. The 64 channel slices stand along the four core edges be
 register within about 100 um of its pad. Channel outputs are numbered clockwise from the west side, so the first
 channel pad of each side is that side's scan output.
 
+Spare cells
+-----------
+
+Spare cells stand in groups over the standard-cell rows, so that a later metal-only change finds gates near any
+logic it has to mend. Every point of the rows must lie within 350 um of a group's centre, measured along rows and
+columns. Rows stop at the keep-out and at the 20 um halos of the macros, so a group on a row is clear of both.
+Each group is one row of cells, 43.68 um long:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Cell
+     - Count
+     - Inputs tied low
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 2 each
+     - ``A``, ``B`` (the inverter ``A``)
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1 each
+     - ``A``, ``B``
+   * - ``sg13g2_mux2_1``
+     - 1
+     - ``A0``, ``A1``, ``S``
+   * - ``sg13g2_buf_4``
+     - 1
+     - ``A``
+   * - ``sg13g2_dfrbp_1``
+     - 1
+     - ``D``, ``CLK``, ``RESET_B``
+   * - ``sg13g2_tielo``
+     - 3
+     - None. Each drives at most eight inputs, the kit's fanout limit
+
+The 21 inputs of a group are tied low and every output is left open. ``RESET_B`` is active low, so the spare
+flip-flop is held in reset, which is its intended state until a change uses it. The groups are made after the
+power grid and before global placement (``flow/spare_cells.tcl``, stage ``2_4_spares``), so the scan swap never
+sees them, and the stitch takes only scan flip-flops and skips ``spare_*`` names. Their cells are placed FIRM,
+and every spare cell and tie net is ``dont_touch``, so that the repairs, the resizer and the clock tree leave them
+alone. The spare flip-flop's clock pin is tied low and is no sink of the tree. A group inside a placement fence
+joins the fence's group, and no group crosses a fence edge.
+
+The stage samples the rows every 10 um along their middle. The distance to the nearest group changes by at most
+the distance moved, so the worst sample plus 6.89 um (half a step and half a row) bounds every point, and the
+groups are planned for 343.11 um. The core is cut into equal steps along each side, and the cut points whose
+indices add up to an even number cover the core with squares turned by 45 degrees, one step from centre to
+corner. Each point moves to the nearest free place on a row, and a point that would cover no sample not already
+covered is dropped. Groups are then added at the worst sample until every sample is within reach. The stage tries
+the fewest steps that fit the reach and the next two, and keeps the plan with the fewest groups, since finer
+steps leave more room for the move to a free place. At the present core side, 8 steps of 311.28 um give 49 groups
+(41 on the lattice and 8 added), 686 cells and 8,090 um2 (0.13 points of utilization), and every point of the rows
+lies within 338.67 um of a group. The plan follows the rows of the floorplan, so a new core side gives a new count
+(55 groups from 9 steps at a trial side of 2,600.16 um).
+
+Spare cells count as standard cells in the utilization. The stage writes each spare's group, instance, cell,
+place (um, lower left) and orientation to ``build/flow/spare_cells.csv``, and ``make handoff`` copies that file
+into the hand-off views. A metal-only change reads it to find the spares, and must clear ``dont_touch`` on each
+spare cell and tie net that it rewires, because the database refuses to connect or disconnect their pins
+otherwise (ODB-0369, ODB-0372).
+
 Power grid
 ----------
 

@@ -286,6 +286,14 @@ Runs
      - 0
      - 0
      - 1,127,417
+   * - Spare cells, placement of the sources of ``7496ab0``
+     - placement
+     - +0.178
+     - 0.000
+     - not reported
+     - not run
+     - not run
+     - 1,027,433
 
 WNS and TNS are setup at the slow corner and hold is at the fast corner, with ideal clocks before the tree and
 propagated clocks after it, on placement parasitics unless the row says otherwise. Overflow is the global router's
@@ -295,8 +303,8 @@ select kept in the SPI clock", "Clock tree and the floorplan for routing", "Firs
 "Single-rectangle regions and the focus unit's long paths", "RTL freeze, routing and the first whole sign-off",
 "Repair on the routed wires and the first clean-checkout builds", "Closure at the final outline", "Routed loads,
 the layer model and the release build", "Antenna repair first, the last repair's database and the release build",
-"The kit's extra rules on the release stream, and a rebuild of the release" and "Revision 1.1 on the routed
-database of release 1.0". The first revision run was stopped on the sign-off's routing check (18 new nets open),
+"The kit's extra rules on the release stream, and a rebuild of the release", "Revision 1.1 on the routed
+database of release 1.0" and "Spare cells through placement". The first revision run was stopped on the sign-off's routing check (18 new nets open),
 and the second on its electrical check (one pin 8 fF over its limit), whose figures here come from the change's own
 extraction. The release build of revision 1.1 built 1.0 and the revision in one run; its 1.0 sign-off gave the
 figures of the row of the release build of ``27ba661``. The sign-off rows give the sign-off's own figures with
