@@ -510,6 +510,7 @@ module bhangradrum_core #(
   channel_unit u_channel (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .chan_clear_n(chan_clear_n),
     .burst_start(burst_start),
     .burst_run(burst_run),

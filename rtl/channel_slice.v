@@ -6,7 +6,9 @@ module channel_slice #(
   parameter integer TREE_INPUTS = 1
 ) (
   input         clk,
+  input         active_clk,
   input         rst_n,
+  input         scan_en,
   input         clear_n,
   input  [9:0]  theta,
   input         run,
@@ -15,7 +17,6 @@ module channel_slice #(
   input  [9:0]  write_phase,
   input  [7:0]  write_duty,
   input         write_phase_only,
-  input         swap,
   input  [5:0]  read_channel,
   /* verilator lint_off UNUSEDSIGNAL */
   input  [17:0] read_in_a,
@@ -34,19 +35,42 @@ module channel_slice #(
   // Decode the channel
   wire selected = write_enable && write_channel == CHANNEL;
 
+  // Gate the shadow register clocks
+  // The test pins take scan_en rather than test_mode, so that capture follows the enables. The gates also open
+  // in reset, because a simulation that starts with the reset already low gives the asynchronous clear no edge,
+  // and the registers would keep their start values until the first write.
+  wire phase_enable = selected || !rst_n;
+  wire duty_enable = (selected && !write_phase_only) || !rst_n;
+  wire phase_clock;
+  wire duty_clock;
+
+  clock_gate u_cg_phase (
+    .clk       (clk),
+    .enable    (phase_enable),
+    .test_mode (scan_en),
+    .gclk      (phase_clock)
+  );
+
+  clock_gate u_cg_duty (
+    .clk       (clk),
+    .enable    (duty_enable),
+    .test_mode (scan_en),
+    .gclk      (duty_clock)
+  );
+
   // Shadow register
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge phase_clock or negedge rst_n) begin
     if (!rst_n) begin
       shadow_phase <= 10'd0;
-    end else if (selected) begin
+    end else begin
       shadow_phase <= write_phase;
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge duty_clock or negedge rst_n) begin
     if (!rst_n) begin
       shadow_duty <= 8'd0;
-    end else if (selected && !write_phase_only) begin
+    end else begin
       shadow_duty <= write_duty;
     end
   end
@@ -61,12 +85,13 @@ module channel_slice #(
   assign read_out = tree_in | own;
 
   // Active register
-  // A swap copies the shadow value from before a write in the same cycle.
-  always @(posedge clk or negedge rst_n) begin
+  // The side's gate runs active_clk only for a swap, which copies the shadow value from before a write in the
+  // same cycle.
+  always @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
       active_phase <= 10'd0;
       active_duty <= 8'd0;
-    end else if (swap) begin
+    end else begin
       active_phase <= shadow_phase;
       active_duty <= shadow_duty;
     end
