@@ -294,9 +294,11 @@ detailed_placement -max_displacement {1000 300}
 estimate_parasitics -placement
 
 # Balance the gated branches against the free registers
-# The tree builder balances each gate's branch on its own, so the branches behind the unit clock gates arrive
-# early. Delay cells in front of each gate's clock pin bring its branch to within gate_balance of the free
-# registers' mean arrival at the slow corner.
+# The tree builder balances each gate's branch on its own, so the branches behind the clock gates arrive early.
+# Delay cells in front of each gate's clock pin bring its branch to within gate_balance of the registers' mean
+# arrival at the slow corner. A branch counts only its own registers, not the gates nested in it, and the gates
+# are taken by depth, outer gates first, since a delay ahead of an outer gate moves the gates behind it too. Each
+# round sizes the cells of one depth from one timing update, and a second round mends what the first left.
 proc clock_sink_arrivals {net} {
   set arrivals {}
   foreach pin [$net getITerms] {
@@ -307,43 +309,89 @@ proc clock_sink_arrivals {net} {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
       lappend arrivals {*}[clock_sink_arrivals [[$inst findITerm X] getNet]]
-    } else {
+    } elseif {$master ne "sg13g2_slgcp_1"} {
       lappend arrivals [get_property [sta::find_pin "[$inst getName]/[[$pin getMTerm] getName]"] arrival_max_rise]
     }
   }
   return $arrivals
 }
-set gate_delays 0
-set delay_cells {sg13g2_dlygate4sd1_1 0.23 sg13g2_dlygate4sd2_1 0.45 sg13g2_dlygate4sd3_1 0.73}
-foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
-  set gate_inst [[sta::sta_to_db_pin [get_pins -of_objects $gate -filter "name == CLK"]] getInst]
-  set register_mean [lindex [clock_arrivals] 0]
-  set arrivals [clock_sink_arrivals [[$gate_inst findITerm GCLK] getNet]]
-  set branch_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set gap [expr {$register_mean - $branch_mean}]
-  puts [format "cts: %s branch at %.3f ns, registers at %.3f ns" [$gate_inst getName] $branch_mean $register_mean]
-  if {$gap <= $gate_balance} {
-    continue
-  }
 
-  # Take the delay cell nearest the gap, by its slow-corner delay here
-  set best ""
-  dict for {cell delay} $delay_cells {
-    if {$best eq "" || abs($gap - $delay) < abs($gap - $best_delay)} {
-      set best $cell
-      set best_delay $delay
+proc gate_depth {gate_inst} {
+  set depth 0
+  set net [[$gate_inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1"} {
+      incr depth
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
     }
   }
-  lassign [$gate_inst getLocation] x y
-  insert_buffer -buffer_cell $best -net [[[$gate_inst findITerm CLK] getNet] getName] \
-    -load_pins [list [sta::find_pin "[$gate_inst getName]/CLK"]] \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 4}]] \
-    -buffer_name clk_gate_delay -net_name clk_gate_delay
-  incr gate_delays
-  estimate_parasitics -placement
-  set arrivals [clock_sink_arrivals [[$gate_inst findITerm GCLK] getNet]]
-  puts [format "cts: %s branch at %.3f ns after %s" [$gate_inst getName] \
-    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $best]
+  return $depth
+}
+
+set gates_by_depth [dict create]
+foreach gate_inst [$block getInsts] {
+  if {[[$gate_inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    dict lappend gates_by_depth [gate_depth $gate_inst] $gate_inst
+  }
+}
+set delay_cells {sg13g2_dlygate4sd1_1 0.23 sg13g2_dlygate4sd2_1 0.45 sg13g2_dlygate4sd3_1 0.73}
+set gate_delays 0
+foreach round {1 2} {
+  foreach depth [lsort -integer [dict keys $gates_by_depth]] {
+    set register_mean [lindex [clock_arrivals] 0]
+    set inserted 0
+    set worst_late 0.0
+    foreach gate_inst [dict get $gates_by_depth $depth] {
+      set arrivals [clock_sink_arrivals [[$gate_inst findITerm GCLK] getNet]]
+      if {![llength $arrivals]} {
+        continue
+      }
+      set branch_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      set gap [expr {$register_mean - $branch_mean}]
+      set worst_late [expr {min($worst_late, $gap)}]
+      if {$gap <= $gate_balance} {
+        continue
+      }
+
+      # Take the delay cell nearest the gap, by its slow-corner delay here
+      set best ""
+      dict for {cell delay} $delay_cells {
+        if {$best eq "" || abs($gap - $delay) < abs($gap - $best_delay)} {
+          set best $cell
+          set best_delay $delay
+        }
+      }
+      lassign [$gate_inst getLocation] x y
+      insert_buffer -buffer_cell $best -net [[[$gate_inst findITerm CLK] getNet] getName] \
+        -load_pins [list [sta::find_pin "[$gate_inst getName]/CLK"]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 4}]] \
+        -buffer_name clk_gate_delay -net_name clk_gate_delay
+      incr inserted
+    }
+    incr gate_delays $inserted
+    puts [format "cts: round %d, %d gates at depth %d, registers at %.3f ns, %d delay cells, latest branch %.3f ns late" \
+      $round [llength [dict get $gates_by_depth $depth]] $depth $register_mean $inserted [expr {-$worst_late}]]
+    estimate_parasitics -placement
+  }
+}
+
+# Report every gated branch against the registers
+set register_mean [lindex [clock_arrivals] 0]
+foreach depth [lsort -integer [dict keys $gates_by_depth]] {
+  foreach gate_inst [dict get $gates_by_depth $depth] {
+    set arrivals [clock_sink_arrivals [[$gate_inst findITerm GCLK] getNet]]
+    if {[llength $arrivals]} {
+      puts [format "cts: %s branch at %.3f ns (%d registers, %.3f to %.3f ns), registers at %.3f ns" \
+        [$gate_inst getName] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals] \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $register_mean]
+    }
+  }
 }
 puts "cts: $gate_delays delay cells in front of the clock gates"
 

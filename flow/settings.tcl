@@ -21,11 +21,12 @@ set lef_files [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.l
 set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Floorplan targets
-# The core side was set at RTL freeze for 53% utilization after the clock tree and repair, and set once more
-# after the first routed build, whose final database read 54.80% at 2,449.44 um because the tree, the repairs
-# and the antenna diodes added 1.8 points. It is a whole number of 0.48 um sites. Rows fill it from the south
-# edge, which leaves 3.0 um above the last row.
-set core_side 2490.24
+# The core side is set for 53% utilization on the final database. Release 2.0's clock gates took 68,000 um2 of
+# hold multiplexers out of the placed design and the spare cells put 8,000 back, and the side was set from that
+# placement with the 1.8 points that the tree, the repairs and the antenna diodes added in 1.0, plus 20,000 um2
+# for the buffers and delay cells of the new gated branches. It is a whole number of 0.48 um sites, and rows fill
+# it from the south edge.
+set core_side 2476.80
 set utilization_target 53.0
 set utilization_frozen 1
 set keepout_side 300.0

@@ -6,7 +6,6 @@ module channel_slice #(
   parameter integer TREE_INPUTS = 1
 ) (
   input         clk,
-  input         active_clk,
   input         rst_n,
   input         scan_en,
   input         clear_n,
@@ -17,6 +16,7 @@ module channel_slice #(
   input  [9:0]  write_phase,
   input  [7:0]  write_duty,
   input         write_phase_only,
+  input         swap,
   input  [5:0]  read_channel,
   /* verilator lint_off UNUSEDSIGNAL */
   input  [17:0] read_in_a,
@@ -41,8 +41,10 @@ module channel_slice #(
   // and the registers would keep their start values until the first write.
   wire phase_enable = selected || !rst_n;
   wire duty_enable = (selected && !write_phase_only) || !rst_n;
+  wire active_enable = swap || !rst_n;
   wire phase_clock;
   wire duty_clock;
+  wire active_clock;
 
   clock_gate u_cg_phase (
     .clk       (clk),
@@ -56,6 +58,17 @@ module channel_slice #(
     .enable    (duty_enable),
     .test_mode (scan_en),
     .gclk      (duty_clock)
+  );
+
+  // Gate the active register clock
+  // Each slice has its own swap gate beside its shadow gates, so that the swap's shadow-to-active paths run
+  // between two short branches of one leaf. One gate for a whole side put its registers 0.7 ns behind the
+  // shadow registers at the slow corner.
+  clock_gate u_cg_active (
+    .clk       (clk),
+    .enable    (active_enable),
+    .test_mode (scan_en),
+    .gclk      (active_clock)
   );
 
   // Shadow register
@@ -85,9 +98,8 @@ module channel_slice #(
   assign read_out = tree_in | own;
 
   // Active register
-  // The side's gate runs active_clk only for a swap, which copies the shadow value from before a write in the
-  // same cycle.
-  always @(posedge active_clk or negedge rst_n) begin
+  // A swap copies the shadow value from before a write in the same cycle.
+  always @(posedge active_clock or negedge rst_n) begin
     if (!rst_n) begin
       active_phase <= 10'd0;
       active_duty <= 8'd0;

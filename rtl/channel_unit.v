@@ -113,7 +113,7 @@ module channel_unit (
   wire [SIDES*10-1:0] side_write_phase_bus;
   wire [SIDES*8-1:0]  side_write_duty_bus;
   wire [SIDES-1:0]    side_write_phase_only_bus;
-  wire [SIDES-1:0]    side_active_clock_bus;
+  wire [SIDES-1:0]    side_swap_bus;
   wire [SIDES*6-1:0]  side_read_channel_bus;
   wire [SIDES*18-1:0] side_read_bus;
   wire [CHANNELS*18-1:0] tree_bus;
@@ -132,7 +132,6 @@ module channel_unit (
       reg       swap_q;
       reg [5:0] read_channel_q;
       reg [17:0] read_q;
-      wire      active_clock;
 
       // Pass the carrier phase
       (* keep *)
@@ -192,18 +191,6 @@ module channel_unit (
         end
       end
 
-      // Gate the side's active registers
-      // Every slice on the side swaps in the same cycle, so one gate serves them all. It takes scan_en on its
-      // test pin and opens in reset, as the slices' shadow gates do.
-      wire active_enable = swap_q | ~rst_n;
-
-      clock_gate u_cg_active (
-        .clk       (clk),
-        .enable    (active_enable),
-        .test_mode (scan_en),
-        .gclk      (active_clock)
-      );
-
       assign side_read_channel_bus[side*6 +: 6] = read_channel_q;
       assign side_read_bus[side*18 +: 18] = read_q;
       assign side_theta_bus[side*10 +: 10] = theta;
@@ -213,7 +200,7 @@ module channel_unit (
       assign side_write_phase_bus[side*10 +: 10] = write_phase_q;
       assign side_write_duty_bus[side*8 +: 8] = write_duty_q;
       assign side_write_phase_only_bus[side] = write_phase_only_q;
-      assign side_active_clock_bus[side] = active_clock;
+      assign side_swap_bus[side] = swap_q;
     end
   endgenerate
 
@@ -236,7 +223,6 @@ module channel_unit (
         .TREE_INPUTS (INPUTS)
       ) u_slice (
         .clk              (clk),
-        .active_clk       (side_active_clock_bus[SIDE]),
         .rst_n            (rst_n),
         .scan_en          (scan_en),
         .clear_n          (clear_n),
@@ -247,6 +233,7 @@ module channel_unit (
         .write_phase      (side_write_phase_bus[SIDE*10 +: 10]),
         .write_duty       (side_write_duty_bus[SIDE*8 +: 8]),
         .write_phase_only (side_write_phase_only_bus[SIDE]),
+        .swap             (side_swap_bus[SIDE]),
         .read_channel     (side_read_channel_bus[SIDE*6 +: 6]),
         .read_in_a        (read_in_a),
         .read_in_b        (read_in_b),

@@ -21,3 +21,9 @@ gds = "$flow/6_final.gds"
 top = "zero_target_tb"
 files = ["tests/zero_target_tb.sv"]
 plusargs = ["+test=zero_target"]
+
+# Power on the peak window
+# Release 2.0 must draw at least 15% less than revision 1.1's 107.61 mW on the same window.
+[[goal]]
+figure = "power_mw"
+max = 91.47

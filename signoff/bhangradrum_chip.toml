@@ -140,10 +140,10 @@ reason = "scan lockup latches where a chain passes between clock branches, trans
 # flow/power_sources.tcl (make power-sources), and make check-power-sources compares them with this table.
 # The core supply pins that every I/O pad carries along the pad ring are not fed.
 [power]
-sources.VDD = [["TopMetal2", 289.00, 1554.25], ["TopMetal2", 1643.75, 2962.00], ["TopMetal2", 2962.00, 1636.00],
-  ["TopMetal2", 1603.75, 289.00]]
-sources.VSS = [["TopMetal2", 319.00, 1678.00], ["TopMetal1", 1725.00, 2932.00], ["TopMetal2", 2932.00, 1723.00],
-  ["TopMetal1", 1698.00, 319.00]]
+sources.VDD = [["TopMetal2", 289.00, 1588.00], ["TopMetal2", 1636.75, 2948.00], ["TopMetal2", 2948.00, 1642.75],
+  ["TopMetal2", 1597.75, 289.00]]
+sources.VSS = [["TopMetal2", 319.00, 1672.00], ["TopMetal1", 1717.00, 2918.00], ["TopMetal2", 2918.00, 1715.00],
+  ["TopMetal1", 1697.00, 319.00]]
 
 # Decks
 # The extra rules on the whole 3.25 mm die take over an hour. They are left out, as at a release of this size.
