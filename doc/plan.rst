@@ -273,44 +273,8 @@ Registers that hold in most cycles have clock gates of their own in place of hol
 in exactly the cycles in which the register takes a new value, and during reset, so that the register is
 cleared by a clock edge even where the reset edge itself is missed, as at the start of a simulation. Its test
 enable is ``scan_en``, so every gated register shifts, and in capture the gate follows its functional enable.
-The gates behind the unit gates are nested in them.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 36 40 12 12
-
-   * - Gate
-     - Registers
-     - Flip-flops
-     - Gates
-   * - ``u_element.g_element[e].u_cg_phase``
-     - phase of element ``e``
-     - 10
-     - 64
-   * - ``u_focus.g_focus[f].u_cg_mantissa``
-     - weight mantissa of focus ``f``
-     - 16
-     - 16
-   * - ``u_focus.g_focus[f].u_cg_shift``
-     - weight shift of focus ``f``, which a normalization writes alone
-     - 4
-     - 16
-   * - ``u_focus.g_focus[f].u_cg_magnitude``
-     - magnitude of focus ``f``
-     - 26
-     - 16
-   * - ``u_focus.g_focus[f].u_cg_entry``
-     - phasor entry of focus ``f`` (real, imaginary, shift, zero)
-     - 29
-     - 16
-   * - ``u_regs.u_cg_cfg``, ``u_cg_carrier``, ``u_cg_burst_length``
-     - ``CFG``, ``CARRIER``, ``BURST_LEN``
-     - 15, 24, 16
-     - 3
-   * - ``u_regs.g_focus[f].u_cg_point``
-     - ``FOCUS[f]`` (point and target)
-     - 24
-     - 16
+The gates of the element and focus units' registers run from the free clock, with the unit's enable in their own
+enables, so that no gate stands behind another. The gates are listed in "Release 2.0".
 
 The tree is built from the ``clk`` pad on the west side with leaf clusters of at most eight sinks, since the
 kit's fanout limit of 8 holds on the clock too. The macro clock pins are kept off it and hung on a branch of
@@ -382,7 +346,8 @@ square, so that standard cells (without fill, taps and decap) and macros fill 53
 the final database. At RTL freeze the side was set on the placed database to 2,449.44 um, and the first routed
 build then read 54.80%, because the clock tree, the repairs and the antenna diodes added 1.8 points. The side was
 therefore set once more from that build's cell area, to 2,490.24 um (a whole number of 0.48 um sites, with 3.0 um
-above the last row), and the die is 3,251 um on a side (10.57 mm2, the outline limit).
+above the last row), and the die was 3,251 um on a side (10.57 mm2, the outline limit). Release 2.0 sets it
+again for its clock gates and spare cells, to 2,476.80 um and a die of 3,237 um ("Release 2.0").
 
 The eight macros (784.5 um x 336.5 um each) stand in two columns of four rows. Rows 1 and 2 hold the banks of
 lane 0 and face each other across channel A. Rows 3 and 4 hold the banks of lane 1 and face each other across
@@ -580,7 +545,91 @@ most of the peak window behind clock gates of their own and removes their feedba
 Clock gates
 ~~~~~~~~~~~
 
-GATE_TABLES
+The workload's peak window is a solve without an APPLY, so no channel register is written or swapped in it,
+and the units' registers are written only at the few steps of an iteration that produce them. The shares below
+were counted on revision 1.1's RTL in the ``workload`` run (6,345 cycles of ``clk`` between ``peak_start_ns`` and
+``peak_end_ns``) by ``make enable-activity`` and ``make enable-activity-units``. The saving of a group is its
+registers' own power on the peak window plus their share of the clock network (5.0 uW a sink), from the
+instance table of revision 1.1 (run record "Revision 1.1 on the peak window"). It is an estimate, because the
+tree's buffers above each gate keep running and the gates' own clock pins are not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 10 9 9 16
+
+   * - Gates
+     - Enable, besides reset
+     - High at the peak
+     - Flip-flops each
+     - Gates
+     - Saving (estimate)
+   * - ``u_channel.g_slice[k].u_slice.u_cg_phase``
+     - channel write to slice ``k``
+     - 0%
+     - 10
+     - 64
+     - 10.8 mW for the shadow phase and duty
+   * - ``u_channel.g_slice[k].u_slice.u_cg_duty``
+     - channel write to slice ``k``, not phase only
+     - 0%
+     - 8
+     - 64
+     -
+   * - ``u_channel.g_slice[k].u_slice.u_cg_active``
+     - swap of the slice's side
+     - 0%
+     - 18
+     - 64
+     - 10.8 mW
+   * - ``u_element.g_element[e].u_cg_phase``
+     - phase result for element ``e``, or INIT
+     - 0.063%
+     - 10
+     - 64
+     - 5.5 mW
+   * - ``u_focus.g_focus[f].u_cg_mantissa``
+     - new weight of focus ``f``
+     - 0.063%
+     - 16
+     - 16
+     - 2.2 mW
+   * - ``u_focus.g_focus[f].u_cg_shift``
+     - normalization or new weight of focus ``f``
+     - 0.110%
+     - 4
+     - 16
+     - 0.6 mW
+   * - ``u_focus.g_focus[f].u_cg_magnitude``
+     - magnitude of focus ``f``
+     - 0.047%
+     - 26
+     - 16
+     - 3.7 mW
+   * - ``u_focus.g_focus[f].u_cg_entry``
+     - phasor entry of focus ``f``
+     - 0.047%
+     - 29
+     - 16
+     - 4.1 mW
+   * - ``u_regs.g_focus[f].u_cg_point``
+     - write of ``FOCUS[f]``
+     - 0%
+     - 24
+     - 16
+     - 3.6 mW
+   * - ``u_regs.u_cg_cfg``, ``u_cg_carrier``, ``u_cg_burst_length``
+     - write of ``CFG``, ``CARRIER``, ``BURST_LEN``
+     - 0%
+     - 15, 24, 16
+     - 3
+     - 0.5 mW
+
+The 339 gates take 4,583 flip-flops off the free clock and remove their hold multiplexers. Together they should
+save about 42 mW of the 107.61 mW, well past the goal. A coarser gate, one for a side or a unit, would keep the
+clock off as well at the peak, but the registers behind it would still need their multiplexers, because each
+register is written on its own. Every enable also holds its gate open while ``rst_n`` is asserted, because a
+simulation that starts with the reset already low gives the asynchronous clear no edge. In silicon this only
+adds clock edges during reset.
 
 Every new gate is a ``clock_gate`` (``sg13g2_slgcp_1``) whose test input takes ``scan_en``, so that scan shift
 clocks every flip-flop behind it. In capture (``test_mode`` high, ``scan_en`` low) each gate follows its functional
@@ -588,21 +637,44 @@ enable, so capture also tests the enable logic. The three unit gates of 1.0 keep
 The channel output registers, the lanes' pipeline and every register that changes in nearly every cycle stay on
 the free-running clock or on their unit's gate.
 
-The gate's latch is open while ``clk`` is low, so an enable must settle within the first half of the cycle after
-its launch edge plus the half period, that is one cycle less the latch's setup, like any other flip-flop input.
-Hold is checked at the gate's ``GATE`` pin against the rising edge, as for a flip-flop.
+The gate's latch is transparent while ``clk`` is low and closes at the rising edge, so an enable launched at one
+rising edge must arrive before the next, less the latch's setup, as at a flip-flop. Its hold is checked against
+the same rising edge. The enables are two or three cell levels from their registers (the channel write decode,
+the focus and element index compares) and reach the gates well inside the cycle. The clock pin of a gate sits one
+gate delay above its registers, so its setup loses that much against a flip-flop's. The reset release now also
+reaches every gate's enable, and is timed as an ordinary path.
 
 Clock tree
 ~~~~~~~~~~
 
-The tree builder gives each gate's branch a tree of its own and balances it on its own, so a gated branch of a
-few flip-flops arrives early. As for the unit gates of 1.0, a delay cell ahead of each gate's clock pin brings its
-branch to within 0.2 ns of the free registers' mean arrival at the slow corner. The channel output registers keep
-their four side branches, so the port skew (0.5 ns) and the channel spread (2 ns from the clock pad to the output
-pads) are set by the same branches as in 1.0. The skew and insertion delay of every gated branch are reported by
-the tree stage's own script.
+The tree builder puts every clock gate on the tree that it builds for macros, whose arrivals it balances against
+the register tree as if every gate's branch were equally deep. The small branches of the slices, the units'
+tables and the register file therefore arrive early, and the large branches behind the unit gates late: in the
+first tree of the gated RTL, the element unit's registers came 1.7 ns after the free registers (2.83 ns at the slow
+corner), and gates nested behind the unit gates put their registers up to 1.35 ns later still. The tree stage
+therefore takes three steps:
+
+- No gate stands behind another. The element and focus units' table gates take the free clock and AND the
+  unit's enable into their own.
+- Delay cells ahead of the register tree's root bring the free registers to within 0.2 ns of the latest large
+  gated branch (more than 100 registers), at the slow corner.
+- Delay cells ahead of each smaller gate's clock pin, sized from one timing update for all gates and repeated once,
+  bring its branch to within 0.2 ns of the free registers' mean.
+
+The macro branch and the channel output registers' four side branches are then set against the registers as in
+1.0, so the macros' lead (at most 1.3 ns), the port skew (0.5 ns) and the channel spread (2 ns from the clock pad to
+the output pads) come from the same branches. The whole tree is about 1.4 ns longer than in 1.0, which moves every
+output port's clock-to-pad time by the same amount, within the 12 ns budget of the channel outputs (8.1 ns in
+1.0). The tree stage reports every gated branch's mean, earliest and latest register arrival against the free
+registers.
 
 Spare cells and outline
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-SPARE_TEXT
+Release 2.0 adds groups of spare cells over the standard-cell rows ("Spare cells"), so that a later change can
+be metal-only. The clock gates took 68,000 um2 of hold multiplexers out of the placed design and the spares put
+8,000 um2 back, so the core was set again for 53% utilization of the core less the keep-out on the final
+database, from a placement of the gated RTL with the growth of 1.0 from placement to the final database and
+20,000 um2 more for the buffers and delay cells of the new gated branches. The core side is 2,476.80 um and the die
+3,237 um (10.48 mm2). The pad ring, the supply feed points, the macro columns and the keep-out follow from the
+core side as before, and the centre band and the spine are 14 um narrower.

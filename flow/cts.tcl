@@ -250,6 +250,91 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# Delay the register tree to the deepest gated branch
+# The tree builder hangs every clock gate on the tree that it builds for macros and balances that tree against
+# the registers as if each gate's branch were as deep as the shallowest, so the branches of the element and
+# focus units, which hold hundreds of registers and nested gates, arrived 0.8 ns after the free registers.
+# Delay cells ahead of the register tree's root bring the free registers to within gate_balance of the latest
+# outer gated branch. The shallower gated branches are then delayed to the registers.
+proc clock_sink_arrivals {net} {
+  set arrivals {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} {
+      continue
+    }
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+      lappend arrivals {*}[clock_sink_arrivals [[$inst findITerm X] getNet]]
+    } elseif {$master ne "sg13g2_slgcp_1"} {
+      lappend arrivals [get_property [sta::find_pin "[$inst getName]/[[$pin getMTerm] getName]"] arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+
+proc gate_depth {gate_inst} {
+  set depth 0
+  set net [[$gate_inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1"} {
+      incr depth
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return $depth
+}
+
+set register_root [[[$block findNet clk_core_regs] getFirstOutput] getInst]
+set root_delays 0
+while 1 {
+  set free [clock_sink_arrivals [$block findNet clk_core_regs]]
+  set free_mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+  set latest 0.0
+  set latest_name ""
+  foreach gate_inst [$block getInsts] {
+    if {[[$gate_inst getMaster] getName] ne "sg13g2_slgcp_1" || [gate_depth $gate_inst]} {
+      continue
+    }
+    set arrivals [clock_sink_arrivals [[$gate_inst findITerm GCLK] getNet]]
+    if {[llength $arrivals] > 100} {
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      if {$mean > $latest} {
+        set latest $mean
+        set latest_name [$gate_inst getName]
+      }
+    }
+  }
+  set gap [expr {$latest - $free_mean - $gate_balance}]
+  puts [format "cts: free registers at %.3f ns, latest large gated branch %s at %.3f ns" $free_mean $latest_name $latest]
+  if {$gap <= 0.1 || $root_delays >= 3} {
+    break
+  }
+  set best ""
+  dict for {cell delay} {sg13g2_dlygate4sd1_1 0.23 sg13g2_dlygate4sd2_1 0.45 sg13g2_dlygate4sd3_1 0.73} {
+    if {$best eq "" || abs($gap - $delay) < abs($gap - $best_delay)} {
+      set best $cell
+      set best_delay $delay
+    }
+  }
+  lassign [$register_root getLocation] x y
+  set before [known_cells]
+  insert_buffer -buffer_cell $best -net [[[$register_root findITerm A] getNet] getName] \
+    -load_pins [list [sta::find_pin "[$register_root getName]/A"]] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 4}]] \
+    -buffer_name clk_regs_delay -net_name clk_regs_delay
+  set register_root [lindex [new_instances $before] 0]
+  incr root_delays
+  estimate_parasitics -placement
+}
+puts "cts: $root_delays delay cells ahead of the register tree"
+
 # Set the macro branch ahead of the registers
 # Delay cells go in front of the trunk buffer until the macros lead the mean register arrival by no more
 # than macro_clock_lead_max at the slow corner.
@@ -296,44 +381,9 @@ estimate_parasitics -placement
 # Balance the gated branches against the free registers
 # The tree builder balances each gate's branch on its own, so the branches behind the clock gates arrive early.
 # Delay cells in front of each gate's clock pin bring its branch to within gate_balance of the registers' mean
-# arrival at the slow corner. A branch counts only its own registers, not the gates nested in it, and the gates
+# arrival at the slow corner, the free registers being those of the register tree. A branch counts only its own registers, not the gates nested in it, and the gates
 # are taken by depth, outer gates first, since a delay ahead of an outer gate moves the gates behind it too. Each
 # round sizes the cells of one depth from one timing update, and a second round mends what the first left.
-proc clock_sink_arrivals {net} {
-  set arrivals {}
-  foreach pin [$net getITerms] {
-    if {![$pin isInputSignal]} {
-      continue
-    }
-    set inst [$pin getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
-      lappend arrivals {*}[clock_sink_arrivals [[$inst findITerm X] getNet]]
-    } elseif {$master ne "sg13g2_slgcp_1"} {
-      lappend arrivals [get_property [sta::find_pin "[$inst getName]/[[$pin getMTerm] getName]"] arrival_max_rise]
-    }
-  }
-  return $arrivals
-}
-
-proc gate_depth {gate_inst} {
-  set depth 0
-  set net [[$gate_inst findITerm CLK] getNet]
-  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
-    set driver [[$net getFirstOutput] getInst]
-    set master [[$driver getMaster] getName]
-    if {$master eq "sg13g2_slgcp_1"} {
-      incr depth
-      set net [[$driver findITerm CLK] getNet]
-    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
-      set net [[$driver findITerm A] getNet]
-    } else {
-      break
-    }
-  }
-  return $depth
-}
-
 set gates_by_depth [dict create]
 foreach gate_inst [$block getInsts] {
   if {[[$gate_inst getMaster] getName] eq "sg13g2_slgcp_1"} {
@@ -344,7 +394,8 @@ set delay_cells {sg13g2_dlygate4sd1_1 0.23 sg13g2_dlygate4sd2_1 0.45 sg13g2_dlyg
 set gate_delays 0
 foreach round {1 2} {
   foreach depth [lsort -integer [dict keys $gates_by_depth]] {
-    set register_mean [lindex [clock_arrivals] 0]
+    set free [clock_sink_arrivals [$block findNet clk_core_regs]]
+    set register_mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
     set inserted 0
     set worst_late 0.0
     foreach gate_inst [dict get $gates_by_depth $depth] {

@@ -276,7 +276,30 @@ for {set k 0} {$k < $scan_chains} {incr k} {
   for {set i 0} {$i < [llength $chain_runs]} {incr i} {
     lappend indices $i
   }
-  foreach permutation [permutations $indices] {
+  # Try every order of a few runs, else take the nearest run next
+  # With a clock gate for each few registers a chain holds dozens of runs, whose orders can't be listed.
+  if {[llength $indices] <= 6} {
+    set orders [permutations $indices]
+  } else {
+    set left $indices
+    set here $start
+    set greedy {}
+    while {[llength $left]} {
+      set best ""
+      foreach i $left {
+        set gap [distance $here [centroid [lindex $chain_runs $i 1]]]
+        if {$best eq "" || $gap < $best_gap} {
+          set best $i
+          set best_gap $gap
+        }
+      }
+      lappend greedy $best
+      set here [centroid [lindex $chain_runs $best 1]]
+      set left [lsearch -all -inline -not -exact $left $best]
+    }
+    set orders [list $greedy]
+  }
+  foreach permutation $orders {
     set order [lmap i $permutation {lindex $chain_runs $i}]
     set here $start
     set length 0

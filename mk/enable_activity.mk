@@ -11,7 +11,7 @@ ACTIVITY_CASES := tests/cases/enable_activity
 CHANNEL := dut.u_core.u_channel
 SLICE := $(CHANNEL).g_slice[0..63].u_slice
 CHANNEL_ENABLES := "phase[0..63]=$(SLICE).phase_enable" "duty[0..63]=$(SLICE).duty_enable" \
-  "active[0..3]=$(CHANNEL).g_side[0..3].active_enable" "side_write[0..3]=$(CHANNEL).g_side[0..3].write_enable_q" \
+  "active[0..63]=$(SLICE).active_enable" "swap[0..3]=$(CHANNEL).g_side[0..3].swap_q" "side_write[0..3]=$(CHANNEL).g_side[0..3].write_enable_q" \
   "unit_write=$(CHANNEL).write_enable" "run[0..3]=$(CHANNEL).g_side[0..3].run"
 
 enable-activity:

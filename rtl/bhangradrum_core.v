@@ -469,6 +469,8 @@ module bhangradrum_core #(
     .LANES(LANES)
   ) u_focus (
     .clk(focus_clock),
+    .free_clk(clk),
+    .unit_enable(unit_clock_enable),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .init(unit_init),
@@ -492,6 +494,8 @@ module bhangradrum_core #(
     .LANES(LANES)
   ) u_element (
     .clk(element_clock),
+    .free_clk(clk),
+    .unit_enable(unit_clock_enable),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .init(unit_init),

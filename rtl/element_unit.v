@@ -3,6 +3,8 @@ module element_unit #(
   parameter LANES = 2
 ) (
   input clk,
+  input free_clk,
+  input unit_enable,
   input rst_n,
   input scan_en,
   input init,
@@ -152,17 +154,18 @@ module element_unit #(
 
   // Phase store
   // Each element has its own clock gate in place of a hold multiplexer. The gate is also open during reset, so
-  // that the element sees clock edges then and is cleared even where the reset edge itself is missed.
+  // that the element sees clock edges then and is cleared even where the reset edge itself is missed. The gates
+  // run from the free clock with the unit's enable in theirs, as in the focus unit.
   reg [9:0] phase [0:63];
 
   genvar e;
   generate
     for (e = 0; e < 64; e = e + 1) begin : g_element
-      wire phase_write = !rst_n || init || (cordic_valid && cordic_tag == e);
+      wire phase_write = !rst_n || (unit_enable && (init || (cordic_valid && cordic_tag == e)));
       wire phase_clock;
 
       clock_gate u_cg_phase (
-        .clk(clk),
+        .clk(free_clk),
         .enable(phase_write),
         .test_mode(scan_en),
         .gclk(phase_clock)

@@ -6,6 +6,8 @@ module focus_unit #(
   /* verilator lint_on UNUSEDPARAM */
 ) (
   input clk,
+  input free_clk,
+  input unit_enable,
   input rst_n,
   input scan_en,
   input init,
@@ -330,41 +332,43 @@ module focus_unit #(
       // Open each register's gate when it takes a new value
       // The gates take the place of hold multiplexers. They are also open during reset, so that the registers see
       // clock edges then and are cleared even where the reset edge itself is missed. A normalization that keeps
-      // a focus's mantissa still writes its shift, so the two have gates of their own.
+      // a focus's mantissa still writes its shift, so the two have gates of their own. The gates run from the free
+      // clock with the unit's enable in theirs, because a gate nested behind the unit gate put its registers up
+      // to 1.35 ns behind the free registers in the clock tree.
       wire weight_normalize = normalize && selected && !keep;
       wire weight_take = write_entry && !product_zero;
-      wire mantissa_write = !rst_n || init || (weight_normalize && (zero || write_entry)) || weight_take;
-      wire shift_write = !rst_n || init || weight_normalize || weight_take;
-      wire magnitude_write = !rst_n || (divide_load && multiply_focus == f);
-      wire entry_write = !rst_n || write_entry;
+      wire mantissa_write = !rst_n || (unit_enable && (init || (weight_normalize && (zero || write_entry)) || weight_take));
+      wire shift_write = !rst_n || (unit_enable && (init || weight_normalize || weight_take));
+      wire magnitude_write = !rst_n || (unit_enable && divide_load && multiply_focus == f);
+      wire entry_write = !rst_n || (unit_enable && write_entry);
       wire mantissa_clock;
       wire shift_clock;
       wire magnitude_clock;
       wire entry_clock;
 
       clock_gate u_cg_mantissa (
-        .clk(clk),
+        .clk(free_clk),
         .enable(mantissa_write),
         .test_mode(scan_en),
         .gclk(mantissa_clock)
       );
 
       clock_gate u_cg_shift (
-        .clk(clk),
+        .clk(free_clk),
         .enable(shift_write),
         .test_mode(scan_en),
         .gclk(shift_clock)
       );
 
       clock_gate u_cg_magnitude (
-        .clk(clk),
+        .clk(free_clk),
         .enable(magnitude_write),
         .test_mode(scan_en),
         .gclk(magnitude_clock)
       );
 
       clock_gate u_cg_entry (
-        .clk(clk),
+        .clk(free_clk),
         .enable(entry_write),
         .test_mode(scan_en),
         .gclk(entry_clock)
