@@ -537,3 +537,180 @@ lack the kit flip-flops' clear from power-on, so a resets run with a random star
 one with ``+seed=8`` does), and only the workload run is measured. ``make enable-activity-units-negative`` (in CI) reads a trace of ten cycles from
 ``tests/cases``: it expects 5 of 10 edges, and then a failure on a log without ``FIGURE`` lines and on a window
 after the end of the trace.
+
+RTL equivalence of release 2.0
+------------------------------
+
+Release 2.0 clocks the channel slices' shadow and active registers, the element unit's phase store, the focus
+unit's per-focus registers and the register file's configuration and focus table through clock gates, in place
+of their hold multiplexers, and wires ``scan_en`` into these units. ``make rtl-equiv`` proves each changed module
+equal to its 1.1 source with ``scan_en`` and ``test_mode`` at 0: every output and every register, in every
+cycle after reset. The script ``checks/rtl_equiv.py`` reads both sides with ``read_slang``, flattens them and
+makes every register an output, so that registers are paired by name. A register found on one side only fails
+the check unless ``--rename`` pairs it with a register of the other side. The latches of the clock gates are
+listed in ``latches.txt`` of the module's folder and are not compared.
+
+The 1.1 sources are the copies in ``checks/equiv_reference``. ``make rtl-equiv-reference`` writes them with
+``git show`` from commit ``7496ab0``, whose RTL has the function of revision 1.1, and each copy begins with a
+comment that says so. ``make rtl-equiv`` first compares the copies with that commit when the clone holds it and
+prints a note when it does not. ``make rtl-equiv-reference-check`` runs the comparison alone and fails when the
+commit is missing.
+
+Clocking and stimulus
+~~~~~~~~~~~~~~~~~~~~~
+
+``checks/rtl_equiv_cells.v`` models the kit's gate by its function: a latch that is open while ``CLK`` is low
+holds ``GATE | SCE``, and ``GCLK`` is ``CLK`` and the latch. It also models the multiplexer cells of the reset
+synchronizer. Yosys' ``clk2fflogic`` turns the flip-flops, the latches and the asynchronous clears into logic on
+one global step, and the miter toggles ``clk`` on every step, so a cycle takes two steps. A gated clock then
+rises only where its latch lets it, and an enable that changes while ``clk`` is high cannot open a gate.
+``clk2fflogic`` runs without its peephole pass, because that pass replaces the latch of a gate with a flip-flop.
+
+Every input of the module is free in every step. The resets listed for the module are held low in the first
+cycle and are free after it, so a reset in mid-run is covered as well. Undefined values are taken as 0 on both
+sides, as synthesis does.
+
+Proofs
+~~~~~~
+
+Each module is proved twice, and the check passes only when both proofs pass:
+
+1. A bounded proof from reset in SBY with Yices, to the module's depth. It names the output or register that
+   differs, the cycle, and the folder of the trace.
+2. A proof of every cycle with ABC's ``dprove`` on an AIG of the same miter. After a short bounded check of its
+   own, it folds the two steps of each cycle into one, pairs equal registers by induction, merges equal logic,
+   and then tries interpolation and property directed reachability. A counterexample of the bounded check names
+   the output or register and the cycle.
+
+Because the second proof covers every cycle, the depth does not bound the result. The registers are compared
+themselves, so a wrong gate shows in the cycle after its enable. The depth covers the reset cycle, the two cycles
+in which the core's reset synchronizer releases, and the enables that a module's inputs raise within three cycles
+(a register write, a channel write through the side register, a swap, ``init``), so that their faults show in
+the first proof with a short trace. Enables that come out of a long pipeline, such as the focus unit's products
+about 40 cycles after a forward sum, are reached by the second proof alone.
+
+A time-out of ``RTL_EQUIV_TIMEOUT`` seconds (900 by default) stops each proof, and its process group is killed.
+A time-out, an undecided proof, a tool error, a memory left in the design, an instance without a model, a port
+or register on one side only, and a missing file all fail the module.
+
+Core
+~~~~
+
+The core's own change is the wiring of ``scan_en``. Its proof flattens the changed units and takes the unchanged
+modules as black boxes: ``spi_slave``, ``sequencer``, ``bank`` (with the SRAM wrapper and macro), ``lane``,
+``clock_mux``, ``lane_combine``, ``cordic_pipeline``, ``cordic_iterative`` and ``sine_table``. A module may
+stand as a black box only when its file and the file of every module below it are the same on both sides. The
+outputs of a black box are free inputs shared by both sides, and its inputs are compared as points. The kit's
+Liberty files give the pins of the kit cells inside the black boxes. ``rst_n`` and ``ilock_n`` are held low in
+the first cycle, because ``ilock_n`` clears the interlock synchronizer. The depth of 4 cycles covers the reset
+cycle, the release of ``core_rst_n`` two cycles later, and the first edges of every unit after it.
+
+Results
+~~~~~~~
+
+The figures below come from ``make -j3 rtl-equiv`` with ``LANES`` = 1 on the RTL of commit ``970aa05``, which
+took 410 s in all. Every module passed both proofs. The latches are those of the new gates, which 1.1 lacks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 22 12 18 18
+
+   * - Module
+     - Depth (cycles)
+     - Outputs and registers (bits)
+     - Gate latches
+     - From reset
+     - Every cycle
+   * - ``channel_slice``
+     - 8
+     - 2 and 5 (37)
+     - 3
+     - 1 s
+     - 0 s
+   * - ``channel_unit``
+     - 3
+     - 3 and 365 (2,644)
+     - 192
+     - 10 s
+     - 134 s
+   * - ``element_unit``
+     - 4
+     - 4 and 22 (1,330)
+     - 64
+     - 33 s
+     - 50 s
+   * - ``focus_unit``
+     - 4
+     - 5 and 56 (1,625)
+     - 64
+     - 11 s
+     - 115 s
+   * - ``regs``
+     - 8
+     - 27 and 27 (552)
+     - 19
+     - 25 s
+     - 1 s
+   * - ``bhangradrum_core``
+     - 4
+     - 7 and 464 (5,538), and 305 black-box pins
+     - 339
+     - 106 s
+     - 127 s
+
+The time of a module's line in all adds reading both sides and writing the AIG, for example 258 s for the core.
+The core was also proved with only ``spi_slave``, ``sequencer``, ``bank``, ``lane`` and ``clock_mux`` as black
+boxes, to 6 cycles from reset. It passed in 1,530 s, of which ABC took 1,142 s without the folding of the clock
+phases, so the list takes the smaller core.
+
+Failing cases
+~~~~~~~~~~~~~
+
+``make rtl-equiv-negative`` runs the check on bad inputs and passes only when each fails as expected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Case
+     - Bad input
+     - Expected verdict
+   * - From reset
+     - ``regs.v`` with the carrier register's gate open on every write
+       (``carrier_load = !rst_n || write_strobe``), proved as the list proves ``regs``
+     - ``register carrier_q`` differs in cycle 1
+   * - Every cycle
+     - The same mutation with no cycle after reset in the first proof
+     - ``register carrier_q`` differs, found by the proof of every cycle
+   * - Gate latch
+     - ``tests/cases/rtl_equiv_cells_no_latch.v``, a gate whose enable reaches ``GCLK`` without a latch
+     - a register differs
+   * - Reference copies
+     - A copy of ``checks/equiv_reference`` with the ``ID`` value of ``regs.v`` changed
+     - ``regs.v`` differs from the commit
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Variable
+     - Use
+   * - ``RTL_EQUIV_MODULES``
+     - Modules to prove, by default the five changed modules and ``bhangradrum_core``
+   * - ``RTL_EQUIV_<module>``
+     - The module's options: ``--depth``, ``--param``, ``--reset``, ``--blackbox`` and ``--rename``
+   * - ``RTL_EQUIV_REVISION``
+     - Folder of the 2.0 sources, by default ``rtl``
+   * - ``RTL_EQUIV_TIMEOUT``
+     - Seconds for each proof, by default 900
+   * - ``RTL_EQUIV_OUT``
+     - Folder for the models, the miters, the traces and the logs, by default ``build/rtl_equiv``
+
+To add a module, add its name to ``RTL_EQUIV_MODULES``. A module without ``RTL_EQUIV_<module>`` is proved to 4
+cycles from reset. Each module has a target of its own (``make rtl-equiv-regs``), and ``make rtl-equiv`` reads
+their verdicts, so ``make -j3 rtl-equiv`` proves three modules at a time.
+
+Note that the proofs hold ``scan_en`` and ``test_mode`` at 0, so scan shift and capture are left to the scan
+shift simulation. The gate's timing is left to the sign-off's timing.
+The units are proved at the built ``LANES`` only, and the black boxes' insides are not compared. A register that
+holds an array, such as the element unit's ``phase``, is compared and named as a whole.
