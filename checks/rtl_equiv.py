@@ -218,27 +218,33 @@ def match(options, gold, gate):
     _, gate_ports, gate_registers, gate_boxed = gate
     problems = []
 
-    # Pair the ports
-    inputs, outputs, tied = [], [], []
+    # Pair the ports, and drive the test pins, the free clock and the unit enable of either side
+    driven_by = {name: "0" for name in TIED_LOW}
+    driven_by.update({name: "clock" for name in options.free_clock})
+    if options.gated_clock:
+        driven_by[options.gated_clock] = options.gated_clock
+    inputs, outputs, driven = [], [], []
     for name in sorted(set(gold_ports) | set(gate_ports)):
-        if name in gold_ports and name in gate_ports:
-            if gold_ports[name] != gate_ports[name]:
-                problems.append(f"port {name} is {gold_ports[name]} in 1.1 and {gate_ports[name]} in 2.0")
-            elif gold_ports[name][0] == "input" and name in TIED_LOW:
-                tied.append((name, gold_ports[name][1], ("gold", "gate")))
-            elif gold_ports[name][0] == "input":
-                inputs.append((name, gold_ports[name][1]))
-            else:
-                outputs.append((name, gold_ports[name][1]))
-        elif name in TIED_LOW and name in gate_ports and gate_ports[name][0] == "input":
-            tied.append((name, gate_ports[name][1], ("gate",)))
+        sides = tuple(side for side, ports in (("gold", gold_ports), ("gate", gate_ports)) if name in ports)
+        found = [ports[name] for ports in (gold_ports, gate_ports) if name in ports]
+        if len(set(found)) > 1:
+            problems.append(f"port {name} is {gold_ports[name]} in 1.1 and {gate_ports[name]} in 2.0")
+        elif name in driven_by and found[0][0] == "input" and (len(sides) == 2 or "gate" in sides):
+            driven.append((name, found[0][1], sides, driven_by[name]))
+        elif len(sides) == 1:
+            problems.append(f"port {name} only in {'1.1' if sides == ('gold',) else '2.0'}")
+        elif found[0][0] == "input":
+            inputs.append((name, found[0][1]))
         else:
-            problems.append(f"port {name} only in {'1.1' if name in gold_ports else '2.0'}")
+            outputs.append((name, found[0][1]))
     if CLOCK not in dict(inputs):
         problems.append(f"no {CLOCK} input on both sides")
     for name in options.reset:
         if name not in dict(inputs):
             problems.append(f"no reset input {name} on both sides")
+    for name, size, _, source in driven:
+        if source != "0" and size != 1:
+            problems.append(f"port {name} has {size} bits for a clock or enable")
 
     # Pair the registers, renamed ones through the map
     renames = dict(item.split("=", 1) for item in options.rename)
@@ -273,13 +279,14 @@ def match(options, gold, gate):
             problems.append(f"black-box pin {name} is {gold_boxed.get(name)} in 1.1 and {gate_boxed.get(name)} in 2.0")
         else:
             boxed.append((name, gold_boxed[name][0], gold_boxed[name][1]))
-    return inputs, outputs, tied, pairs, latches, only, boxed, problems
+    return inputs, outputs, driven, pairs, latches, only, boxed, problems
 
 
 # Miter
 
-def write_miter(path, inputs, outputs, tied, pairs, boxed, resets):
+def write_miter(path, inputs, outputs, driven, pairs, boxed, options):
     """Write the miter: a free-running clock, reset in the first cycle, and one assertion per point."""
+    resets = options.reset
     labels = {}
     used = set()
     lines = ["// Miter of 1.1 and 2.0, written by checks/rtl_equiv.py", "",
@@ -288,6 +295,9 @@ def write_miter(path, inputs, outputs, tied, pairs, boxed, resets):
     ports += [name for name, direction, _ in boxed if direction == "input"]
     width = dict(inputs)
     width.update({name: size for name, direction, size in boxed if direction == "input"})
+    if options.gated_clock:
+        ports.append(options.gated_clock)
+        width[options.gated_clock] = 1
     lines.append(",\n".join(f"  input [{width[name] - 1}:0] {verilog_name(name)}" for name in ports))
     lines += [");", "",
               "  reg clock = 1'b0;",
@@ -302,6 +312,17 @@ def write_miter(path, inputs, outputs, tied, pairs, boxed, resets):
               "  // Hold the resets in the first cycle"]
     lines += [f"  wire held_{index} = (cycle < 2'd2) ? 1'b0 : {verilog_name(name)};" for index, name in enumerate(resets)]
     lines.append("")
+    module_clock = "clock"
+    if options.gated_clock:
+        module_clock = "unit_clock"
+        lines += ["  // Gate the module's clock as its parent does",
+                  "  wire unit_clock;", "",
+                  "  sg13g2_slgcp_1 u_unit_gate (",
+                  f"    .GATE({verilog_name(options.gated_clock)}),",
+                  "    .SCE(1'b0),",
+                  "    .CLK(clock),",
+                  "    .GCLK(unit_clock)",
+                  "  );", ""]
 
     # Connect both sides
     compared = [(f"output {name}", name, name, size) for name, size in outputs]
@@ -314,11 +335,13 @@ def write_miter(path, inputs, outputs, tied, pairs, boxed, resets):
             lines.append(f"  wire [{size - 1}:0] {side}_{index};")
     lines.append("")
     for side in ("gold", "gate"):
-        connections = [f"    .{verilog_name(CLOCK)}(clock)"]
+        connections = [f"    .{verilog_name(CLOCK)}({module_clock})"]
         connections += [f"    .{verilog_name(name)}(held_{index})" for index, name in enumerate(resets)]
         connections += [f"    .{verilog_name(name)}({verilog_name(name)})" for name, _ in inputs
                         if name != CLOCK and name not in resets]
-        connections += [f"    .{verilog_name(name)}({size}'d0)" for name, size, sides in tied if side in sides]
+        connections += [f"    .{verilog_name(name)}({size}'d0)" if source == "0" else
+                        f"    .{verilog_name(name)}({verilog_name(source)})"
+                        for name, size, sides, source in driven if side in sides]
         connections += [f"    .{verilog_name(name)}({verilog_name(name)})" for name, direction, _ in boxed
                         if direction == "input"]
         for index, (_, gold, gate, _) in enumerate(compared):
@@ -357,6 +380,7 @@ def prove_from_reset(options, design):
         "[script]",
         "read_rtlil gold.il",
         "read_rtlil gate.il",
+        "read_verilog -formal cells.v",
         "read_verilog -formal miter.sv",
         "prep -top rtl_equiv_miter",
         "clk2fflogic -nopeepopt",
@@ -364,6 +388,7 @@ def prove_from_reset(options, design):
         "[files]",
         f"gold.il {gold_il.resolve()}",
         f"gate.il {gate_il.resolve()}",
+        f"cells.v {options.cells.resolve()}",
         f"miter.sv {miter.resolve()}",
         "",
     ]))
@@ -405,6 +430,7 @@ def run_abc(options, design):
     script.write_text("\n".join([
         f"read_rtlil {gold_il}",
         f"read_rtlil {gate_il}",
+        f"read_verilog -formal {options.cells}",
         f"read_verilog -formal {miter}",
         "prep -top rtl_equiv_miter",
         "clk2fflogic -nopeepopt",
@@ -476,6 +502,8 @@ def main():
     parser.add_argument("--reset", action="append", help="input held low in the first cycle, rst_n by default")
     parser.add_argument("--blackbox", action="append", default=[], help="unchanged module to cut out")
     parser.add_argument("--rename", action="append", default=[], help="2.0 register=1.1 register")
+    parser.add_argument("--gated-clock", help="enable of a gate on clk of both sides, and the input of that name")
+    parser.add_argument("--free-clock", action="append", default=[], help="input that takes the free clock")
     parser.add_argument("--cells", type=Path, default=CELLS, help="models of the kit cells")
     parser.add_argument("--mutate-file")
     parser.add_argument("--mutate-from")
@@ -507,8 +535,9 @@ def main():
     gate = elaborate(options, "gate", revision)
 
     # Pair the points
-    inputs, outputs, tied, pairs, latches, only, boxed, problems = match(options, gold, gate)
-    say(module, f"{len(inputs)} free inputs, {', '.join(name for name, _, _ in tied) or 'no input'} held at 0, "
+    inputs, outputs, driven, pairs, latches, only, boxed, problems = match(options, gold, gate)
+    held = [name for name, _, _, source in driven if source == "0"]
+    say(module, f"{len(inputs)} free inputs, {', '.join(held) or 'no input'} held at 0, "
         f"{len(outputs)} outputs, {len(pairs)} registers paired ({sum(pair[2] for pair in pairs)} bits), "
         f"{len(latches)} clock gate latches, {len(boxed)} black-box pins")
     (options.out / "latches.txt").write_text("".join(name + "\n" for name in latches))
@@ -525,7 +554,13 @@ def main():
 
     # Prove from reset, then every cycle
     miter = options.out / "miter.sv"
-    labels = write_miter(miter, inputs, outputs, tied, pairs, boxed, options.reset)
+    labels = write_miter(miter, inputs, outputs, driven, pairs, boxed, options)
+    for name, _, sides, source in driven:
+        if source != "0":
+            say(module, f"{name} of {' and '.join('1.1' if side == 'gold' else '2.0' for side in sides)} "
+                f"takes {'the free clock' if source == 'clock' else source}")
+    if options.gated_clock:
+        say(module, f"{CLOCK} of both sides runs through a clock gate enabled by {options.gated_clock}")
     design = (gold[0], gate[0], miter, labels)
     if options.prepare_only:
         say(module, f"wrote {miter}")

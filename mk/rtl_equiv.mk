@@ -9,8 +9,8 @@ RTL_EQUIV = python3 checks/rtl_equiv.py --revision $(RTL_EQUIV_REVISION) --timeo
 RTL_EQUIV_MODULES ?= channel_slice channel_unit element_unit focus_unit regs bhangradrum_core
 RTL_EQUIV_channel_slice := --depth 8 --reset rst_n --reset clear_n
 RTL_EQUIV_channel_unit := --depth 3
-RTL_EQUIV_element_unit := --depth 4 --param LANES=$(LANES)
-RTL_EQUIV_focus_unit := --depth 4 --param LANES=$(LANES)
+RTL_EQUIV_element_unit := --depth 4 --param LANES=$(LANES) --gated-clock unit_enable --free-clock free_clk
+RTL_EQUIV_focus_unit := --depth 4 --param LANES=$(LANES) --gated-clock unit_enable --free-clock free_clk
 RTL_EQUIV_regs := --depth 8
 RTL_EQUIV_bhangradrum_core := --depth 4 --param LANES=$(LANES) --reset rst_n --reset ilock_n \
   --blackbox spi_slave --blackbox sequencer --blackbox bank --blackbox lane --blackbox clock_mux \
