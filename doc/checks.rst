@@ -570,6 +570,12 @@ Every input of the module is free in every step. The resets listed for the modul
 cycle and are free after it, so a reset in mid-run is covered as well. Undefined values are taken as 0 on both
 sides, as synthesis does.
 
+In 1.1 the element unit and the focus unit run wholly on the clock of their unit gate in the core. In 2.0 the
+gates of their tables run from the free clock with the unit's enable in their own, so both units have the inputs
+``free_clk`` and ``unit_enable``. Their proofs therefore drive ``clk`` of both sides through a modelled gate
+enabled by a free ``unit_enable`` (``--gated-clock``), and ``free_clk`` of 2.0 from the free clock
+(``--free-clock``), as the core does.
+
 Proofs
 ~~~~~~
 
@@ -608,8 +614,8 @@ cycle, the release of ``core_rst_n`` two cycles later, and the first edges of ev
 Results
 ~~~~~~~
 
-The figures below come from ``make -j3 rtl-equiv`` with ``LANES`` = 1 on the RTL of commit ``970aa05``, which
-took 410 s in all. Every module passed both proofs. The latches are those of the new gates, which 1.1 lacks.
+The figures below come from ``make -j3 rtl-equiv`` with ``LANES`` = 1 on the RTL of commit ``bce7955``, which
+took 391 s in all. Every module passed both proofs. The latches are those of the new gates, which 1.1 lacks.
 
 .. list-table::
    :header-rows: 1
@@ -631,37 +637,38 @@ took 410 s in all. Every module passed both proofs. The latches are those of the
      - 3
      - 3 and 365 (2,644)
      - 192
-     - 10 s
-     - 134 s
+     - 13 s
+     - 115 s
    * - ``element_unit``
      - 4
      - 4 and 22 (1,330)
      - 64
-     - 33 s
-     - 50 s
+     - 34 s
+     - 59 s
    * - ``focus_unit``
      - 4
      - 5 and 56 (1,625)
      - 64
-     - 11 s
-     - 115 s
+     - 12 s
+     - 112 s
    * - ``regs``
      - 8
      - 27 and 27 (552)
      - 19
-     - 25 s
+     - 23 s
      - 1 s
    * - ``bhangradrum_core``
      - 4
      - 7 and 464 (5,538), and 305 black-box pins
      - 339
-     - 106 s
-     - 127 s
+     - 105 s
+     - 124 s
 
-The time of a module's line in all adds reading both sides and writing the AIG, for example 258 s for the core.
-The core was also proved with only ``spi_slave``, ``sequencer``, ``bank``, ``lane`` and ``clock_mux`` as black
-boxes, to 6 cycles from reset. It passed in 1,530 s, of which ABC took 1,142 s without the folding of the clock
-phases, so the list takes the smaller core.
+A module's time in all adds reading both sides and writing the AIG, for example 252 s for the core. On commit
+``970aa05``, before the units' table gates moved to the free clock, the core was also proved with only
+``spi_slave``, ``sequencer``, ``bank``, ``lane`` and ``clock_mux`` as black boxes, to 6 cycles from reset. It
+passed in 1,530 s, of which ABC took 1,142 s without the folding of the clock phases, so the list takes the
+smaller core.
 
 Failing cases
 ~~~~~~~~~~~~~
@@ -698,7 +705,8 @@ Failing cases
    * - ``RTL_EQUIV_MODULES``
      - Modules to prove, by default the five changed modules and ``bhangradrum_core``
    * - ``RTL_EQUIV_<module>``
-     - The module's options: ``--depth``, ``--param``, ``--reset``, ``--blackbox`` and ``--rename``
+     - The module's options: ``--depth``, ``--param``, ``--reset``, ``--blackbox``, ``--rename``,
+       ``--gated-clock`` and ``--free-clock``
    * - ``RTL_EQUIV_REVISION``
      - Folder of the 2.0 sources, by default ``rtl``
    * - ``RTL_EQUIV_TIMEOUT``
