@@ -208,7 +208,12 @@ CI_STEPS := model mutants ci-flow early check-spare-cells-global check-spare-cel
   four-state-negative check-utilization-negative check-keep-out-negative check-channel-spread-negative \
   check-power-sources check-power-sources-negative check-electrical-count check-routed-checks \
   antenna-strict-negative gds-compare-cases power-groups-negative enable-activity-units-negative \
-  enable-activity-cases enable-activity-negative
+  enable-activity-cases enable-activity-negative rtl-equiv-negative ci-rtl-equiv
+
+# Prove the changed modules three at a time
+.PHONY: ci-rtl-equiv
+ci-rtl-equiv:
+	@$(MAKE) --no-print-directory -j3 rtl-equiv
 
 ci:
 	@passed=0; failed=0; \
@@ -266,3 +271,9 @@ picture: $(FLOW_OUT)/$(PICTURE_STAGE).odb
 	PICTURE_STAGE=$(PICTURE_STAGE) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 	mkdir -p doc/images
 	cp $(FLOW_OUT)/$(PICTURE_STAGE).png doc/images/$(PICTURE_NAME).png
+
+# Picture of the clock gates and spare cells on a stage's database for the run records
+picture-gates: $(FLOW_OUT)/$(PICTURE_STAGE).odb
+	mkdir -p runs/images
+	PICTURE_STAGE=$(PICTURE_STAGE) PICTURE_FILE=runs/images/$(PICTURE_NAME).png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui flow/picture_gates.tcl

@@ -7,6 +7,8 @@ row below is a case that failed against the plan as first written, with the fix 
 run that covers it. Rows S1 to S3 come from a second reading of the plan and the requirements. Rows E1 to E9
 cover revision 1.1 (see "Revision 1.1"): E1 is the fault that the revision corrects, and E2 to E9 come from a
 reading of the revision's plan against the requirements and the change request, before its script was written.
+Rows F1 to F9 come from a reading of the plan of release 2.0 ("Release 2.0") against the requirements and the
+release's request, made while its first placement and clock tree were being built.
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +198,84 @@ reading of the revision's plan against the requirements and the change request, 
      - A diode beside each input on the interlock net, and the stricter reading on the revision's stream.
      - The stricter reading (``make antenna-strict``) on the revision's stream: no marker in 31 rule categories,
        where the 1.0 stream had 18 markers on two nets.
+   * - F1
+     - The tree builder hangs every clock gate on its macro tree, so the plan's delay cells, which only delay early
+       branches, left 130 of 342 gated branches late: the element unit's registers 0.58 ns, gates nested behind the
+       unit gates up to 1.35 ns, and 3.9 ns between the earliest and latest clock pins. A readback path from
+       ``u_focus.magnitude`` to ``u_regs.magnitude_read_q`` saw 2.89 ns of setup skew, and the fast corner
+       -1.27 ns of hold skew into ``u_focus.entry_re``, whose hold multiplexers are gone.
+     - high
+     - No gate stands behind another: the units' table gates take the free clock with the unit enable in their
+       own. Delay cells ahead of the register tree bring the free registers to the latest large gated branch, and
+       then each smaller branch is delayed to them.
+     - The tree stage's report of every gated branch: in the build of commit ``bce7955`` the 342 branches' means
+       lie from -0.198 to +0.246 ns of the free registers (3.415 ns at the slow corner), every register from
+       -0.199 to +0.291 ns. Setup and hold of the sign-off in every mode at every corner.
+   * - F2
+     - Every gate enable holds the gate open while ``rst_n`` is low, so the reset release reaches all 339
+       ``GATE`` pins. The gates' clock pins lead their registers by about 0.5 to 0.7 ns, and 1.1's worst recovery
+       slack at the side stages was +0.763 ns, so the release can miss the gates' setup by up to 0.4 ns. A miss
+       gives one more clock edge after the release, which loads ``CFG`` with 0 foci and a weight of 0.
+     - high
+     - The reset term stays, and the paths from the reset synchronizer to the ``GATE`` pins are timed as
+       ordinary paths and repaired by the flow. If they cannot be met, the term is taken from the synchronizer's
+       first stage, which releases a cycle earlier while the registers are still held.
+     - Setup of the sign-off in ``func`` at the slow corner on the paths from ``u_rst_sync`` to the ``GATE``
+       pins, and the bench's ``resets`` runs on the final netlist (gate-level runs).
+   * - F3
+     - The grain is finer than needed for the active registers: every slice of a side swaps in the same cycle,
+       yet each has its own gate, which with the others costs 343 lockups in the chains and 335 delay cells.
+     - medium
+     - Kept. The gate beside the slice's shadow gates puts the swap's 1,152 flip-flop-to-flip-flop paths, which
+       have no logic since the multiplexers went, between two short branches of one leaf. One gate a side gave a
+       branch 0.7 ns behind the shadow registers (before F1's fix) and 342 sinks along a 2.4 mm side.
+     - Hold of the sign-off at the fast corner on ``g_slice*.active_*`` and ``shadow_*``.
+   * - F4
+     - The plan does not state how the change of function is proved. A bounded proof from reset at a practical
+       depth does not reach the focus normalization, which comes a whole forward pass (at least 512 cycles) after
+       INIT, so the ``weight_normalize``, ``zero`` and ``keep`` terms of the weight enables stay unproven.
+     - high
+     - Each changed module and the core are proved against 1.1's with the gate's latch modelled and ``scan_en``
+       and ``test_mode`` at 0: every output and every register, paired by name, bounded from reset in SBY (3 to 8
+       cycles, which name the register and cycle of a difference) and for every later cycle by ABC's ``dprove``,
+       which reaches the deep enables that no practical depth does ("RTL equivalence of release 2.0" in the checks).
+     - ``make rtl-equiv`` on commit ``bce7955``: all six proofs passed in 391 s with three jobs.
+       ``make rtl-equiv-negative``: a carrier gate opened on every write fails from reset and in the every-cycle
+       proof, and a gate model without its latch fails. Both run in CI.
+   * - F5
+     - Nothing tests scan capture through the new gates (``scan_en`` low, ``test_mode`` high), a shift after a
+       closed branch, or the reset term in capture. The locked shift bench holds ``scan_en`` high.
+     - medium
+     - Open. A capture test on the stitched netlist (load a state, give one capture edge, unload and compare with
+       the RTL's next state) is planned, with a gate whose test pin is tied to ``test_mode`` as its failing case.
+     - None yet. The scan shift simulation covers shift through all four chains with their 343 lockups.
+   * - F6
+     - The sign-off's equivalence, RTL comparison and gate-level runs had not been run with 49 spare flip-flops
+       that have no loads. A spare flip-flop is not a scan flip-flop, and its group's one ``buf_4`` is the only
+       buffer left for its clock.
+     - medium
+     - The spares stay plain flip-flops, tied low and out of the chains, so they never disturb a chain. The steps
+       of a metal-only change are given in "Spare cells".
+     - The sign-off's ``equiv``, ``rtl``, ``structure`` and ``gatesim`` on the final database; the own spare check.
+   * - F7
+     - The saving of 42 mW counts 5.0 uW a sink averaged over the whole tree, but the 339 gates' clock pins and
+       the delay cells run every cycle, about 2.3 mW.
+     - low
+     - The saving is expected between 30 and 42 mW, still past the goal's 16.14 mW.
+     - The sign-off's power on the peak window against the goal of 91.47 mW, and ``make power-groups``.
+   * - F8
+     - The outline rests on 1.0's growth from placement to the final database plus 20,000 um2. The tree stage
+       alone added about 340 delay cells, and hold repair around the gates could add 25,000 to 50,000 um2, which
+       would bring the final utilization near the check's upper bound of 54%.
+     - low
+     - The side is set again from the first routed build's cell area if its utilization leaves 53% by more than
+       half a point.
+     - ``make check-utilization`` on the final database.
+   * - F9
+     - Some registers that mostly hold were not measured: the element unit's input buffer (102 flip-flops,
+       written about once in 32 cycles), the focus unit's product registers (about 40, written on a divide's end),
+       the side write-bus stages (108) and 113 more of the register file.
+     - low
+     - Open. They are measured with ``make enable-activity-units`` and gated or kept with a reason in the next
+       change of the RTL.
+     - None yet.
