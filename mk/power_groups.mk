@@ -16,3 +16,10 @@ power-groups-negative:
 	@grep "^check: FAIL power-groups the instance table of tests/cases/power_groups_mismatch sums to 7.00 mW against power_mw 10.00" \
 	  $(CI_OUT)/power_groups_negative.log || { echo "power-groups-negative: FAIL, not the failure expected"; exit 1; }
 	@echo "power-groups-negative: PASS, the table failed as it should"
+
+# Power over the whole workload run, the basis of the 1.0 and 1.1 sign-offs, on the final database
+WHOLE_RUN_OUT := build/signoff/bhangradrum-whole-run
+.PHONY: power-whole-run
+
+power-whole-run:
+	signoff run signoff/bhangradrum_whole_run.toml -D flow=$(FLOW_OUT) --only parasitics,power -j 4 --out $(WHOLE_RUN_OUT)
