@@ -120,8 +120,23 @@ foreach input $scan_inputs output $scan_outputs {
   if {$select ne [port_pad test_mode]} {
     error "stitch: the mux [$mux getName] before $output is not selected by test_mode"
   }
-  lappend chain_mux $mux
-  lappend chain_end [pin_xy [$mux findITerm A1]]
+
+  # End the chain on the interlock gate ahead of the mux
+  # The gate holds the scan output low while ilock_n is low, so the chain must enter at its A input and not at
+  # the mux, which would bypass the interlock in test mode.
+  set gate [[[[$mux findITerm A1] getNet] getFirstOutput] getInst]
+  if {![string match *.g_scan.u_scan_gate [$gate getName]]} {
+    error "stitch: the mux [$mux getName] before $output takes A1 from [$gate getName], not from its interlock gate"
+  }
+  set source [[[[$gate findITerm B] getNet] getFirstOutput] getInst]
+  while {[string match sg13g2_buf_* [[$source getMaster] getName]]} {
+    set source [[[[$source findITerm A] getNet] getFirstOutput] getInst]
+  }
+  if {$source ne [port_pad ilock_n]} {
+    error "stitch: the interlock gate [$gate getName] before $output does not take ilock_n"
+  }
+  lappend chain_mux $gate
+  lappend chain_end [pin_xy [$gate findITerm A]]
 }
 
 proc distance {a b} {
@@ -419,7 +434,7 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     set net [output_net $inst]
     set previous $name
   }
-  move_pin [[lindex $chain_mux $k] findITerm A1] $net
+  move_pin [[lindex $chain_mux $k] findITerm A] $net
   set wire [expr {$wire + [distance $here [lindex $chain_end $k]]}]
   incr lockups $chain_lockups
   incr wire_total $wire
