@@ -210,7 +210,8 @@ release's request, made while its first placement and clock tree were being buil
        then each smaller branch is delayed to them.
      - The tree stage's report of every gated branch: in the build of commit ``bce7955`` the 342 branches' means
        lie from -0.198 to +0.246 ns of the free registers (3.415 ns at the slow corner), every register from
-       -0.199 to +0.291 ns. Setup and hold of the sign-off in every mode at every corner.
+       -0.199 to +0.291 ns. The sign-off of that build: setup +0.108 ns and hold +0.076 ns worst, port skew
+       0.172 ns, clock slew 105 ps.
    * - F2
      - Every gate enable holds the gate open while ``rst_n`` is low, so the reset release reaches all 339
        ``GATE`` pins. The gates' clock pins lead their registers by about 0.5 to 0.7 ns, and 1.1's worst recovery
@@ -220,8 +221,10 @@ release's request, made while its first placement and clock tree were being buil
      - The reset term stays, and the paths from the reset synchronizer to the ``GATE`` pins are timed as
        ordinary paths and repaired by the flow. If they cannot be met, the term is taken from the synchronizer's
        first stage, which releases a cycle earlier while the registers are still held.
-     - Setup of the sign-off in ``func`` at the slow corner on the paths from ``u_rst_sync`` to the ``GATE``
-       pins, and the bench's ``resets`` runs on the final netlist (gate-level runs).
+     - On the global routes of the build of ``bce7955`` the reset term had +4.26 ns of setup at the slow corner,
+       and every gate enable at least +1.00 ns of setup and +0.47 ns of hold. The sign-off's slack check passed
+       all 63 items of that build (setup +0.108 ns, hold +0.076 ns worst), and its gate-level ``resets`` runs
+       passed.
    * - F3
      - The grain is finer than needed for the active registers: every slice of a side swaps in the same cycle,
        yet each has its own gate, which with the others costs 343 lockups in the chains and 335 delay cells.

@@ -58,7 +58,8 @@ Power at the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
 The workload is the solver iterating on a random-phase matrix while all 64 channels burst at a 3 MHz carrier. Its
-power comes from the activity of that simulation annotated on the final netlist.
+power comes from the activity of that simulation annotated on the final netlist, counted over the peak window in
+which the solver loops with all lanes busy and every channel bursts (63.45 us at the end of the run).
 
 .. list-table::
    :header-rows: 1
@@ -67,12 +68,15 @@ power comes from the activity of that simulation annotated on the final netlist.
    * - Figure
      - Value
      - Source
-   * - Core power at the workload, typical corner
-     - 52.3 mW
-     - sign-off of the release build (commit ``27ba661``), pads' own 3.5 mW included
-   * - Static drop at 1.25 times the workload, ``VDD`` and ``VSS``
-     - 0.32% and 0.23%
-     - ``make check-ir`` on the release build with its sign-off's power
+   * - Power on the peak window, typical corner, pads' own power included
+     - 72.27 mW
+     - sign-off of the build of commit ``bce7955``
+   * - The same for revision 1.1
+     - 107.61 mW
+     - revision 1.1's release build, sign-off on the peak window
+   * - Static drop at 1.25 times the peak, ``VDD`` and ``VSS``
+     - 0.32% and 0.21%
+     - ``make check-ir`` on the build of commit ``bce7955`` with its sign-off's power
    * - Grid design basis
      - 80 mW
      - plan, section "Power grid"
@@ -256,6 +260,20 @@ abstract also list the core ring and straps, which the database holds as pins of
 to the bond pads of the pinout. The netlists keep every physical cell (fill, decap, pad fillers, corners and bond
 pads). The kit has no Verilog model of ``bondpad_70x70``, so a simulation needs an empty module of that name
 with one ``inout pad``.
+
+Release 2.0
+-----------
+
+Release 2.0 changes no function. The register map, the SPI frames, the pinout's order and the ``ID`` register
+(``0x42480002``) are those of revision 1.1, and revision 1.1's testbench passes on it unchanged. The registers that
+hold their value now sit behind clock gates, which lowers the core's power on the peak window, and the die is
+3,237 um square. Every pad keeps its side and index, but the pad and bond coordinates of the pinout move with the
+smaller die.
+
+The die carries 49 groups of spare cells for a later metal-only change: in each, two ``sg13g2_nand2_1``, two
+``sg13g2_nor2_1``, two ``sg13g2_inv_1``, one each of ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_mux2_1``,
+``sg13g2_buf_4`` and ``sg13g2_dfrbp_1``, with their inputs tied low and their outputs open. Every point of the
+standard-cell rows lies within 350 um of a group. Their places are in ``spare_cells.csv`` of the hand-off views.
 
 Not signed off
 --------------

@@ -625,7 +625,9 @@ tree's buffers above each gate keep running and the gates' own clock pins are no
      - 0.5 mW
 
 The 339 gates take 4,583 flip-flops off the free clock and remove their hold multiplexers. Together they should
-save about 42 mW of the 107.61 mW, well past the goal. A coarser gate, one for a side or a unit, would keep the
+save between 30 and 42 mW of the 107.61 mW, well past the goal, since the gates' own clock pins and the delay
+cells of the tree run in every cycle. The first build measured 35.3 mW (run record "Release 2.0: clock gates,
+spare cells and the peak window"). A coarser gate, one for a side or a unit, would keep the
 clock off as well at the peak, but the registers behind it would still need their multiplexers, because each
 register is written on its own. Every enable also holds its gate open while ``rst_n`` is asserted, because a
 simulation that starts with the reset already low gives the asynchronous clear no edge. In silicon this only

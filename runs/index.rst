@@ -302,6 +302,14 @@ Runs
      - not run
      - not run
      - 1,027,433
+   * - Release 2.0, ``make signoff`` of ``bce7955`` from a clean checkout, sign-off (FAIL: gatesim, drc, electrical)
+     - sign-off
+     - +0.108
+     - 0.000
+     - +0.076
+     - 0
+     - 2
+     - 1,104,636
 
 WNS and TNS are setup at the slow corner and hold is at the fast corner, with ideal clocks before the tree and
 propagated clocks after it, on placement parasitics unless the row says otherwise. Overflow is the global router's
@@ -312,7 +320,8 @@ select kept in the SPI clock", "Clock tree and the floorplan for routing", "Firs
 "Repair on the routed wires and the first clean-checkout builds", "Closure at the final outline", "Routed loads,
 the layer model and the release build", "Antenna repair first, the last repair's database and the release build",
 "The kit's extra rules on the release stream, and a rebuild of the release", "Revision 1.1 on the routed
-database of release 1.0", "Revision 1.1 on the peak window" and "Spare cells through placement". The first
+database of release 1.0", "Revision 1.1 on the peak window", "Spare cells through placement" and "Release 2.0: clock gates, spare cells
+and the peak window". The first
 revision run was stopped on the sign-off's routing check (18 new nets open),
 and the second on its electrical check (one pin 8 fF over its limit), whose figures here come from the change's own
 extraction. The release build of revision 1.1 built 1.0 and the revision in one run; its 1.0 sign-off gave the

@@ -1,0 +1,250 @@
+Release 2.0: clock gates, spare cells and the peak window
+=========================================================
+
+Release 2.0 puts 339 clock gates on the registers that hold for most of the workload's peak window, removes their
+hold multiplexers, adds 49 groups of spare cells and sets the core again for 53% utilization ("Release 2.0" in the
+plan). This record covers the first trees of the gated RTL and the first build from a clean checkout.
+
+The clock tree
+--------------
+
+The first tree of the gated RTL (placement of the sources of ``970aa05``, with the nested gates that the element
+and focus units had then) balanced the early branches only. The tree builder reported every clock gate as a sink
+of its macro tree::
+
+    [INFO CTS-0011]  Clock net "clk_core" for macros has 215 sinks.
+    [INFO CTS-0011]  Clock net "clk_core_regs" for registers has 1534 sinks.
+
+It balances that tree against the registers without the depth of each gate's own branch, so the unit gates'
+clock pins arrived with the small gates', and their deep branches late. Revision 1.1 had 4 such sinks, whose
+clock pins arrived 1.1 ns ahead of the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Slow corner, placement parasitics
+     - Revision 1.1
+     - First tree of 2.0
+     - Build of ``bce7955``
+   * - Free registers' mean arrival
+     - 2.93 ns
+     - 2.83 ns (3.68 ns mean of all)
+     - 3.415 ns
+   * - Element unit gate, clock pin and output
+     - 1.79 and 2.04 ns
+     - 3.51 and 4.20 ns
+     - see below
+   * - Element unit's own registers
+     - 2.75 ns
+     - 4.45 ns
+     - 3.661 ns
+   * - Nested gates' registers
+     - none
+     - up to 5.1 ns (1.35 ns late)
+     - none nested
+   * - Gated branches outside 0.2 ns of the free registers
+     - none of 4
+     - 130 late of 342
+     - none below -0.198 ns, none above +0.246 ns
+
+Three changes followed, each with the cause it answers:
+
+- The gates of the element and focus units' tables take the free clock and AND the unit's enable into their own,
+  so no gate stands behind another (hanging the nested gates on their unit gates after the tree, tried first, left
+  them 1.35 ns late).
+- A delay cell ahead of the register tree's root (``sg13g2_dlygate4sd3_1``) moves the free registers from 2.679 to
+  3.411 ns, next to the element unit's branch at 3.666 ns.
+- The smaller branches are delayed to the free registers in rounds, 334 delay cells in the first and 1 in the
+  second.
+
+The chain stitch ran out of memory (48 GB) on the first gated database: it tried every order of a chain's runs,
+and a chain now holds 54 to 100 runs of one clock branch each. Past six runs it now takes the nearest run next.
+The chains hold 1,931, 1,930, 1,930 and 1,930 flip-flops, with 343 lockups where a chain changes branch.
+
+The build
+---------
+
+``make signoff SIGNOFF_FLAGS=--record`` of commit ``bce7955`` ran from a clean checkout into an empty build folder,
+at the flow's pinned threads (six, eight for routing). It reached the filled stream in 2 h 0 min:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Stage
+     - Time
+     - Result
+   * - Synthesis to placement
+     - 6 min
+     - 46,464 logic cells; 49 spare groups (686 cells); chains 1,931, 1,930, 1,930 and 1,930 flip-flops with
+       343 lockups; setup +0.190 ns after placement
+   * - Clock tree
+     - 5 min
+     - 1 delay cell ahead of the register tree, 335 ahead of the gates, 9 ahead of the side branches
+   * - Repair in each mode
+     - 7 min
+     - setup +0.142 ns, hold +0.096 ns (``func``, before routing)
+   * - Global routing
+     - 2 min
+     - no overflow; setup +0.463 ns, hold -0.488 ns in ``shift`` on the global routes
+   * - Detailed routing and antenna rounds
+     - 23 min
+     - 77 antenna nets, none after two rounds
+   * - Repair on the routed wires, ``func``
+     - 57 min
+     - four rounds; last extraction setup +0.108 ns, hold +0.076 ns, 2 slew pins over
+   * - Repair on the routed wires, ``shift``
+     - 7 min
+     - setup +0.622 ns, hold +0.076 ns, the same 2 slew pins over
+   * - Final database and stream
+     - 13 min
+     -
+
+The gate enables had +1.00 ns of setup at the slow corner (the register file's focus-point gates, from the SPI
+request) and +0.47 ns of hold at the fast corner on the global routes, and the reset term of the enables +4.26 ns
+of setup, so row F2 of the review did not come true.
+
+Sign-off
+--------
+
+``signoff run signoff/bhangradrum.toml --record`` in the same ``make signoff``::
+
+    FAIL  gatesim      23 of 24 items passed, 1216 s
+    FAIL  drc          3 of 4 items passed, 2206 s
+            fail rule/TM1.b: 2 of '5.22. TM1.b: Min. TopMetal1 space or notch: 1.64 μm.' at (1708.84, 2881.40)
+            in bhangradrum, (1725.34, 2881.40) in bhangradrum
+    FAIL  electrical   25 of 28 items passed, 607 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF FAIL bhangradrum (not signed off): 25 passed; failed: gatesim, drc, electrical; open: routing
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - Setup, ``func`` and ``bist``
+     - +0.108 ns
+     - +2.674 ns
+     - +3.776 ns
+   * - Setup, ``shift``
+     - +16.711 ns
+     - +17.889 ns
+     - +18.572 ns
+   * - Hold, every mode
+     - +0.318 ns
+     - +0.166 ns
+     - +0.076 ns
+   * - Port skew, ``clk`` in ``func``
+     - 0.172 ns
+     - 0.172 ns
+     - 0.162 ns
+
+Clock slew is 105 ps, IR drop on the peak window 0.254% on ``VDD`` and 0.172% on ``VSS``, LVS clean on 263,717
+instances and 60,177 nets, and the three goals pass (iteration 2,115 cycles, die 10,478,169 um2, power 72.27 mW
+against 91.47 mW). The sign-off's RTL comparison passed with 51 of 25,628 compare points resting on 20,000 random
+cycles (the lane's ``product_common`` bits).
+
+Two failures are new, and both are real:
+
+- ``electrical``: at the slow corner in every mode, ``u_core.g_lane[0].u_lane._5180_`` (``sg13g2_a22oi_1``)
+  drives one load, ``_5181_``, 640 um away, with a slew of 2.512 ns at its output and 2.514 ns at the load,
+  against the library's 2.507 ns. The repair on the routed wires sizes drivers up, but this cell has no larger
+  size, so its four rounds ended with the two pins over. A buffer on that wire, placed by the routed repair,
+  is the fix.
+- ``gatesim``: the final netlist fails the bench's ``testmode_ilock`` run from every start, because the four
+  scan-output pads stay high 28 ns after ``ilock_n`` falls in scan shift::
+
+      BENCH FAIL [164283.8 ns] ch_out is 0x0000200004000081 28.0 ns after ilock_n fell in scan shift with clk
+      running (0xffffffffffffffff before)
+
+  Revision 1.1 added the interlock gates ahead of the scan multiplexers by an engineering change after the stitch.
+  In release 2.0 the gates are in the RTL, and the stitch, which connects each chain's last flip-flop to the
+  multiplexer input, moved that input off the gate's output, so the chain bypassed the gate. The stitch of commit
+  ``18ccaa1`` connects the chain to the gate's ``A`` input and fails when the multiplexer is not fed by a gate on
+  ``ilock_n``. On the stitched database of the same sources each gate's ``A`` now takes the chain's last
+  flip-flop and its output the multiplexer's ``A1``, and the scan shift simulation gets every bit of the four
+  chains back (``make ci-scan``). The own floorplan check did not see the bypass, since it counts the
+  multiplexer's ``A1`` as a chain end. The rebuild with that stitch has not been run.
+
+The own checks in the same run: the floorplan and scan check passed 26 of 26, the supply feed points, the
+utilization (53.23% of the core less the keep-out), the keep-out and the spare cells (10 of 10, every row point
+within 338.33 um of a group) passed. The channel spread and the interlock latency stopped on an STA error
+(``[ERROR STA-2204] get_property NULL is not an object``) at the slow corner and gave no result, so both count as
+failed; the cause is not yet found. The own IR check at 1.25 times the peak window's core power (48.75 mW) gave
+0.32% on ``VDD`` and 0.21% on ``VSS``, against 0.44% and 0.32% for revision 1.1. The current-density check, scan
+shift, four-state, the final-netlist runs and the stricter antenna reading were still running when this record
+was written.
+
+Power on the peak window
+------------------------
+
+``checks/power_groups.py`` on the sign-off's instance table, against revision 1.1 on the same window (run record
+"Revision 1.1 on the peak window"):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16
+
+   * - Group
+     - Flip-flops
+     - Revision 1.1 (mW)
+     - Release 2.0 (mW)
+   * - Clock network
+     -
+     - 38.69
+     - 22.00
+   * - Channel shadow and active registers
+     - 2,304
+     - 10.03
+     - 0.00
+   * - Element phase table
+     - 640
+     - 2.34
+     - 0.07
+   * - Focus weights, magnitudes and entries
+     - 1,184
+     - 4.46
+     - 0.08
+   * - Register file
+     - 552
+     - 2.38
+     - 0.47
+   * - Lanes, banks, the units' other registers, the sequencer and SPI
+     - 3,041
+     - 21.40
+     - 21.33
+   * - Pads and macros
+     -
+     - 28.32
+     - 28.32
+   * - Total
+     - 7,721
+     - 107.61
+     - 72.27
+
+The gated registers fell from 19.2 mW to 0.6 mW and the clock network by 16.7 mW, 35.3 mW in all, inside the
+30 to 42 mW that the plan expected. Over the whole workload run the chip draws 29.59 mW against 1.1's 52.31 mW
+(``make power-whole-run``).
+
+The layout
+----------
+
+.. image:: images/release_2_0_gates_spares.png
+   :width: 500
+
+The final database with the 342 clock gates (green, the three unit gates and the 339 new ones) and the 686 spare
+cells (magenta) highlighted (``make picture-gates PICTURE_STAGE=6_final PICTURE_NAME=release_2_0_gates_spares``).
+The slices' gates line the core edges beside their pads, the units' gates sit in the centre band, the register
+file's in the west band, and the spare groups stand on a lattice over the rows, clear of the macros and the
+keep-out.
+
+Not run
+-------
+
+- The rebuild with the stitch of ``18ccaa1`` and a buffered repair of the lane's long wire, and its sign-off.
+- The hand-off views of this build.
+- A capture test through the gates (review row F5).
