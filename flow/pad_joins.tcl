@@ -218,3 +218,50 @@ foreach side {west north east south} {
     {*}[lmap value $join {expr {$value / double($dbu)}}]]
 }
 puts "pads: $joins VDD pads joined"
+
+# Close narrow gaps between supply shapes of one net
+# A pad stub can land less than the layer's minimum space beside a strap of its own net. At a core side of
+# 2,476.80 um the north VSS stub stood 0.32 um and 0.68 um from the TopMetal1 straps on either side (two TM1.b
+# markers), so such a gap is filled along the length that both shapes share.
+set filled 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  foreach layer_name {TopMetal1 TopMetal2} {
+    set layer [$tech findLayer $layer_name]
+    set space [$layer getSpacing]
+    set boxes {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $layer} {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    set fills {}
+    foreach a $boxes {
+      lassign $a ax0 ay0 ax1 ay1
+      foreach b $boxes {
+        lassign $b bx0 by0 bx1 by1
+        set y_low [expr {max($ay0, $by0)}]
+        set y_high [expr {min($ay1, $by1)}]
+        set x_low [expr {max($ax0, $bx0)}]
+        set x_high [expr {min($ax1, $bx1)}]
+        if {$y_high > $y_low && $bx0 > $ax1 && $bx0 - $ax1 < $space} {
+          lappend fills [list $ax1 $y_low $bx0 $y_high]
+        } elseif {$x_high > $x_low && $by0 > $ay1 && $by0 - $ay1 < $space} {
+          lappend fills [list $x_low $ay1 $x_high $by0]
+        }
+      }
+    }
+    if {[llength $fills]} {
+      set swire [odb::dbSWire_create $net ROUTED]
+      foreach fill [lsort -unique $fills] {
+        odb::dbSBox_create $swire $layer {*}$fill STRIPE
+        incr filled
+        puts [format "pads: %s gap on %s filled at (%.2f %.2f %.2f %.2f)" $net_name $layer_name \
+          {*}[lmap value $fill {expr {$value / double($dbu)}}]]
+      }
+    }
+  }
+}
+puts "pads: $filled narrow gaps filled"
