@@ -119,6 +119,7 @@ proc load_corner {name corner} {
     }
     set missing {}
     set abutted 0
+    set open_outputs 0
     foreach driver [split [string trim $listing] \n] {
       set driver [string trim $driver]
       if {[llength [get_ports -quiet $driver]]} {
@@ -128,7 +129,12 @@ proc load_corner {name corner} {
       if {![llength $pin]} {
         finish 0 $name "unannotated driver $driver is neither a port nor a pin"
       }
-      set net [get_nets -of_objects $pin]
+      # Leave out an open output, such as a spare cell's, which has no wire to extract
+      set net [get_nets -quiet -of_objects $pin]
+      if {![llength $net] || $net eq "NULL"} {
+        incr open_outputs
+        continue
+      }
       if {[llength [get_ports -quiet -of_objects $net]]} {
         continue
       }
@@ -152,8 +158,8 @@ proc load_corner {name corner} {
     if {[llength $missing] || $partial} {
       finish 0 $name "[llength $missing] drivers without parasitics and $partial partly without in $spef, first [lindex $missing 0]"
     }
-    puts "$name: [expr {$count - $abutted}] port and pad drivers and $abutted drivers with no load or touching their\
-      only load, without parasitics, left out"
+    puts "$name: [expr {$count - $abutted - $open_outputs}] port and pad drivers, $abutted drivers with no load or\
+      touching their only load and $open_outputs open outputs, without parasitics, left out"
     puts "$name: parasitics from $spef, every other driver annotated"
     set ::parasitics spef
   } else {
