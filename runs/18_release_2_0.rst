@@ -148,7 +148,7 @@ instances and 60,177 nets, and the three goals pass (iteration 2,115 cycles, die
 against 91.47 mW). The sign-off's RTL comparison passed with 51 of 25,628 compare points resting on 20,000 random
 cycles (the lane's ``product_common`` bits).
 
-Two failures are new, and both are real:
+Three failures are new, and all are real:
 
 - ``electrical``: at the slow corner in every mode, ``u_core.g_lane[0].u_lane._5180_`` (``sg13g2_a22oi_1``)
   drives one load, ``_5181_``, 640 um away, with a slew of 2.512 ns at its output and 2.514 ns at the load,
@@ -169,12 +169,19 @@ Two failures are new, and both are real:
   flip-flop and its output the multiplexer's ``A1``, and the scan shift simulation gets every bit of the four
   chains back (``make ci-scan``). The own floorplan check did not see the bypass, since it counts the
   multiplexer's ``A1`` as a chain end. The rebuild with that stitch has not been run.
+- ``drc``: the north ``VSS`` pad's TopMetal1 stub (1,709.00 to 1,725.00 um) stood 0.32 um and 0.68 um from the
+  ``VSS`` straps on either side (ending at 1,708.68 um and starting at 1,725.68 um), two notches under TM1.b's
+  1.64 um. The grid stage of commit ``82f693a`` fills any gap under a top layer's minimum space between two
+  shapes of one net, and on the grid database of the same sources it fills exactly these two.
 
 The own checks in the same run: the floorplan and scan check passed 26 of 26, the supply feed points, the
 utilization (53.23% of the core less the keep-out), the keep-out and the spare cells (10 of 10, every row point
 within 338.33 um of a group) passed. The channel spread and the interlock latency stopped on an STA error
 (``[ERROR STA-2204] get_property NULL is not an object``) at the slow corner and gave no result, so both count as
-failed; the cause is not yet found. The own IR check at 1.25 times the peak window's core power (48.75 mW) gave
+failed. They asked for the net of every driver without parasitics, and the spare cells' outputs have none. From
+commit ``7b34117`` they leave open outputs out; run again on this build they stop on the four interlock gates'
+outputs, which the stitch left without a load (``4 drivers without parasitics ... first
+g_ch_pad\[0\].g_scan.u_scan_gate/X``). The own IR check at 1.25 times the peak window's core power (48.75 mW) gave
 0.32% on ``VDD`` and 0.21% on ``VSS``, against 0.44% and 0.32% for revision 1.1. The current-density check, scan
 shift, four-state, the final-netlist runs and the stricter antenna reading were still running when this record
 was written.
@@ -245,6 +252,7 @@ keep-out.
 Not run
 -------
 
-- The rebuild with the stitch of ``18ccaa1`` and a buffered repair of the lane's long wire, and its sign-off.
+- The rebuild with the stitch of ``18ccaa1``, the gap fill of ``82f693a`` and a buffered repair of the lane's long
+  wire, and its sign-off.
 - The hand-off views of this build.
 - A capture test through the gates (review row F5).
