@@ -182,9 +182,16 @@ failed. They asked for the net of every driver without parasitics, and the spare
 commit ``7b34117`` they leave open outputs out; run again on this build they stop on the four interlock gates'
 outputs, which the stitch left without a load (``4 drivers without parasitics ... first
 g_ch_pad\[0\].g_scan.u_scan_gate/X``). The own IR check at 1.25 times the peak window's core power (48.75 mW) gave
-0.32% on ``VDD`` and 0.21% on ``VSS``, against 0.44% and 0.32% for revision 1.1. The current-density check, scan
-shift, four-state, the final-netlist runs and the stricter antenna reading were still running when this record
-was written.
+0.32% on ``VDD`` and 0.21% on ``VSS``, against 0.44% and 0.32% for revision 1.1, and the current-density check
+26.6% of ``DCCURRENTDENSITY`` (a Metal1 rail) against 34.7%. The scan shift got every bit of the four chains back,
+and the four-state simulation found all 69 control outputs known after reset. At the slow corner the final-netlist
+runs passed BIST, BIST with a read fault, the interlock (all 64 channels low 12.471 ns after ``ilock_n`` fell) and
+the register swap, and the test-mode interlock failed for the stitch's bypass::
+
+    BENCH FAIL [178285.0 ns] testmode trip in shift: scan-output pads 1111 (ch_out[45], [26], [7], [0]) 40.0 ns
+    after ilock_n fell with clk stopped, expected 0000
+
+The fast corner's runs and the stricter antenna reading were still running when this record was written.
 
 Power on the peak window
 ------------------------
