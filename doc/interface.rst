@@ -165,7 +165,8 @@ are ignored on writes. A read of an address that is not listed returns zero.
    * - ``0x4000``
      - ``ID``
      - R
-     - ``0x42480002`` (revision 1.1). Release 1.0 reads ``0x42480001``.
+     - ``0x42480003`` (revision 2.1). Release 2.0 and revision 1.1 read ``0x42480002``, and release 1.0 reads
+       ``0x42480001``.
    * - ``0x4001``
      - ``CTRL``
      - W
@@ -231,8 +232,8 @@ be carried out is dropped and sets ``STATUS.REJECT``.
      - Clears ``STATUS.FAULT`` if ``ilock_n`` is high. Rejected while ``ilock_n`` is low.
    * - 7
      - ``ERR_CLEAR``
-     - Clears ``STATUS.REJECT`` and ``STATUS.ACCESS_ERR``. A rejection by a later bit of the same write sets
-       ``REJECT`` again.
+     - Clears ``STATUS.REJECT``, ``STATUS.ACCESS_ERR`` and, from revision 2.1, ``STATUS.TRIG_MISSED``. A
+       rejection by a later bit of the same write sets ``REJECT`` again.
    * - 1
      - ``INIT``
      - Sets every element phase to 0 and every weight to 32768. Rejected while the solver or BIST runs.
@@ -297,6 +298,10 @@ Status
    * - 9
      - ``ACCESS_ERR``
      - A matrix access came while the solver or BIST used the memories. Sticky.
+   * - 10
+     - ``TRIG_MISSED``
+     - Revision 2.1. A rising edge of ``trig`` with ``TRIG_EN`` set started no burst. Sticky. Reads 0 on
+       release 2.0 and earlier.
    * - 23:16
      - ``BIST_FAIL``
      - One bit a bank: the last BIST found a fault in that bank. Cleared when a BIST starts.
@@ -328,6 +333,15 @@ so a duty of 128 gives a 25% pulse and a duty of 255 almost 50%. Counting the fi
 ``ceil(BURST_LEN x 2^24 / CARRIER)`` cycles, so it ends with the cycle before the accumulator value that follows
 its last overflow, and every channel is then low. Sixteen periods at 3 MHz give 534 cycles. The outputs follow
 the burst with a fixed latency of a few cycles that is the same for every channel.
+
+Missed triggers
+~~~~~~~~~~~~~~~
+
+From revision 2.1, ``STATUS.TRIG_MISSED`` tells you that a trigger was dropped. It is set by every rising edge
+of ``trig`` with ``TRIG_EN`` set that starts no burst. Such an edge starts no burst when a burst is running or
+starting, when ``FAULT`` is set or ``ilock_n`` holds the interlock, or when ``BURST_LEN`` or ``CARRIER`` is 0.
+The flag stays set until an ``ERR_CLEAR`` or ``rst_n`` clears it. ``ilock_n`` leaves it. An edge with
+``TRIG_EN`` clear, and any edge during reset, leave it unchanged.
 
 Interlock
 ---------
@@ -365,7 +379,13 @@ Where two requests meet on one register or resource, the outcome is as follows.
    * - ``APPLY`` during a burst
      - Carried out. It changes only the shadow registers, so the burst keeps its phases.
    * - ``trig`` edge or ``BURST`` during a burst
-     - The trigger is ignored, and ``BURST`` is rejected. The running burst is not affected.
+     - The trigger is ignored and sets ``TRIG_MISSED`` (revision 2.1), and ``BURST`` is rejected. The running
+       burst is not affected.
+   * - ``trig`` edge in the cycle in which a ``BURST`` command starts a burst
+     - One burst starts. The trigger is taken as part of that start and leaves ``TRIG_MISSED`` (revision 2.1).
+   * - Missed ``trig`` edge in the cycle of an ``ERR_CLEAR``
+     - ``TRIG_MISSED`` is set after the write (revision 2.1). The clear removes only the misses before it, as
+       it does for ``REJECT``.
    * - ``BIST`` during a solve, or ``SOLVE`` during a BIST
      - Rejected.
    * - ``SOLVE`` during a solve
