@@ -956,6 +956,20 @@ def pin_of(description):
     return description.lstrip("^v ").split(" ")[0]
 
 
+def check_of(path):
+    """The timing check at a path's end: setup, hold, recovery or removal."""
+    check = re.match(r"(\w+) check", path["end_note"])
+    if check:
+        return check.group(1)
+
+    # Read a clear under set_max_delay by its library time, since the endpoint then names only the flip-flop
+    for _, _, description in path["required"]:
+        library = re.match(r"library (recovery|removal) time", description)
+        if library:
+            return library.group(1)
+    return "setup" if path["type"] == "max" else "hold"
+
+
 def excerpt(path):
     """A few lines on one path: slack, start, end and its longest stages."""
     arrival = path["arrival"]
@@ -985,8 +999,7 @@ def excerpt(path):
     clock = re.search(r"clocked by (\S+)", path["start_note"])
     capture_clock = re.search(r"clock (\S+)\)?$", path["end_note"]) or re.search(r"clocked by (\S+)",
                                                                                path["end_note"])
-    check = re.match(r"(\w+) check", path["end_note"])
-    kind = check.group(1) if check else ("setup" if path["type"] == "max" else "hold")
+    kind = check_of(path)
     lines = [f"slack   {path['slack']:.3f} ns ({'met' if path['met'] else 'VIOLATED'}), {kind}, path group"
              f" {path['group']}"]
     start_text = f"start   {path['start']}"
@@ -1009,11 +1022,37 @@ def excerpt(path):
     return lines
 
 
-def worst_path(paths, file_name):
-    judged = [p for p in paths if p["group"] != "asynchronous"]
+def worst_path(paths, check, file_name):
+    """The worst path of one check over every group; a set_max_delay takes clears out of 'asynchronous'."""
+    judged = [p for p in paths if check_of(p) == check]
     if not judged:
-        raise grid.CheckError(f"no path outside the asynchronous group in {file_name}")
+        raise grid.CheckError(f"no {check} path in {file_name}")
     return min(judged, key=lambda p: p["slack"])
+
+
+def group_text(groups):
+    """Path groups by mode, with modes of the same groups joined: '``clk`` in ``shift``'."""
+    by_groups = defaultdict(list)
+    for mode in MODES:
+        by_groups[tuple(sorted(groups[mode]))].append(mode)
+
+    def words(names):
+        names = [f"``{name}``" for name in names]
+        return names[0] if len(names) == 1 else f"{', '.join(names[:-1])} and {names[-1]}"
+
+    phrases = [f"{words(names) if names else 'none'} in {words(modes)}" for names, modes in by_groups.items()]
+    return phrases[0] if len(phrases) == 1 else f"{', '.join(phrases[:-1])}, and {phrases[-1]}"
+
+
+def slack_item(items, name, signoff):
+    """Slack and endpoint misses of one sign-off slack item."""
+    if name not in items:
+        raise grid.CheckError(f"no item {name} in the slack check of {signoff}/report.json")
+    match = re.match(r"(-?[0-9.]+) ns", items[name]["text"])
+    if not match:
+        raise grid.CheckError(f"unparsed item {name}: {items[name]['text']}")
+    misses = re.search(r"(\d+) of (\d+) endpoints miss", items[name]["text"])
+    return float(match.group(1)), (int(misses.group(1)), int(misses.group(2))) if misses else None
 
 
 def read_facts(file_name):
@@ -1136,27 +1175,51 @@ def timing_main():
     if not items:
         raise grid.CheckError(f"no slack check in {signoff}/report.json")
 
-    # Summarize slack by mode and corner
+    # Read the worst paths of each mode and corner
     corners = {}
-    rows = []
-    worst = {}
+    worst_paths = {}
+    groups = {check: {mode: set() for mode in MODES} for check in ("setup", "hold", "recovery", "removal")}
     for mode in MODES:
         corners[mode] = corner_folders(os.path.join(signoff, "timing", mode))
         for role in ROLES:
+            for checks, file_name in ((("setup", "recovery"), "setup.rpt"), (("hold", "removal"), "hold.rpt")):
+                report_name = os.path.join(corners[mode][role], file_name)
+                paths = parse_paths(report_name)
+                for path in paths:
+                    groups[check_of(path)][mode].add(path["group"])
+                for check in checks:
+                    path = worst_path(paths, check, report_name)
+                    worst_paths[(mode, role, check)] = path
+                    say(f"timing-report: {mode} {role} {check}: {path['slack']:.3f} ns, {path['start']} to"
+                        f" {path['end']} ({len(paths)} paths read)")
+
+    # Summarize slack by mode and corner
+    # The sign-off keeps output ports in items of their own (output_setup, output_hold), so setup and hold take
+    # the worse of the two, as the sign-off's slack figures do.
+    rows = []
+    worst = {}
+    for mode in MODES:
+        for role in ROLES:
+            corner = os.path.basename(corners[mode][role])
             cells = [f"``{mode}``", ROLE_NAMES[role].lower()]
             for check in ("setup", "hold", "recovery", "removal"):
-                name = f"{check}/{mode}/{os.path.basename(corners[mode][role])}"
-                if name not in items:
-                    raise grid.CheckError(f"no item {name} in the slack check of {signoff}/report.json")
-                match = re.match(r"(-?[0-9.]+) ns", items[name]["text"])
-                if not match:
-                    raise grid.CheckError(f"unparsed item {name}: {items[name]['text']}")
-                value = float(match.group(1))
-                misses = re.search(r"(\d+) of (\d+) endpoints miss", items[name]["text"])
+                names = [f"{check}/{mode}/{corner}"]
+                if check in ("setup", "hold"):
+                    names.append(f"output_{check}/{mode}/{corner}")
+                found = [slack_item(items, name, signoff) for name in names]
+                value = min(slack for slack, _ in found)
                 text = f"{value:.3f}"
+                misses = [m for _, m in found if m]
                 if misses:
-                    text += f" ({misses.group(1)} of {int(misses.group(2)):,} endpoints)"
+                    text += f" ({sum(m[0] for m in misses)} of {sum(m[1] for m in misses):,} endpoints)"
                 cells.append(text)
+
+                # Hold the table to the path reports, whose worst paths the excerpts show
+                path = worst_paths[(mode, role, check)]
+                if abs(path["slack"] - value) > 0.001:
+                    raise grid.CheckError(f"the worst {check} path of {mode} {role} ({path['start']} to"
+                                          f" {path['end']}) has {path['slack']:.4f} ns, the sign-off's {check}"
+                                          f" items {value:.4f} ns")
                 if check in ("setup", "hold") and (check not in worst or value < worst[check][0]):
                     worst[check] = (value, mode, role)
             rows.append(cells)
@@ -1169,13 +1232,8 @@ def timing_main():
     for mode in MODES:
         body = []
         for role in ROLES:
-            for check, file_name in (("setup", "setup.rpt"), ("hold", "hold.rpt")):
-                report_name = os.path.join(corners[mode][role], file_name)
-                paths = parse_paths(report_name)
-                path = worst_path(paths, report_name)
-                lines = excerpt(path)
-                say(f"timing-report: {mode} {role} {check}: {path['slack']:.3f} ns, {path['start']} to"
-                    f" {path['end']} ({len(paths)} paths read)")
+            for check in ("setup", "hold"):
+                lines = excerpt(worst_paths[(mode, role, check)])
                 excerpts[(mode, role, check)] = lines
                 title = f"{ROLE_NAMES[role]} corner, {check}"
                 if mode == "bist" and excerpts[("func", role, check)] == lines:
@@ -1245,6 +1303,10 @@ def timing_main():
                        f" {ROLE_NAMES[worst['setup'][2]].lower()} corner)",
         "worst_hold": f"{worst['hold'][0]:.3f} ns (``{worst['hold'][1]}``,"
                       f" {ROLE_NAMES[worst['hold'][2]].lower()} corner)",
+        "setup_groups": group_text(groups["setup"]),
+        "hold_groups": group_text(groups["hold"]),
+        "recovery_groups": group_text(groups["recovery"]),
+        "removal_groups": group_text(groups["removal"]),
         "channel_latest": f"{ch_slow['latest']:.3f} ns (``{ch_slow['setup'][1]}``)",
         "channel_earliest": f"{ports[('func', 'fast')]['ch_out']['earliest']:.3f} ns"
                             f" (``{ports[('func', 'fast')]['ch_out']['hold'][1]}``)",

@@ -16,9 +16,14 @@ sign-off's verdict for that run was |signoff_verdict|.
 Slack by mode and corner
 ------------------------
 
-The table gives the worst slack of each check. Setup covers the register paths and the bounded crossings and
-asynchronous inputs, recovery and removal cover the asynchronous clears. A negative figure is a miss, and the
-number of endpoints that miss is given beside it.
+The table gives the worst slack of each check over every endpoint, output ports included, so its setup and hold
+figures are the sign-off's ``setup_slack`` and ``hold_slack`` figures of each mode and corner, and the slacks of
+the worst paths below. Setup counts the path groups
+|setup_groups|, and hold counts |hold_groups|. Recovery and removal are the checks of the asynchronous clears.
+Recovery counts |recovery_groups|, and removal counts |removal_groups|. OpenSTA puts every path under a
+``set_max_delay`` (the ``rst_n``, ``trig`` and ``ilock_n`` inputs and the bounded crossings) in the group
+``path delay``, whatever its check, so a clear that ``rst_n`` reaches through its bound is timed there. A negative
+figure is a miss, and the number of endpoints that miss is given beside it.
 
 .. include:: generated/timing_excerpts.rst
    :start-after: .. part summary
@@ -30,7 +35,9 @@ The worst setup slack is |worst_setup| and the worst hold slack is |worst_hold|.
 Worst paths
 -----------
 
-Each excerpt is the worst setup or hold path of one mode and corner outside the asynchronous path group. It
+Each excerpt is the worst setup or hold path of one mode and corner over every path group, and its slack is the
+one in the table above. Recovery and removal paths are left out, while a bounded input counts, so in ``func``
+and ``bist`` the worst setup path can be an ``rst_n`` or ``trig`` path of the group ``path delay``. An excerpt
 reads as follows:
 
 - ``slack`` gives the slack, the check and the path group.
@@ -155,5 +162,7 @@ Regenerating this page
 
 The report reads ``report.json`` and, for every mode and corner, ``setup.rpt``, ``hold.rpt`` and ``sta.tsv``.
 It fails when a mode, a corner, a report, a path, a slack item, a port's paths or constraints, or a check's
-result or verdict is missing, and when a line of a path is not understood. ``make timing-report-negative``
+result or verdict is missing, and when a line of a path is not understood. It also fails when the worst setup,
+hold, recovery or removal path of a report and the sign-off's slack items for that check differ by more than
+1 ps. ``make timing-report-negative``
 shows it failing on a setup report that holds no path (``tests/cases/grid_report_timing_no_path.rpt``).
