@@ -1,0 +1,373 @@
+Release notes
+=============
+
+Bhangradrum-HFC has had three releases, each on its own tag: release 1.0 (``v1.0``), revision 1.1 (``v1.1``),
+an engineering change on the routed database of 1.0, and release 2.0 (``v2.0``). The targets of the newest
+release, with their measured figures, are in the `README <../README.rst>`_.
+
+Release 2.0
+-----------
+
+``main`` is the line of release 2.0. It has the function, the register map and the ``ID`` (``0x42480002``) of
+revision 1.1, whose interlock gates, bench runs and chain trace are now in its own sources. Release 2.0 puts 339
+clock gates on the registers that hold their value for most of the workload's peak window and removes their hold
+multiplexers, adds 49 groups of spare cells for later metal-only changes, sets the core again for 53% utilization
+(2,476.80 um, a die of 3,237 um), and judges power and the grid on the specification's peak window ("Release
+2.0" in the `plan <plan.rst>`_, and its review in the `design review <design_review.rst>`_, rows F1 to F9).
+
+The release build is ``make signoff SIGNOFF_FLAGS=--record`` of commit ``e6fc1f8``. Its stages up to the repair on
+the routed wires are those of the clean-checkout build of commit ``aca114c``, whose inputs it did not change, and
+make ran only the new scan-link stage, the final database and the stream. The sign-off's verdict is **SIGNOFF
+OPEN**, 28 checks passed, with only the 'tool:' routing row of 1.0 and 1.1 open (run record "Release 2.0: clock
+gates, spare cells and the peak window"). The sign-off of ``aca114c``'s own database (commit ``3bcf575``) was
+also SIGNOFF OPEN, but the own channel-spread check failed there at 2.043 ns, because ``ch_out[22]``'s register
+also drove a scan link to a bank register far away. The stage of ``e6fc1f8`` buffers such links beside their
+registers, and the spread is now 0.454 ns.
+
+Power against revision 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Power on the peak window and over the whole workload run, revision 1.1's release build against release 2.0's
+(sign-off at the typical corner; the whole-run figure of 2.0 from ``make power-whole-run`` on the same build):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - mW
+     - Revision 1.1
+     - Release 2.0
+     - Change
+   * - Peak window, total
+     - 107.61
+     - 72.85
+     - -32.3%
+   * - Clock network
+     - 38.89
+     - 22.71
+     - -41.6%
+   * - Sequential
+     - 32.18
+     - 13.57
+     - -57.8%
+   * - Combinational
+     - 8.23
+     - 8.25
+     - +0.3%
+   * - Macros
+     - 4.80
+     - 4.80
+     - 0
+   * - Pads
+     - 23.52
+     - 23.52
+     - 0
+   * - Whole run, total
+     - 52.31
+     - 30.16
+     - -42.3%
+
+Revision 1.1
+------------
+
+Revision 1.1 of the chip (tag ``v1.1``) is release 1.0 (tag ``v1.0``) with one engineering change on its routed
+database. The change makes the four scan-output channel pads obey ``ilock_n`` in test mode, so that ``ilock_n``
+low holds all 64 channel pads low in every mode, and sets the ``ID`` register to ``0x42480002``
+(the page `Revision 1.1 <eco.rst>`__). 1.0 had no spare cells, so the change adds 18 logic cells and 14 antenna
+diodes on filler sites and alters the base layers where they stand. In that tag ``make`` rebuilds 1.0 byte for
+byte, and applies the change on top of that build.
+
+Neither revision is **signed off**. The sign-off's verdict on revision 1.1 is SIGNOFF OPEN, 29 checks passed,
+and on 1.0 SIGNOFF OPEN, 28 passed. Each has one open row, the routing check's count of the bond pads'
+TopMetal2 ports as signal wiring above Metal5. That row's reason starts with "tool:", the own floorplan check
+stands in for it, and it stands in ``signoff/pending`` for both names. Every timing, electrical, clock, IR,
+antenna, DRC and LVS check of the sign-off passes on both, and so do the own checks.
+
+The release build of revision 1.1 is ``make signoff SIGNOFF_FLAGS=--record`` of commit ``f797fa5`` from a clean
+checkout into an empty build folder, at the flow's pinned threads: it built 1.0, applied the change on that
+build, and signed off both with their own checks in 3 h 6 min (run record "Revision 1.1 on the routed database
+of release 1.0", section "The release build"). Its 1.0 database, DEF and netlist are byte for byte those of the
+1.0 release build, and its 1.1 database, DEF and netlist byte for byte those of the revision's earlier run on
+the 1.0 build of commit ``7981a5d``. Both sign-offs gave the same figures as before, but for the RTL
+simulation's run time, and wrote the same ``runs/signoff.csv``. The tag ``v1.1`` is on the commit that records
+this run, which changes only documents after ``f797fa5``.
+
+Revision 1.1 on the peak window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's grid basis is the peak workload, the solver looping with all lanes busy while every channel
+bursts, which is the window between the workload run's ``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns``
+(63.45 us). The sign-offs of 1.0 and 1.1 counted the whole run instead (2.09 ms, mostly SPI loading), so their
+power, IR and current-density figures in the tables below are whole-run figures. Revision 1.1's release build,
+measured again on the peak window with today's limits (run record "Revision 1.1 on the peak window"):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Revision 1.1
+     - Whole run
+     - Peak window
+     - Limit
+   * - Power (``power_mw``)
+     - 52.31 mW
+     - 107.61 mW
+     -
+   * - Clock, sequential, combinational
+     - 27.43, 19.18, 1.21 mW
+     - 38.89, 32.18, 8.23 mW
+     -
+   * - Macros, pads
+     - 1.01, 3.48 mW
+     - 4.80, 23.52 mW
+     -
+   * - IR drop (sign-off), VDD and VSS
+     - 0.255%, 0.186%
+     - 0.356%, 0.261%
+     - 1.6%
+   * - IR drop at 1.25 times (own), VDD and VSS
+     - 0.32%, 0.23%
+     - 0.44%, 0.32%
+     - 2%
+   * - Current density (own), worst element
+     - 28.2%
+     - 34.7%
+     - 70%
+
+Every limit holds on the peak window, so 1.1 has no open item from it. Release 2.0's power goal is at most
+91.47 mW on the peak window, 15% below 1.1.
+
+Targets of revision 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure in this table comes from the release build of revision 1.1 (``make signoff`` of commit
+``f797fa5``): "sign-off" is its ``signoff run signoff/bhangradrum_eco.toml --record`` (SIGNOFF OPEN, 29 passed,
+open: routing), and the other rows name the own check, run in the same ``make signoff``. The ``make`` targets
+named here are those of the tag ``v1.1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 34 18
+
+   * - Target
+     - Specification
+     - Measured on 1.1
+     - Run
+   * - Setup, ``func`` and ``bist``
+     - 10 ns, slack >= 0 at every corner
+     - +0.153 ns slow, +2.534 ns typical, +3.720 ns fast
+     - sign-off
+   * - Setup, ``shift``
+     - slack >= 0
+     - +12.579 ns slow, +15.499 ns typical, +16.822 ns fast, on the new path from ``ilock_n`` to ``ch_out[26]``
+     - sign-off
+   * - Hold
+     - slack >= 0
+     - ``func`` and ``bist``: +0.265 ns slow, +0.170 ns typical, +0.116 ns fast; ``shift``: +0.061, +0.054 and
+       +0.051 ns
+     - sign-off
+   * - Slew, capacitance, fanout
+     - Liberty's and the SDC's limits
+     - no pin over in any mode at any corner
+     - sign-off
+   * - Clocks
+     - clock slew 150 ps, port skew 0.5 ns
+     - clock slew 138 ps; port skew 0.346 ns at the slow corner
+     - sign-off
+   * - Static IR drop at the workload
+     - 1.6% per rail
+     - VDD 0.255% (3.06 mV), VSS 0.186% (2.23 mV) at 52.3 mW
+     - sign-off
+   * - Static IR drop at 1.25 times the workload
+     - 2% per rail
+     - VDD 0.32%, VSS 0.23%
+     - ``make check-ir`` on the revision's database
+   * - DRC, LVS, antenna
+     - clean
+     - DRC clean, density included (591 rules); LVS clean (279,847 instances, 66,634 nets); no antenna violation
+     - sign-off
+   * - Current density
+     - under 70% of ``DCCURRENTDENSITY``
+     - worst 28.2% (a Metal1 rail, with banks 1 and 5 under BIST)
+     - ``make check-current-density``
+   * - Stricter antenna reading
+     - no marker
+     - no marker in 31 rule categories of the revision's stream
+     - ``make antenna-strict``
+   * - Interlock to the last channel pad
+     - 4 cycles (40 ns), in every mode
+     - 13.402 ns at the slow corner (``ch_out[53]``); in test mode with ``clk`` stopped, the latest scan-output pad
+       6.549 ns (slow) and 2.519 ns (fast), all 64 pads 12.281 ns and 4.823 ns
+     - ``make check-interlock``; ``make eco-final-sim``
+   * - Shift-mode path from ``ilock_n`` to the scan-output pads
+     - 40 ns
+     - 7.121 ns slow, 4.201 ns typical, 2.878 ns fast, pin to pin (``ch_out[26]``)
+     - ``make eco-shift-paths`` on the sign-off's parasitics
+   * - Test-mode interlock, proof
+     - every channel pad low with ``ilock_n`` low
+     - 64 of 64 pads, and test mode otherwise equal to 1.0 at 25,541 points
+     - ``make eco-equiv``
+   * - Frozen 1.0 database
+     - ports, pins, pin order, outline, clock tree and placement unchanged; the plan's bounds
+     - all unchanged; 18 cells added (at most 45), 0 moved, removed or resized, 66 nets rerouted (at most 200)
+     - sign-off
+   * - Channel spread
+     - within 2 ns
+     - 0.682 ns at the slow corner
+     - ``make check-channel-spread``
+   * - Utilization
+     - 53% within 0.5 point
+     - 53.06%
+     - ``make check-utilization``
+   * - Scan, four-state, final-netlist runs
+     - all pass
+     - four chains of 1,931, 1,930, 1,930 and 1,930 flip-flops, every bit back in order; 69 of 69 outputs known;
+       10 of 10 final-netlist runs
+     - ``make eco-check-final-floorplan eco-scan-shift eco-four-state eco-final-sim``
+   * - Bench, mutants, coverage, netlists
+     - all pass
+     - 12 of 12 runs (16 of 16 items); mutants (96.7% caught) and coverage pass; gate-level runs 24 of 24,
+       equivalence with the patched RTL and RTL match pass
+     - sign-off
+
+Release 1.0
+-----------
+
+The release build is ``make signoff SIGNOFF_FLAGS=--record`` of commit ``27ba661`` from a clean checkout into
+an empty build folder, at ``LANES`` = 1 with six threads and eight for routing (run record "Antenna repair
+first, the last repair's database and the release build"). Verdict: SIGNOFF OPEN, 28 checks passed, open:
+routing. ``runs/signoff.csv`` comes from it.
+
+An earlier run of the same command reached the same commit by another path: it began on a clean checkout of
+``e0e2ef9``, and when the trial of that commit found the routed repair's database without filler cells, the
+checkout was moved to ``27ba661`` and the command run again; the stages up to the antenna stage, whose inputs
+are the same in both commits, were kept by their input keys. Its final database, DEF and netlist are byte for
+byte those of the release build, and its sign-off gave the same figures (all 102 of the report but the RTL
+simulation's run time). The own checks below, and the grid report, the timing excerpts and the picture of
+release 1.0, come from that earlier run. The release build's own checks, run in its ``make signoff``, all passed
+with the same figures (floorplan and scan 26 of 26, utilization, keep-out, channel spread, interlock, IR, current
+density, scan shift, four-state, and the final-netlist simulations 8 of 8 with the same interlock latencies). The
+run that gave each figure is named beside it.
+
+A later clean build of commit ``7981a5d``, whose routed stages read their pad and filler checks from a file of
+their own, gave a final database, DEF and netlist byte for byte those of the release build, a stream with the
+same layout, a sign-off with the same figures and own checks that all passed with the same figures (run record
+"The kit's extra rules on the release stream, and a rebuild of the release").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 34 18
+
+   * - Target
+     - Specification
+     - Measured
+     - Run
+   * - Setup, ``func`` and ``bist``
+     - 10 ns, slack >= 0 at every corner
+     - +0.145 ns at the slow corner (side 3's channel read chain, ``read_channel_q[3]`` to ``read_q[8]``),
+       +2.534 ns typical, +3.720 ns fast; no failing endpoint
+     - sign-off
+   * - Setup, ``shift``
+     - slack >= 0
+     - +17.361 ns slow, +18.264 ns typical, +18.780 ns fast
+     - sign-off
+   * - Recovery and removal
+     - slack >= 0
+     - met at every corner in every mode; worst removal +0.116 ns (``func``, fast)
+     - sign-off
+   * - Hold
+     - slack >= 0
+     - ``func`` and ``bist``: +0.265 ns slow, +0.169 ns typical, +0.116 ns fast; ``shift``: +0.061, +0.054 and
+       +0.051 ns
+     - sign-off
+   * - Slew, capacitance, fanout
+     - Liberty's and the SDC's limits
+     - no pin over in any mode at any corner
+     - sign-off
+   * - Clocks
+     - clock slew 150 ps, port skew 0.5 ns
+     - clock slew 138 ps at the typical corner; port skew 0.346 ns at the slow corner (``ch_out[7]``'s register)
+     - sign-off
+   * - Static IR drop at the workload
+     - 1.6% per rail
+     - VDD 0.255% (3.06 mV), VSS 0.186% (2.23 mV) at 52.3 mW, the workload's power at the typical corner
+     - sign-off
+   * - Static IR drop at 1.25 times the workload
+     - 2% per rail
+     - VDD 0.32%, VSS 0.23% at 1.25 times 48.8 mW (the sign-off's 52.3 mW less the pads' own 3.5 mW); the
+       ``VDD`` pads pass 50.9 mA into the core ring, east 20.5 mA the most
+     - ``make check-ir`` on the final database with the sign-off's power
+   * - Current density
+     - under 70% of ``DCCURRENTDENSITY``
+     - worst 28.2% (a Metal1 rail, with banks 1 and 5 under BIST)
+     - ``make check-current-density`` on the final database with the sign-off's power
+   * - DRC, LVS, antenna
+     - clean
+     - DRC of the main deck clean, density included (591 rules); LVS clean (279,837 instances, 66,616 nets); no
+       antenna violation. The kit's extra rules (``sg13g2_maximal.drc``): 0 markers on 272 rules
+     - sign-off; the extra rules on the sign-off's stream of the release build (run record "The kit's extra
+       rules on the release stream, and a rebuild of the release")
+   * - Iteration, 16 foci
+     - 2,400 / ``LANES`` cycles
+     - 2,115 cycles
+     - bench, workload run
+   * - Utilization
+     - 53% within 0.5 point on the final database
+     - 53.06% (51.3% after placement)
+     - ``make check-utilization`` on the final database
+   * - Cells
+     - planned 33,000, at most 1.5 times 66,000 after synthesis
+     - 54,122 logic cells after synthesis (57,657 with buffers and ties), 66,903 standard cells on the routed
+       chip
+     - synthesis, sign-off
+   * - Channel spread, clock pad to output pad
+     - within 2 ns, 12 ns budget
+     - 0.682 ns at the slow corner, latest channel 8.111 ns (``ch_out[7]``, falling)
+     - ``make check-channel-spread`` with the sign-off's SPEF
+   * - Interlock to the last channel pad
+     - 4 cycles (40 ns)
+     - 13.393 ns at the slow corner (``ch_out[53]``)
+     - ``make check-interlock`` with the sign-off's SPEF
+   * - Final-netlist simulations
+     - BIST, BIST with a read fault, interlock, register swap
+     - at the slow and fast corners, BIST passes on all eight macros; with bit 37 of bank 5's read data inverted the
+       sequencer reports a BIST failure with bank 5 alone failing; every channel pad is low 12.522 ns (slow) and
+       4.918 ns (fast) after ``ilock_n`` falls, at six phases of a burst; duty and phase loaded during a burst
+       take effect at the burst boundary (8 of 8 runs pass)
+     - ``make final-sim`` with the sign-off's extracted delays
+   * - Scan
+     - four chains within 1%
+     - 1,931, 1,930, 1,930 and 1,930 flip-flops, four lockups; the shift simulation gets every bit of all four chains
+       back in order on the final netlist
+     - ``make check-final-floorplan scan-shift-final``
+   * - Four-state
+     - no control output unknown after reset
+     - 69 of 69 outputs known on the final netlist
+     - ``make four-state-final``
+   * - Bench, mutants, coverage, netlists
+     - all pass
+     - 15 of 15 runs; mutants (96.7% caught) and coverage pass; gate-level runs 22 of 22, equivalence and RTL
+       match pass
+     - sign-off
+   * - Power at the workload
+     - none given
+     - 52.3 mW at the typical corner (27.4 mW of it in the clock network, 3.5 mW in the pads)
+     - sign-off
+   * - Die
+     - at most 10,570,000 um2
+     - 3,251 um square (10,569,001 um2), core 2,490.24 um x 2,487.24 um
+     - sign-off, floorplan
+
+Rebuilding 1.0 and 1.1
+----------------------
+
+1.0 and 1.1 build from their tags, each in a clean checkout with ``build/`` empty:
+
+- ``git checkout v1.0 && make signoff`` builds release 1.0 and signs it off.
+- ``git checkout v1.1 && make signoff`` builds 1.0, applies the engineering change of revision 1.1 on its routed
+  database (the script and patches in that tag's ``eco/``) and signs off both.
+
+Their records were made with the specification's limits and bench of their time. Today's sign-off compares the
+project with a later lock, whose limits count power on the peak window and whose bench is 1.1's, so a rebuild of
+either tag fails the sign-off's lock check on ``signoff/bhangradrum.limits.toml`` and the bench files, and its
+power and IR figures are those of the whole workload run.
