@@ -235,9 +235,10 @@ include $(sort $(wildcard mk/*.mk))
 
 # Whole sign-off
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-# The target builds the chip to its filled stream, then runs the sign-off and the stricter antenna reading of the
-# stream side by side. The sign-off runs the command first, then the project's own checks on the same final
-# database and netlist. Every step runs whatever failed before it, and the target fails if any step did.
+# The target builds release 2.0 to its filled stream and applies revision 2.1 to it, then runs the sign-off and
+# the stricter antenna reading of both streams side by side. Each sign-off runs the command first, then the
+# project's own checks on the same final database and netlist. Every step runs whatever failed before it, and the
+# target fails if any step did.
 SIGNOFF_OUT := build/signoff/bhangradrum
 FINAL_NETLIST := $(FLOW_OUT)/6_final.v
 OWN_CHECKS := check-final-floorplan check-power-sources check-layout check-spare-cells check-power scan-shift-final \
@@ -257,7 +258,8 @@ four-state-final: $(FLOW_OUT)/6_final.odb
 	NETLIST=$(FINAL_NETLIST) python3 checks/four_state.py
 
 signoff: $(FLOW_OUT)/6_final.gds
-	@$(MAKE) --no-print-directory -j2 signoff-base antenna-strict SIGNOFF_JOBS=8
+	@$(MAKE) --no-print-directory eco
+	@$(MAKE) --no-print-directory -j4 signoff-base antenna-strict signoff-eco eco-antenna-strict SIGNOFF_JOBS=5
 
 signoff-base:
 	@status=0; \

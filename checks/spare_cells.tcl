@@ -2,6 +2,7 @@
 source [file join [file dirname [file normalize [info script]]] layout_common.tcl]
 set name spare-cells
 set plan_file [expr {[info exists ::env(CHECK_SPARES)] ? $::env(CHECK_SPARES) : "build/flow/spare_cells.csv"}]
+set used_file [expr {[info exists ::env(CHECK_SPARES_USED)] ? $::env(CHECK_SPARES_USED) : ""}]
 set failed 0
 set passed 0
 
@@ -45,6 +46,27 @@ guard $name {
   }
   if {![dict size $plan]} {
     finish 0 $name "the plan lists no cells"
+  }
+
+  # Read the spares that a change has taken
+  # Their places and masters are checked as before, and the tie, output and isolation items leave them out. Each
+  # must have left its ties, so a listed spare that is still free fails.
+  set used [dict create]
+  if {$used_file ne ""} {
+    if {![file exists $used_file]} {
+      finish 0 $name "no list of spares in use at $used_file"
+    }
+    set channel [open $used_file]
+    foreach line [split [string trim [read $channel]] \n] {
+      set inst_name [lindex $line 0]
+      if {![dict exists $plan $inst_name] || [lindex [dict get $plan $inst_name] 0] eq $spare_tie} {
+        close $channel
+        finish 0 $name "unparsed line in the list of spares in use: $line"
+      }
+      dict set used $inst_name 1
+    }
+    close $channel
+    puts "$name: [dict size $used] spares in use, from $used_file"
   }
 
   # Find the spare cells of the database
@@ -121,6 +143,14 @@ guard $name {
       }
     }
   }
+  set taken [dict create]
+  foreach inst_name [dict keys $used] {
+    regexp {^spare_(\d+)_} $inst_name -> group
+    dict lappend taken $group $inst_name
+  }
+  if {[dict size $used]} {
+    puts "$name: in use by group: [join [lmap {group names} $taken {string cat "$group ([llength $names])"}] {, }]"
+  }
   set wanted [join [lmap {master_name count} $spare_group {string cat "$count $master_name"}] {, }]
   result [expr {[dict size $contents] && ![llength $short]}] contents [expr {[llength $short] ? \
     "[llength $short] short: [listing $short]" : "[dict size $contents] groups, each with at least $wanted"}]
@@ -138,8 +168,27 @@ guard $name {
   set unheld {}
   set inputs 0
   set nets [dict create]
+  set astray_used {}
   foreach inst [dict values $spares] {
     set master_name [[$inst getMaster] getName]
+    if {[dict exists $used [$inst getName]]} {
+      set free 1
+      foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {[[$pin getMTerm] getSigType] in {POWER GROUND} || $net eq "NULL"} {
+          continue
+        }
+        set driver [$net getFirstOutput]
+        if {[[$pin getMTerm] getIoType] ne "INPUT" \
+            || $driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $spare_tie} {
+          set free 0
+        }
+      }
+      if {$free} {
+        lappend astray_used [$inst getName]
+      }
+      continue
+    }
     if {[string match sg13g2_sdf* $master_name]} {
       lappend scan [$inst getName]
     }
@@ -176,6 +225,9 @@ guard $name {
     set loads 0
     set drivers 0
     foreach pin [$net getITerms] {
+      if {[dict exists $used [[$pin getInst] getName]]} {
+        continue
+      }
       if {![string match spare_* [[$pin getInst] getName]]} {
         lappend shared "$net_name ([[$pin getInst] getName])"
       }
@@ -212,6 +264,11 @@ guard $name {
   }
   result [expr {![llength $problems]}] isolation [expr {[llength $problems] ? [join $problems {; }] : \
     "no spare is a scan flip-flop, and no spare net reaches another cell or a port"}]
+  if {[dict size $used]} {
+    result [expr {![llength $astray_used]}] used [expr {[llength $astray_used] ? \
+      "[llength $astray_used] listed in use but still tied and open: [listing $astray_used]" : \
+      "[dict size $used] spares in use, each rewired, and left out of the tie, output and isolation items"}]
+  }
   result [expr {![llength $unheld]}] held [expr {[llength $unheld] ? "[llength $unheld] not dont_touch: [listing $unheld]" \
     : "every spare cell and net is dont_touch"}]
 

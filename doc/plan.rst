@@ -798,3 +798,178 @@ database, from a placement of the gated RTL with the growth of 1.0 from placemen
 20,000 um2 more for the buffers and delay cells of the new gated branches. The core side is 2,476.80 um and the die
 3,237 um (10.48 mm2). The pad ring, the supply feed points, the macro columns and the keep-out follow from the
 core side as before, and the centre band and the spine are 14 um narrower.
+
+Revision 2.1
+------------
+
+Revision 2.1 is a metal-only change on the routed database of release 2.0. It adds the sticky flag
+``STATUS.TRIG_MISSED`` and changes ``ID`` to ``0x42480003`` (the interface page, "Missed triggers"), and it cures
+the one net that the stricter antenna reading finds on 2.0's stream. It uses only the cells of the spare groups
+("Spare cells"), rewired. No cell is added, removed, moved or resized, and every base layer stays as 2.0 has it.
+The RTL and scripts of 2.0 stay as they are. The RTL change is ``eco/rtl.patch``, and the change on the database
+is ``eco/eco.tcl``, which runs on 2.0's final database (``make eco``).
+
+Function
+~~~~~~~~
+
+In the RTL the sequencer gives ``trig_missed = trig_edge & trig_enable & ~burst_go``, and the register file keeps
+
+``trig_missed_q <= err_clear_bit ? trig_missed : trig_missed_q | trig_missed``
+
+which is cleared by ``rst_n``. ``STATUS`` bit 10 reads ``trig_missed_q``. On the netlist the same function is
+
+``next = ~(~(trig_edge & TRIG_EN) | burst_go) | ~(Q_N | err_clear)``
+
+with one NAND, two NORs and an OR in front of a spare ``sg13g2_dfrbp_1``. ``rdata_q[10]`` takes its old next
+value OR ``select_status & register_read_q & flag``, a NAND and a NOR into an OR, because bit 10 of the ``STATUS``
+word is 0 in 2.0 and ``rdata_q`` loads ``read_word`` when ``register_read_q`` is high. Bit 0 of the ``ID`` word
+is 0 in 2.0 too, but the next value of ``rdata_q[0]`` is the chip's slowest path, from the element phase read,
+and a gate in front of its ``D`` pin would add the wire to a spare group and back. That next value is a NAND of a
+load term and a hold term that carries ``rdata_q[0]`` itself, so the new term enters on the hold side: the hold
+term is ANDed with ``~(select_id & register_read_q)``, and a 0 there gives a 1 at the NAND's output. The script
+finds the hold input as the one whose driver reads the register's own output, and stops if the next value does
+not come from a NAND2.
+
+Netlist points
+~~~~~~~~~~~~~~
+
+``eco/find_points.py`` finds each point by its function, not by a gate name. It simulates 2.0's final netlist
+on 2,048 random patterns of its flip-flop outputs, with the address biased towards the decoded words, and takes
+every net whose values equal the point's function, or its complement. Register outputs are found by register
+name, which synthesis keeps. ``eco/eco.tcl`` then takes the copy of true polarity nearest to the gate that it
+feeds. The sign-off's equivalence with the patched RTL is the proof, so a match that held only on the patterns
+would fail there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Point
+     - Function
+     - Nets on 2.0's netlist
+   * - ``err_clear``
+     - ``bus_valid & bus_write & (bus_addr == 0x4001) & bus_wdata[7]``
+     - 1
+   * - ``trig_edge``
+     - ``trig_synced & ~trig_previous``
+     - 1
+   * - ``trig_enable``
+     - output of ``trig_enable_q_reg``
+     - 1
+   * - ``burst_go``
+     - ``D`` of ``burst_start_reg``
+     - 4, and 1 inverted
+   * - ``select_status``
+     - ``bus_addr == 0x4005``
+     - 3, and 2 inverted
+   * - ``select_id``
+     - ``bus_addr == 0x4000``
+     - 3, and 1 inverted
+   * - ``register_read``
+     - output of ``register_read_q_reg``
+     - 5 (its fanout buffers), and 1 inverted
+
+None of the selects is folded away, so no decode is rebuilt from the address bits. ``ctrl_write`` is found too
+(2 nets and 1 inverted), but ``err_clear`` itself exists and is used.
+
+Spare cells
+~~~~~~~~~~~
+
+Each gate takes the free spare of its kind nearest to the point that it serves. The flag and its four gates serve
+the middle of the trigger edge, ``TRIG_EN``, the burst start and the error clear, at (577.2, 1398.6) um, and take
+group 14. The read gates serve the ``D`` pin of ``rdata_q[10]`` at (599.5, 1976.9) um and the hold input of the NAND in
+front of ``rdata_q[0]`` (at (582.2, 2124.4) um), and take group 23, which holds every cell that both need. Distances below are from the cell's
+centre to the point it serves, along rows and columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 34 12
+
+   * - Spare
+     - Cell
+     - Output net
+     - Distance (um)
+   * - ``spare_14_nand2_1``
+     - ``sg13g2_nand2_1``
+     - ``trig_edge_enabled_n``
+     - 31.9
+   * - ``spare_14_nor2_1``
+     - ``sg13g2_nor2_1``
+     - ``trig_missed``
+     - 28.1
+   * - ``spare_14_nor2_0``
+     - ``sg13g2_nor2_1``
+     - ``trig_missed_kept``
+     - 30.0
+   * - ``spare_14_or2_0``
+     - ``sg13g2_or2_1``
+     - ``trig_missed_next``
+     - 18.7
+   * - ``spare_14_dfrbp_0``
+     - ``sg13g2_dfrbp_1``
+     - ``trig_missed_qn`` (``Q`` is left open)
+     - 192.9
+   * - ``spare_23_nand2_0``
+     - ``sg13g2_nand2_1``
+     - ``status_read_n``
+     - 95.0
+   * - ``spare_23_nor2_0``
+     - ``sg13g2_nor2_1``
+     - ``status_trig_missed``
+     - 98.8
+   * - ``spare_23_or2_0``
+     - ``sg13g2_or2_1``
+     - ``rdata_next_10``
+     - 110.1
+   * - ``spare_23_nand2_1``
+     - ``sg13g2_nand2_1``
+     - ``id_read_n``
+     - 250.1
+   * - ``spare_23_and2_0``
+     - ``sg13g2_and2_1``
+     - ``rdata_hold_0``
+     - 260.9
+   * - ``spare_10_buf_0``
+     - ``sg13g2_buf_4``
+     - ``bank_host_data[160]_split``
+     - 0.0 (see "Antenna net")
+
+The longest new wire is the flag's ``Q_N`` from group 14 to group 23, about 620 um, because the trigger logic
+and the read registers lie that far apart. Every other new wire is within the spares' 350 um reach.
+
+Clock and reset of the flag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flag is clocked by ``clk`` like ``reject_q``. The script follows the clock and reset nets of ``reject_q_reg``
+back through buffers to their roots (``clk_core`` and ``u_core.core_rst_n``), and gives the flag the leaf and the
+reset branch of the nearest flip-flop with the same roots: ``clknet_leaf_33_clk_core_regs`` and
+``fanout_tree_56_0_71_out``, both at ``u_seq.element_phasor_index[3]_reg``, 6.7 and 11.0 um away. The leaf is an
+ungated leaf, so the flag sees every edge, as its RTL does. Its data inputs come from registers on the same tree
+through three gate levels, so hold has the margin of three gates and about 200 um of wire, and setup has most of
+the 10 ns cycle. SLACK_TEXT
+
+The spares are plain flip-flops, so the flag is in no scan chain. The chains of 2.0 are unchanged.
+
+Antenna net
+~~~~~~~~~~~
+
+The stricter antenna reading of 2.0's stream marks input ``C`` of ``u_seq._339_`` (``sg13g2_nor4_2``) at
+(663.7, 923.4) um, net ``bank_host_data[160]``, at a cumulative ratio of 200.47. The net's driver, a bank's
+``a21oi_2`` at (1278.7, 904.3) um, joins it on Metal5, and a 463 um Metal3 run reaches the gate before that, so
+the gate carries the run alone until Metal5 is made. A jumper to Metal4 near the gate would need a free Metal4
+track beside a crowded bank bus, so the cure is the third one: a spare ``buf_4`` between driver and gate. The
+script takes the buffer whose worse side is least, weighing each side's wire by the gate area it charges (the
+buffer's input has 0.3146 um2, the gate's 0.4836 um2), which is ``spare_10_buf_0`` at (1005.1, 928.0) um, 295 um
+from the driver and 345 um from the gate. Both halves are shorter than the run that failed, and each must pass
+both antenna readings.
+
+Nets that reroute
+~~~~~~~~~~~~~~~~~
+
+The change touches 29 nets: the 11 new nets of the spare outputs, the 10 nets that gain a pin (the seven
+points, the clock leaf, the reset branch, and the split net, which gives its gate pin to the buffer), the old
+next value of ``rdata_q[10]`` and the hold term of ``rdata_q[0]``, which each move from one gate pin to another,
+and the 6 tie nets that give up spare inputs. Each tie keeps at least two loads, so none is left driving
+nothing. Each of the 29 loses its wire and is routed again. The router may also move a few neighbours to clear
+its own spacing faults. The goal for ``nets_rerouted`` is at most 45, the 29 and a margin of 16 for such
+neighbours.

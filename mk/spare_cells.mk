@@ -1,7 +1,7 @@
 # Spare cell check
 
 SPARE_PLAN ?= $(FLOW_OUT)/spare_cells.csv
-SPARE_CHECK = CHECK_SPARES=$(SPARE_PLAN) CHECK_OUT=$(CHECK_OUT) $(OPENROAD) checks/spare_cells.tcl
+SPARE_CHECK = CHECK_SPARES=$(SPARE_PLAN) CHECK_OUT=$(CHECK_OUT) $(SPARE_CHECK_EXTRA) $(OPENROAD) checks/spare_cells.tcl
 
 .PHONY: check-spare-cells check-spare-cells-global check-spare-cells-negative
 
