@@ -8,7 +8,10 @@ and the shape, instance or bounding box, in um), and how many it reported in all
 verdict can be traced.
 
 Usage: python3 checks/gds_compare.py A.gds B.gds  (with the klayout module, as $PYTHON_EXE has it)
+       python3 checks/gds_compare.py --layers A.gds B.gds
        python3 checks/gds_compare.py --self-test WORK_DIR
+With --layers it also counts the differences on each layer, named from the kit's stream map, and names the cells
+whose instances differ, so that the masks that a change touches can be read off.
 The self-test writes two small layouts of its own into WORK_DIR (two copies of one layout, and a copy with
 the middle one of three Metal2 paths removed, so that no bounding box changes) and expects "same" for the
 first pair, and "different" with the removed path named for the second.
@@ -28,6 +31,8 @@ class Differences:
         self.layouts = {"A only": layout_a, "B only": layout_b}
         self.count = 0
         self.lines = []
+        self.by_layer = {}
+        self.instance_cells = {}
         self.cell = "-"
         self.layer = "-"
         diff.on_begin_cell(self.begin_cell)
@@ -58,8 +63,10 @@ class Differences:
             if hasattr(diff, event):
                 getattr(diff, event)(self.event(what))
 
-    def note(self, text):
+    def note(self, text, layer=None):
         self.count += 1
+        if layer is not None:
+            self.by_layer[layer] = self.by_layer.get(layer, 0) + 1
         if len(self.lines) < SHOWN:
             self.lines.append(text)
 
@@ -78,6 +85,7 @@ class Differences:
             name = layout.cell(array.cell_index).name
             shift = array.trans.disp
             place = f"({shift.x * layout.dbu:.3f}, {shift.y * layout.dbu:.3f}) um, {str(array.trans).split()[0]}"
+            self.instance_cells[name] = self.instance_cells.get(name, 0) + 1
             self.note(f"{side}: instance of {name} in cell {self.cell} at {place}")
         return report
 
@@ -85,13 +93,14 @@ class Differences:
         def report(item, *rest):
             dbu = self.layouts[side].dbu
             shown = f"{item.to_dtype(dbu)} um" if hasattr(item, "to_dtype") else f"{item} (database units)"
-            self.note(f"{side}: {kind} in cell {self.cell} on layer {self.layer}: {shown[:160]}")
+            self.note(f"{side}: {kind} in cell {self.cell} on layer {self.layer}: {shown[:160]}", self.layer)
         return report
 
     def event(self, what):
         def report(*args):
             shown = ", ".join(str(arg)[:80] for arg in args)
-            self.note(f"{what} (cell {self.cell}, layer {self.layer}): {shown}")
+            self.note(f"{what} (cell {self.cell}, layer {self.layer}): {shown}",
+                      self.layer if self.layer != "-" else None)
         return report
 
 
@@ -115,6 +124,31 @@ def compare(path_a, path_b):
         print(f"gds-compare:   {line}")
     print(f"gds-compare: {differences.count} differences reported, {len(differences.lines)} shown")
     return False, differences
+
+
+def layer_names():
+    names = {}
+    path = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.tech", "klayout", "tech", "sg13g2.map")
+    if not os.path.exists(path):
+        sys.exit(f"gds-compare: no stream map {path}")
+    for line in open(path):
+        fields = line.split()
+        if len(fields) == 4 and not line.startswith("#") and fields[2].isdigit() and fields[3].isdigit():
+            key = f"{fields[2]}/{fields[3]}"
+            kind = "fill" if fields[1] == "FILL" else ("pin" if fields[1].startswith("PIN") else "drawing")
+            names.setdefault(key, f"{fields[0]} {kind}")
+    return names
+
+
+def print_layers(differences):
+    names = layer_names()
+    for layer, count in sorted(differences.by_layer.items()):
+        key = layer.split()[0] if layer else layer
+        print(f"gds-compare: layer {layer} ({names.get(key, 'not in the stream map')}): {count} differences")
+    for name, count in sorted(differences.instance_cells.items()):
+        print(f"gds-compare: instances of {name}: {count} differences")
+    if not differences.by_layer and not differences.instance_cells:
+        print("gds-compare: no layer or instance differs")
 
 
 def write_case(path, drop_path):
@@ -151,6 +185,9 @@ def self_test(work):
     elif not any("A only: path" in line and "(0,1.5;3,1.5)" in line for line in differences.lines):
         print("gds-compare self-test: FAIL the removed Metal2 path is not named among the differences")
         failures += 1
+    elif differences.by_layer != {"10/0": 1} or differences.instance_cells:
+        print(f"gds-compare self-test: FAIL the layer count is {differences.by_layer}, not one difference on 10/0")
+        failures += 1
     if failures:
         return 1
     print("gds-compare self-test: PASS same for two copies, different for the copy without one Metal2 path")
@@ -160,8 +197,12 @@ def self_test(work):
 def main():
     if len(sys.argv) == 3 and sys.argv[1] == "--self-test":
         return self_test(sys.argv[2])
+    if len(sys.argv) == 4 and sys.argv[1] == "--layers":
+        same, differences = compare(sys.argv[2], sys.argv[3])
+        print_layers(differences)
+        return 0 if same else 1
     if len(sys.argv) != 3:
-        sys.exit("usage: gds_compare.py A.gds B.gds | --self-test WORK_DIR")
+        sys.exit("usage: gds_compare.py [--layers] A.gds B.gds | --self-test WORK_DIR")
     return 0 if compare(sys.argv[1], sys.argv[2])[0] else 1
 
 

@@ -946,7 +946,41 @@ reset branch of the nearest flip-flop with the same roots: ``clknet_leaf_33_clk_
 ``fanout_tree_56_0_71_out``, both at ``u_seq.element_phasor_index[3]_reg``, 6.7 and 11.0 um away. The leaf is an
 ungated leaf, so the flag sees every edge, as its RTL does. Its data inputs come from registers on the same tree
 through three gate levels, so hold has the margin of three gates and about 200 um of wire, and setup has most of
-the 10 ns cycle. SLACK_TEXT
+the 10 ns cycle. A trial route of the change on 2.0's database, timed on its own
+extraction (``make eco-timing``), gave the flag these slacks in ``func``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Check at the flag
+     - Corner
+     - Slack (ns)
+     - Worst path from
+   * - Setup at ``D``
+     - slow
+     - +3.350
+     - ``bus_addr[3]``, through ``err_clear``
+   * - Hold at ``D``
+     - fast
+     - +0.191
+     - ``trig_enable_q_reg``
+   * - Recovery at ``RESET_B``
+     - slow
+     - +6.011
+     - ``u_rst_sync.stage2_reg``
+   * - Removal at ``RESET_B``
+     - fast
+     - +1.275
+     - ``u_rst_sync.stage2_reg``
+   * - Setup from the flag to ``rdata_q[10]``
+     - slow
+     - +7.915
+     - the flag
+
+The hold slack is the smallest. Its path runs from ``trig_enable_q_reg`` through the NAND, the NOR and the OR,
+and the leaf was chosen by distance, not for hold. If a later build reads a hold miss there, the fix is a spare
+buffer pair in front of the NAND input, from the next group.
 
 The spares are plain flip-flops, so the flag is in no scan chain. The chains of 2.0 are unchanged.
 
