@@ -941,10 +941,14 @@ Clock and reset of the flag
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The flag is clocked by ``clk`` like ``reject_q``. The script follows the clock and reset nets of ``reject_q_reg``
-back through buffers to their roots (``clk_core`` and ``u_core.core_rst_n``), and gives the flag the leaf and the
-reset branch of the nearest flip-flop with the same roots: ``clknet_leaf_33_clk_core_regs`` and
-``fanout_tree_56_0_71_out``, both at ``u_seq.element_phasor_index[3]_reg``, 6.7 and 11.0 um away. The leaf is an
-ungated leaf, so the flag sees every edge, as its RTL does. Its data inputs come from registers on the same tree
+back through buffers to their roots (``clk_core`` and ``u_core.core_rst_n``). The reset comes from the branch of
+the nearest flip-flop with the same root, ``fanout_tree_56_0_71_out`` at ``u_seq.element_phasor_index[3]_reg``,
+11.0 um away. For the clock it takes every ungated leaf with a sink within 50 um of the nearest leaf's sink, six
+leaves from 6.7 to 53.5 um away, times the placed database on estimated wires, and takes the leaf that the clock
+reaches first, because an early clock at the flag is what hold at its ``D`` pin needs. The six arrive within
+1.562 and 1.581 ns at the fast corner, and ``clknet_leaf_40_clk_core_regs`` (35.4 um, at
+``u_seq.access_half_reg``) is the earliest. The new sink adds one pin and about 35 um of wire to that leaf. The leaf is an ungated leaf, so the flag
+sees every edge, as its RTL does. Its data inputs come from registers on the same tree
 through three gate levels, so hold has the margin of three gates and about 200 um of wire, and setup has most of
 the 10 ns cycle. A trial route of the change on 2.0's database, timed on its own
 extraction (``make eco-timing``), gave the flag these slacks in ``func``:

@@ -272,8 +272,10 @@ if {$step in {plan edit route}} {
   lappend used [list $flag u_core.u_regs.trig_missed_qn [distance $flag_place $anchor]]
 
   # Clock and reset the flag
-  # The clock comes from the leaf of the ungated core clock nearest the flag, found from the flip-flops whose
-  # tree root is that of REJECT's register, and the reset from the nearest register of the same reset root.
+  # The clock comes from a leaf of the ungated core clock, found from the flip-flops whose tree root is that of
+  # REJECT's register, and the reset from the nearest register of the same reset root. Of the leaves with a sink
+  # within 50 um of the nearest one's, the flag takes the one that the clock reaches first on an estimate of the
+  # placed wires, which is best for hold at its D pin, where the trigger logic arrives after three gates.
   proc tree_root {net} {
     while 1 {
       set driver ""
@@ -297,6 +299,7 @@ if {$step in {plan edit route}} {
   set clock_leaf ""
   set reset_net ""
   set clock_roots [dict create]
+  set leaves [dict create]
   set reset_roots [dict create]
   foreach inst [$block getInsts] {
     if {![string match u_core.* [$inst getName]] || [$inst findITerm CLK] eq "NULL" \
@@ -315,14 +318,31 @@ if {$step in {plan edit route}} {
       dict set reset_roots [$reset getName] [tree_root $reset]
     }
     set d [distance [pin_xy [$inst findITerm CLK]] $flag_place]
-    if {[dict get $clock_roots [$clock getName]] eq $clock_root \
-        && ($clock_leaf eq "" || $d < [lindex $clock_leaf 1])} {
-      set clock_leaf [list $clock $d [$inst getName]]
+    if {[dict get $clock_roots [$clock getName]] eq $clock_root} {
+      set leaf_name [$clock getName]
+      if {![dict exists $leaves $leaf_name] || $d < [lindex [dict get $leaves $leaf_name] 1]} {
+        dict set leaves $leaf_name [list $clock $d [$inst getName]]
+      }
     }
     set d [distance [pin_xy [$inst findITerm RESET_B]] $flag_place]
     if {[dict get $reset_roots [$reset getName]] eq $reset_root \
         && ($reset_net eq "" || $d < [lindex $reset_net 1])} {
       set reset_net [list $reset $d [$inst getName]]
+    }
+  }
+  set nearest [tcl::mathfunc::min {*}[lmap entry [dict values $leaves] {lindex $entry 1}]]
+  set ::clock_tree_built 1
+  read_constraints func
+  estimate_parasitics -placement
+  foreach entry [dict values $leaves] {
+    lassign $entry clock d sink
+    if {$d > $nearest + 50000} {
+      continue
+    }
+    set arrival [get_property [sta::find_pin "$sink/CLK"] arrival_min_rise]
+    puts [format "eco: leaf %s, %.1f um, earliest arrival %.3f ns" [$clock getName] [um $d] $arrival]
+    if {$clock_leaf eq "" || $arrival < [lindex $clock_leaf 3]} {
+      set clock_leaf [list $clock $d $sink $arrival]
     }
   }
   attach $flag CLK [lindex $clock_leaf 0]
