@@ -207,6 +207,41 @@ are low in every mode, with or without ``clk``. On a 1.0 chip those four pads fo
 whatever ``ilock_n`` does, so a board that can raise ``test_mode`` must keep the transducers off a 1.0 chip
 while it does. Pinout, timing budgets, scan chains and supplies are the same in both revisions.
 
+Revision 2.1
+~~~~~~~~~~~~
+
+Revision 2.1 is a metal-only change of release 2.0. Every base layer, from the wells to the contacts, is the
+same as in 2.0, so 2.1 can be made from 2.0's base wafers. The masks that change are listed below. It changes
+two things that you can see at the registers:
+
+- ``STATUS.TRIG_MISSED`` (bit 10) is set by every rising edge of ``trig`` with ``TRIG_EN`` set that starts no
+  burst, and stays set until an ``ERR_CLEAR`` or ``rst_n`` (the interface page, "Missed triggers"). On 2.0 and
+  earlier the bit reads 0.
+- ``ID`` reads ``0x42480003``. Release 2.0 and revision 1.1 read ``0x42480002``, and release 1.0 reads
+  ``0x42480001``.
+
+Pins, timing budgets, supplies, scan chains and test mode are those of 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Revision 2.1
+   * - Masks that change
+     - MASKS_TEXT
+   * - Spare cells in use
+     - 11 of the 539 spare logic cells, in groups 10, 14 and 23, listed with the net that each drives in the
+       hand-off's ``spare_cells.csv`` (column ``use``). 528 stay free, and every group keeps at least one cell of
+       each kind except those listed there.
+   * - Scan
+     - The flag's flip-flop is a spare ``sg13g2_dfrbp_1``, which has no scan input, so it is in no chain. The
+       chains and their lengths are those of 2.0. The chains can neither load nor observe the flag, so a fault in
+       its next-state logic is found only by a functional test of ``STATUS`` over SPI. The two read terms end at
+       ``rdata_q[10]`` and ``rdata_q[0]``, which are scan flip-flops, so a capture cycle sees them with the flag
+       at whatever value it holds. The flag is cleared by ``rst_n``, which test mode drives directly, so it is 0
+       at the start of every test.
+
 Keep-out for the analog group
 -----------------------------
 

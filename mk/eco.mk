@@ -141,8 +141,8 @@ eco: eco-start eco-synth
 # the grid checks at 1.25 times the peak window, scan shift, four states and the final-netlist runs.
 ECO_SPEF_DIR := $(ECO_SIGNOFF_OUT)/parasitics
 ECO_USED_SPARES := $(ECO_OUT)/reports/eco_spares.txt
-ECO_OWN_CHECKS := eco-check-final-floorplan eco-check-layout eco-check-spare-cells eco-check-power eco-scan-shift \
-  eco-four-state eco-final-sim
+ECO_OWN_CHECKS := eco-check-final-floorplan eco-check-layout eco-check-spare-cells eco-check-spare-cells-negative \
+  eco-check-power eco-scan-shift eco-four-state eco-final-sim eco-final-sim-negative
 
 .PHONY: signoff-eco eco-antenna-strict eco-handoff eco-check-spare-cells-negative $(ECO_OWN_CHECKS)
 
@@ -204,6 +204,17 @@ eco-antenna-strict:
 # Hand-off views of the change, with its sign-off's parasitics
 # The sub-make's FLOW_OUT is the change's folder, so its ECO_OUT moves aside, or the flow's and the change's
 # stage rules would name the same files.
-eco-handoff:
+# The spare file of the hand-off marks each spare in use with the net that it drives.
+eco-handoff: $(ECO_OUT)/spare_cells.csv
 	@$(MAKE) --no-print-directory handoff FLOW_OUT=$(ECO_OUT) ECO_OUT=$(ECO_OUT)/handoff_work/eco \
-	  CHECK_SPEF_DIR=$(ECO_SPEF_DIR)
+	  CHECK_SPEF_DIR=$(ECO_SPEF_DIR) HANDOFF_SPARES=$(FLOW_OUT)/spare_cells.csv \
+	  HANDOFF_SPARES_FILE=$(ECO_OUT)/spare_cells.csv HANDOFF_SPARE_CHECK_EXTRA="CHECK_SPARES_USED=$(ECO_USED_SPARES)"
+
+$(ECO_OUT)/spare_cells.csv: $(FLOW_OUT)/spare_cells.csv $(ECO_OUT)/6_final.odb
+	python3 -c 'import sys; \
+	  used = {line.split()[0]: line.split()[5] for line in open(sys.argv[2]) if line.strip()}; \
+	  rows = open(sys.argv[1]).read().splitlines(); \
+	  assert rows[0] == "group,instance,master,x_um,y_um,orient", rows[0]; \
+	  out = [rows[0] + ",use"] + [row + "," + used.pop(row.split(",")[1], "") for row in rows[1:]]; \
+	  assert not used, used; \
+	  open(sys.argv[3], "w").write("\n".join(out) + "\n")' $(FLOW_OUT)/spare_cells.csv $(ECO_USED_SPARES) $@

@@ -8,6 +8,7 @@ HANDOFF_JOBS ?= 1
 HANDOFF_DB := $(FLOW_OUT)/6_final.odb
 HANDOFF_GDS := $(FLOW_OUT)/6_final.gds
 HANDOFF_SPARES := $(FLOW_OUT)/spare_cells.csv
+HANDOFF_SPARES_FILE ?= $(HANDOFF_SPARES)
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func bist shift
 HANDOFF_FILES := bhangradrum.gds bhangradrum.lef bhangradrum.v bhangradrum_pg.v \
@@ -71,9 +72,9 @@ handoff-gds: handoff-inputs
 # Copy the spare cells' planned places for a later metal-only change, once the final database is held to them
 handoff-spares: handoff-inputs
 	@$(MAKE) --no-print-directory check-spare-cells CHECK_DB=$(HANDOFF_DB) SPARE_PLAN=$(HANDOFF_SPARES) \
-	  CHECK_OUT=$(HANDOFF_WORK) > $(HANDOFF_WORK)/spare_cells.log 2>&1 \
+	  SPARE_CHECK_EXTRA="$(HANDOFF_SPARE_CHECK_EXTRA)" CHECK_OUT=$(HANDOFF_WORK) > $(HANDOFF_WORK)/spare_cells.log 2>&1 \
 	  || { grep "^check" $(HANDOFF_WORK)/spare_cells.log; echo "handoff: the final database is not the spare plan"; exit 1; }
-	cp $(HANDOFF_SPARES) $(HANDOFF_OUT)/spare_cells.csv
+	cp $(HANDOFF_SPARES_FILE) $(HANDOFF_OUT)/spare_cells.csv
 
 handoff-abstract: handoff-inputs
 	$(call handoff_step,abstract,HANDOFF_STEP=abstract)

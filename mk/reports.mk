@@ -8,7 +8,7 @@ REPORT_DOC ?= doc
 REPORT_RUN ?= the build in $(FLOW_OUT) and the sign-off run in $(REPORT_SIGNOFF)
 TIMING_LOGS ?= $(CHECK_OUT)
 
-.PHONY: grid-report timing-report timing-report-negative
+.PHONY: grid-report timing-report timing-report-negative timing-report-disagree-negative
 
 # Analyze the grid at the sign-off's power and write its figures and pictures
 grid-report:
@@ -46,3 +46,23 @@ timing-report-negative:
 	@grep "^check: FAIL timing-report no path" $(TIMING_NEGATIVE_OUT).log \
 	  || { echo "timing-report-negative: FAIL, not the failure expected, see $(TIMING_NEGATIVE_OUT).log"; exit 1; }
 	@echo "timing-report-negative: PASS, the report failed as it should"
+
+# Show the timing report failing when the sign-off's setup figure and the worst path disagree
+# The mirror's report.json raises the slow shift output setup item by 1 ns, so it no longer matches the
+# ilock_n to ch_out path of the report.
+timing-report-disagree-negative:
+	@echo "timing-report-disagree-negative: expecting the shift slow setup figure to disagree with its worst path"
+	@rm -rf $(TIMING_NEGATIVE_OUT) && mkdir -p $(TIMING_NEGATIVE_OUT)
+	@cp -rs $(abspath $(REPORT_SIGNOFF))/timing $(TIMING_NEGATIVE_OUT)/timing
+	@python3 -c 'import json, re, sys; \
+	  report = json.load(open(sys.argv[1])); \
+	  item = [i for i in report["checks"]["slack"]["items"] if i["name"] == "output_setup/shift/slow_1p08V_125C"][0]; \
+	  value = float(re.match(r"(-?[0-9.]+) ns", item["text"]).group(1)); \
+	  item["text"] = re.sub(r"^-?[0-9.]+ ns", f"{value + 1.0:.4f} ns", item["text"]); \
+	  json.dump(report, open(sys.argv[2], "w"))' $(REPORT_SIGNOFF)/report.json $(TIMING_NEGATIVE_OUT)/report.json
+	@if SIGNOFF_DIR=$(TIMING_NEGATIVE_OUT) TIMING_LOGS=$(TIMING_LOGS) REPORT_DOC=$(TIMING_NEGATIVE_OUT)/doc \
+	    REPORT_RUN=negative python3 checks/grid_report.py timing > $(TIMING_NEGATIVE_OUT).log 2>&1; then \
+	  echo "timing-report-disagree-negative: FAIL, the report passed a figure that its path does not give"; exit 1; fi
+	@grep "^check: FAIL timing-report the worst setup path of shift slow" $(TIMING_NEGATIVE_OUT).log \
+	  || { echo "timing-report-disagree-negative: FAIL, not the failure expected, see $(TIMING_NEGATIVE_OUT).log"; exit 1; }
+	@echo "timing-report-disagree-negative: PASS, the report failed as it should"
