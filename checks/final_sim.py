@@ -332,7 +332,7 @@ def main():
     parser.add_argument("--corners", default="slow fast", help="SDF corners, slow and fast")
     parser.add_argument("--tests", default=" ".join(TESTS))
     parser.add_argument("--bench", default=str(BENCH), help="testbench file, such as a patched copy")
-    parser.add_argument("--negative", choices=["interlock", "swap", "testmode-interlock"],
+    parser.add_argument("--negative", choices=["interlock", "swap", "testmode-interlock", "trig-missed"],
                         help="run one bench on its bad input and require its failure")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--limit", type=int, default=3600, help="seconds allowed for each run")
@@ -378,6 +378,12 @@ def main():
             fail("the test-mode interlock needs the scan chains of a netlist")
         tests, corners = ["testmode-interlock"], ["slow"]
         expected = r"^BENCH FAIL .*scan-output pads [01xz]*1[01xz]* .*after ilock_n fell"
+
+    # Expect release 2.0, which lacks STATUS.TRIG_MISSED, to leave the flag clear after a trigger during a burst
+    elif options.negative == "trig-missed":
+        tests, corners = ["trig-missed"], ["slow"]
+        expected = (r"^BENCH FAIL .*STATUS 0x[0-9a-f]{8} after a trig edge during a burst: "
+                    r"bits 0x00000000, expected 0x00000400$")
     for path in extra_sdf:
         if not path.exists():
             fail(f"no bad input {path}")
