@@ -8,7 +8,9 @@ run that covers it. Rows S1 to S3 come from a second reading of the plan and the
 cover revision 1.1 (see "Revision 1.1"): E1 is the fault that the revision corrects, and E2 to E9 come from a
 reading of the revision's plan against the requirements and the change request, before its script was written.
 Rows F1 to F9 come from a reading of the plan of release 2.0 ("Release 2.0") against the requirements and the
-release's request, made while its first placement and clock tree were being built.
+release's request, made while its first placement and clock tree were being built. Rows G1 to G8 come from a
+reading of the plan of revision 2.1 ("Revision 2.1") against the requirements and the interface page alone, after
+a trial route of the change and before its release build.
 
 .. list-table::
    :header-rows: 1
@@ -297,3 +299,69 @@ release's request, made while its first placement and clock tree were being buil
        unit's multiply and divide stages and both CORDICs were found holding as well, for 5.3 mW more.
      - ``make enable-activity-units`` on the RTL of ``bce7955``, which has not changed since: 6,345 cycles in the
        window, flip-flop counts from the RTL's declarations.
+   * - G1
+     - The new wires run up to 620 um (the flag's ``Q_N`` to the ``STATUS`` gate) and 250 to 261 um (the ``ID``
+       terms) into inputs of 0.19 to 0.24 um2. Scaled from the 2.0 net, such a run on one layer, joined to its
+       driver only on a higher layer, reads 217 to 537 against the limit of 200, and no diode may be added.
+     - high
+     - The ratio stays bounded only where each long run meets its driver's diffusion on its own layer or below.
+       The change is routed without diodes, and the route step stops on any violation of the router's antenna
+       check. Both readings are run on every build of the change: the sign-off's antenna check on the routed
+       database and the stricter reading of the whole stream. A net that fails gets a jumper or a spare
+       inverter pair in a later run.
+     - The sign-off's ``antenna`` and ``make eco-antenna-strict`` on the stream of 2.1 (run record "Revision
+       2.1").
+   * - G2
+     - The driver-side half of the split antenna net charges the buffer's smaller input (0.3146 um2) through about
+       297 um, scaled at 197.9, 1% under the limit, so a small detour on one layer fails it.
+     - medium
+     - As G1: the half is judged by both readings on the routed stream, not by its length.
+     - As G1.
+   * - G3
+     - The clock leaf, the reset branch and the point copies gain a load, and a net at the kit's fanout limit of
+       8 would then fail the sign-off's fanout check. The reroute also moves the other sinks of the leaf.
+     - medium
+     - The sign-off's electrical check counts every pin against the fanout limit on the final database, and the
+       change's timing runs over the whole chip in every mode and corner, not only at the flag.
+     - The sign-off's ``electrical`` and ``slack`` on 2.1, and ``make eco-timing``.
+   * - G4
+     - The RTL's ``trig_missed_q`` is the netlist's ``spare_14_dfrbp_0``, of another name, with only ``Q_N`` in
+       use. A proof that matched registers by name alone would leave both unmatched.
+     - low
+     - The next state of ``rdata_q[10]`` depends on the flag, so no proof of it can pass without a match of the
+       flag's state. Both the sign-off's equivalence with the synthesized patched RTL and its comparison with the
+       patched RTL are run on the change, and list nothing unproved.
+     - The sign-off's ``equiv`` and ``rtl`` on 2.1, and the equivalence before routing (``make eco``).
+   * - G5
+     - ``ilock_n`` is asynchronous. When it falls in the cycle of an enabled ``trig`` edge, the fault reaches the
+       burst start and the flag's next state by paths of different length, so the edge can start no burst and
+       still leave ``TRIG_MISSED`` clear.
+     - low
+     - The interface page's conflicts table gives this case: the edge starts no burst, and ``TRIG_MISSED`` may or
+       may not be set. ``FAULT`` reports the trip.
+     - Not tested: the window is a fraction of a cycle and depends on the delays, so no bench can place an edge
+       in it at the pins. The row of the conflicts table stands for it.
+   * - G6
+     - The flag is outside the chains, so a capture cycle that reads ``STATUS`` takes the flag's value, which the
+       chains cannot load, and about 30 stuck-at faults in its gates cannot be seen by a single capture.
+     - low
+     - The integration notes give the flag as the one flip-flop outside the chains and say what the chains no
+       longer cover. ``rst_n`` clears it, so its value is known at the start of every test, and patterns for 2.1
+       must model it.
+     - ``make eco-scan-shift`` shows the chains unchanged. No pattern set for 2.1 exists, and none was run.
+   * - G7
+     - A write of ``CFG``, ``BURST_LEN`` or ``CARRIER`` in the cycle of a ``trig`` edge is not given in the
+       conflicts table.
+     - low
+     - The conflicts table gives it: the edge is judged with the values before the write, for the burst and for
+       ``TRIG_MISSED`` alike, because both read the registers.
+     - The RTL, by reading: the burst start and the flag take the same register outputs. No test places a write
+       in the edge's cycle.
+   * - G8
+     - The plan's text had four faults: the flop's 192.9 um is to the middle of the trigger logic, not to a gate;
+       a sentence still said the leaf was chosen by distance; the fallback for hold named a buffer pair, but a
+       group holds one buffer; and the ``ID`` change was cited to "Missed triggers" instead of the address map.
+     - low
+     - Corrected in the plan. The script prints the cells and places that it uses, and the plan's table is taken
+       from that report.
+     - ``reports/eco_spares.txt`` of the change's build.

@@ -386,6 +386,11 @@ Where two requests meet on one register or resource, the outcome is as follows.
    * - Missed ``trig`` edge in the cycle of an ``ERR_CLEAR``
      - ``TRIG_MISSED`` is set after the write (revision 2.1). The clear removes only the misses before it, as
        it does for ``REJECT``.
+   * - ``trig`` edge in the cycle in which ``ilock_n`` falls
+     - The trigger starts no burst, and ``FAULT`` is set. ``TRIG_MISSED`` may or may not be set (revision 2.1),
+       because ``ilock_n`` is asynchronous to ``clk``.
+   * - Write of ``CFG``, ``BURST_LEN`` or ``CARRIER`` in the cycle of a ``trig`` edge
+     - The edge is judged with the values before the write, both for the burst and for ``TRIG_MISSED``.
    * - ``BIST`` during a solve, or ``SOLVE`` during a BIST
      - Rejected.
    * - ``SOLVE`` during a solve

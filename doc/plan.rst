@@ -803,7 +803,8 @@ Revision 2.1
 ------------
 
 Revision 2.1 is a metal-only change on the routed database of release 2.0. It adds the sticky flag
-``STATUS.TRIG_MISSED`` and changes ``ID`` to ``0x42480003`` (the interface page, "Missed triggers"), and it cures
+``STATUS.TRIG_MISSED`` (the interface page, "Missed triggers") and changes ``ID`` to ``0x42480003`` (the interface
+page, "Address map"), and it cures
 the one net that the stricter antenna reading finds on 2.0's stream. It uses only the cells of the spare groups
 ("Spare cells"), rewired. No cell is added, removed, moved or resized, and every base layer stays as 2.0 has it.
 The RTL and scripts of 2.0 stay as they are. The RTL change is ``eco/rtl.patch``, and the change on the database
@@ -875,9 +876,10 @@ None of the selects is folded away, so no decode is rebuilt from the address bit
 Spare cells
 ~~~~~~~~~~~
 
-Each gate takes the free spare of its kind nearest to the point that it serves. The flag and its four gates serve
-the middle of the trigger edge, ``TRIG_EN``, the burst start and the error clear, at (577.2, 1398.6) um, and take
-group 14. The read gates serve the ``D`` pin of ``rdata_q[10]`` at (599.5, 1976.9) um and the hold input of the NAND in
+Each gate takes the free spare of its kind nearest to the point that it serves. The flag serves the middle of the
+trigger edge, ``TRIG_EN``, the burst start and the error clear, at (577.2, 1398.6) um, and takes group 14's
+flip-flop, 192.9 um from that point. Its four gates serve the flag and take the cells of the same group, 18.7 to
+31.9 um from the flag. The read gates serve the ``D`` pin of ``rdata_q[10]`` at (599.5, 1976.9) um and the hold input of the NAND in
 front of ``rdata_q[0]`` (at (582.2, 2124.4) um), and take group 23, which holds every cell that both need. Distances below are from the cell's
 centre to the point it serves, along rows and columns.
 
@@ -982,9 +984,10 @@ extraction (``make eco-timing``), gave the flag these slacks in ``func``:
      - +7.915
      - the flag
 
-The hold slack is the smallest. Its path runs from ``trig_enable_q_reg`` through the NAND, the NOR and the OR,
-and the leaf was chosen by distance, not for hold. If a later build reads a hold miss there, the fix is a spare
-buffer pair in front of the NAND input, from the next group.
+The hold slack is the smallest. Its path runs from ``trig_enable_q_reg`` through the NAND, the NOR and the OR.
+The trial took the nearest leaf (``clknet_leaf_33_clk_core_regs``), which the clock reaches 6 ps after the leaf
+now chosen, so the hold slack should grow by about that much. If a later build reads a hold miss there, the fix
+is a spare inverter pair in front of the NAND input.
 
 The spares are plain flip-flops, so the flag is in no scan chain. The chains of 2.0 are unchanged.
 
