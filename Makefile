@@ -214,7 +214,7 @@ CI_STEPS := model mutants ci-flow early check-spare-cells-global check-spare-cel
   check-power-sources check-power-sources-negative check-electrical-count check-routed-checks \
   antenna-strict-negative gds-compare-cases power-groups-negative enable-activity-units-negative \
   enable-activity-cases enable-activity-negative rtl-equiv-negative ci-rtl-equiv bench-negative eco-bench \
-  eco-bench-negative
+  eco-bench-negative eco-masks-negative
 
 # Prove the changed modules three at a time
 .PHONY: ci-rtl-equiv

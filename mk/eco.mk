@@ -142,7 +142,7 @@ eco: eco-start eco-synth
 ECO_SPEF_DIR := $(ECO_SIGNOFF_OUT)/parasitics
 ECO_USED_SPARES := $(ECO_OUT)/reports/eco_spares.txt
 ECO_OWN_CHECKS := eco-check-final-floorplan eco-check-layout eco-check-spare-cells eco-check-spare-cells-negative \
-  eco-check-power eco-scan-shift eco-four-state eco-final-sim eco-final-sim-negative
+  eco-check-power eco-scan-shift eco-four-state eco-final-sim eco-final-sim-negative eco-masks
 
 .PHONY: signoff-eco eco-antenna-strict eco-handoff eco-check-spare-cells-negative $(ECO_OWN_CHECKS)
 
@@ -218,3 +218,22 @@ $(ECO_OUT)/spare_cells.csv: $(FLOW_OUT)/spare_cells.csv $(ECO_OUT)/6_final.odb
 	  out = [rows[0] + ",use"] + [row + "," + used.pop(row.split(",")[1], "") for row in rows[1:]]; \
 	  assert not used, used; \
 	  open(sys.argv[3], "w").write("\n".join(out) + "\n")' $(FLOW_OUT)/spare_cells.csv $(ECO_USED_SPARES) $@
+
+# Compare the streams of 2.0 and 2.1 layer by layer and name the masks that change
+# Only metal, via and their fill may differ in a metal-only change.
+.PHONY: eco-masks eco-masks-negative
+eco-masks:
+	@mkdir -p $(ECO_OUT)/checks
+	@python3 checks/gds_compare.py --layers $(FLOW_OUT)/6_final.gds $(ECO_OUT)/6_final.gds > $(ECO_OUT)/checks/masks.log \
+	  2>&1; grep -v "^gds-compare:   " $(ECO_OUT)/checks/masks.log
+	python3 checks/masks.py $(ECO_OUT)/checks/masks.log
+
+# Show the mask check failing on a comparison that names an Activ difference and a standard cell
+eco-masks-negative:
+	@echo "eco-masks-negative: expecting Activ and sg13g2_nand2_1 to be named"
+	@if python3 checks/masks.py tests/cases/masks_base_layer.log > $(CI_OUT)/masks_negative.log 2>&1; then \
+	  echo "eco-masks-negative: FAIL, the check passed a base layer"; exit 1; fi
+	@grep -qxF "check: FAIL masks: 2 base layers or cells differ: Activ drawing 1/0, instances of sg13g2_nand2_1" \
+	    $(CI_OUT)/masks_negative.log \
+	  || { cat $(CI_OUT)/masks_negative.log; echo "eco-masks-negative: FAIL, not the failure expected"; exit 1; }
+	@echo "eco-masks-negative: PASS, the check failed as it should"
