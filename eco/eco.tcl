@@ -78,11 +78,24 @@ proc driver_xy {net} {
   error "eco: net [$net getName] has no driver"
 }
 
+# Count a net's loads as the fanout limit counts them
+# Antenna diodes carry no fanout load.
+set fanout_limit $spare_tie_fanout
+proc loads {net} {
+  set count 0
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal] && [[[$pin getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Pick the copy of a point nearest to a place
 # A function often sits on several nets, a buffered copy or an inverted one. Only copies of the true
-# polarity are taken.
+# polarity with room for one more load under the kit's fanout limit are taken.
 proc point_net {name point} {
-  global points
+  global points fanout_limit
   set best ""
   foreach candidate $points($name) {
     lassign $candidate net_name polarity
@@ -90,13 +103,16 @@ proc point_net {name point} {
       continue
     }
     set net [find_net $net_name]
+    if {[loads $net] >= $fanout_limit} {
+      continue
+    }
     set xy [net_xy $net $point]
     if {$best eq "" || [distance $xy $point] < [lindex $best 1]} {
       set best [list $net [distance $xy $point]]
     }
   }
   if {$best eq ""} {
-    error "eco: no net carries $name"
+    error "eco: no net with room for a load carries $name"
   }
   return [lindex $best 0]
 }
@@ -318,14 +334,14 @@ if {$step in {plan edit route}} {
       dict set reset_roots [$reset getName] [tree_root $reset]
     }
     set d [distance [pin_xy [$inst findITerm CLK]] $flag_place]
-    if {[dict get $clock_roots [$clock getName]] eq $clock_root} {
+    if {[dict get $clock_roots [$clock getName]] eq $clock_root && [loads $clock] < $fanout_limit} {
       set leaf_name [$clock getName]
       if {![dict exists $leaves $leaf_name] || $d < [lindex [dict get $leaves $leaf_name] 1]} {
         dict set leaves $leaf_name [list $clock $d [$inst getName]]
       }
     }
     set d [distance [pin_xy [$inst findITerm RESET_B]] $flag_place]
-    if {[dict get $reset_roots [$reset getName]] eq $reset_root \
+    if {[dict get $reset_roots [$reset getName]] eq $reset_root && [loads $reset] < $fanout_limit \
         && ($reset_net eq "" || $d < [lindex $reset_net 1])} {
       set reset_net [list $reset $d [$inst getName]]
     }
@@ -490,10 +506,17 @@ if {$step in {plan edit route}} {
 
   # List the nets that change
   set report [open $reports/eco_nets.txt w]
+  set over {}
   dict for {name net} $touched {
-    puts $report "$name [llength [$net getITerms]]"
+    puts $report "$name [llength [$net getITerms]] pins, [loads $net] loads"
+    if {[loads $net] > $fanout_limit} {
+      lappend over $name
+    }
   }
   close $report
+  if {[llength $over]} {
+    error "eco: [llength $over] nets over the fanout limit of $fanout_limit: $over"
+  }
   puts "eco: [dict size $touched] nets change, listed in $reports/eco_nets.txt"
   if {$step eq "edit"} {
     write_db $out/6_1_edit.odb
