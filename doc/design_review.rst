@@ -321,9 +321,12 @@ a trial route of the change and before its release build.
      - The clock leaf, the reset branch and the point copies gain a load, and a net at the kit's fanout limit of
        8 would then fail the sign-off's fanout check. The reroute also moves the other sinks of the leaf.
      - medium
-     - The sign-off's electrical check counts every pin against the fanout limit on the final database, and the
-       change's timing runs over the whole chip in every mode and corner, not only at the flag.
-     - The sign-off's ``electrical`` and ``slack`` on 2.1, and ``make eco-timing``.
+     - The case was real: a trial sign-off of the trial route found 3 pins over the limit (the ``register_read``
+       copy at 10 loads, the reset branch at 9). The script now takes only copies, leaves and branches with room
+       for one more load, and stops if any changed net ends over 8. The change's timing runs over the whole chip
+       in every mode and corner, not only at the flag.
+     - The sign-off's ``electrical`` and ``slack`` on 2.1, ``reports/eco_nets.txt`` (loads of every changed
+       net), and ``make eco-timing``.
    * - G4
      - The RTL's ``trig_missed_q`` is the netlist's ``spare_14_dfrbp_0``, of another name, with only ``Q_N`` in
        use. A proof that matched registers by name alone would leave both unmatched.

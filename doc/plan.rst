@@ -838,7 +838,8 @@ Netlist points
 on 2,048 random patterns of its flip-flop outputs, with the address biased towards the decoded words, and takes
 every net whose values equal the point's function, or its complement. Register outputs are found by register
 name, which synthesis keeps. ``eco/eco.tcl`` then takes the copy of true polarity nearest to the gate that it
-feeds. The sign-off's equivalence with the patched RTL is the proof, so a match that held only on the patterns
+feeds, among those with room for one more load under the kit's fanout limit of 8, and stops if a changed net
+ends over that limit. The sign-off's equivalence with the patched RTL is the proof, so a match that held only on the patterns
 would fail there.
 
 .. list-table::
@@ -944,8 +945,10 @@ Clock and reset of the flag
 
 The flag is clocked by ``clk`` like ``reject_q``. The script follows the clock and reset nets of ``reject_q_reg``
 back through buffers to their roots (``clk_core`` and ``u_core.core_rst_n``). The reset comes from the branch of
-the nearest flip-flop with the same root, ``fanout_tree_56_0_71_out`` at ``u_seq.element_phasor_index[3]_reg``,
-11.0 um away. For the clock it takes every ungated leaf with a sink within 50 um of the nearest leaf's sink, six
+the nearest flip-flop with the same root whose net has room for one more load under the kit's fanout limit of 8,
+``fanout_tree_56_0_80_out`` at ``u_seq.phasor_pair[1]_reg``, 16.5 um away. The nearest branch, 11.0 um away, has
+8 loads already. For the clock it takes every ungated leaf with fewer than 8 sinks and a sink within 50 um of the nearest such
+leaf's sink, six
 leaves from 6.7 to 53.5 um away, times the placed database on estimated wires, and takes the leaf that the clock
 reaches first, because an early clock at the flag is what hold at its ``D`` pin needs. The six arrive within
 1.562 and 1.581 ns at the fast corner, and ``clknet_leaf_40_clk_core_regs`` (35.4 um, at
