@@ -44,6 +44,14 @@ def main():
         print("check: FAIL masks: the streams differ, but no layer or instance is named")
         return 1
     print(f"masks: {len(changed)} layers or cells differ: {', '.join(changed)}")
+    masks = set()
+    for item in changed:
+        match = re.match(r"instances of VIA_(Via\d|TopVia\d)_", item) or re.match(r"(\S+) \d+/", item)
+        if match:
+            masks.add(match.group(1))
+    order = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1",
+             "TopMetal1", "TopVia2", "TopMetal2"]
+    print(f"masks: the change touches {len(masks)} masks: {', '.join(sorted(masks, key=lambda m: order.index(m) if m in order else 99))}")
     if base:
         print(f"check: FAIL masks: {len(base)} base layers or cells differ: {', '.join(base)}")
         return 1

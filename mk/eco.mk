@@ -237,3 +237,8 @@ eco-masks-negative:
 	    $(CI_OUT)/masks_negative.log \
 	  || { cat $(CI_OUT)/masks_negative.log; echo "eco-masks-negative: FAIL, not the failure expected"; exit 1; }
 	@echo "eco-masks-negative: PASS, the check failed as it should"
+
+# Pictures of the change for the run record
+.PHONY: eco-picture
+eco-picture:
+	ECO_OUT=$(ECO_OUT) PICTURE_OUT=runs/images QT_QPA_PLATFORM=offscreen openroad -no_init -gui eco/picture.tcl
