@@ -222,6 +222,13 @@ naming its pin or cell, and then the constraint check in ``func`` failing on the
 check counted clock pins as inputs, its first draft passed a flip-flop with an open clock pin, because the LEF
 gives that pin the signal type CLOCK.
 
+After a metal-only change, ``CHECK_SPARES_USED`` names a file whose lines start with the spares in use
+(``reports/eco_spares.txt`` of the change's build). Those spares are still held to their places and masters, and
+are left out of the ``inputs``, ``outputs`` and ``isolation`` items, and the item ``used`` passes when each of
+them has left its tie cells or drives a net. ``make eco-check-spare-cells`` runs it so on the final database of
+revision 2.1 against 2.0's plan, and ``make eco-check-spare-cells-negative`` leaves the first spare in use off the
+list and expects the ``outputs`` item to fail on it.
+
 Stream comparison
 -----------------
 
@@ -247,6 +254,13 @@ the cases fail ("a copy with one Metal2 path removed was reported the same"). Ru
 revision 1.1 and of 1.0, the script reported 18,443 differences and showed the first ten, Via1 instances in the top
 cell that only the revision's stream holds. Run four times on the two streams of revision 1.1 in verbose mode, it
 found the same layout each time.
+
+With ``--layers`` the script also counts the differences on each layer, named from the kit's stream map, and
+names the cells whose instances differ. The case above then gives one difference on layer ``10/0`` (Metal2) and
+none elsewhere. ``make eco-masks`` compares the streams of release 2.0 and revision 2.1 so, and ``checks/masks.py``
+fails if any layer below Metal1, or an instance of anything but a via cell, differs, and lists the masks that the
+change touches. ``make eco-masks-negative`` (in CI) reads a comparison that names an Activ difference and a
+standard cell and expects both to be named in the failure.
 
 Final netlist simulations
 -------------------------
@@ -595,6 +609,19 @@ scan-output pad at the chain's length, and it repeats the trip in capture. ``mak
 the test on the 1.0 netlist, where the four scan-output pads stay high, and passes only on that failure. The
 revision's scan shift reads the chain lengths from the 1.0 stitch log (``STITCH_LOG``), since the change adds
 no flip-flop.
+
+Final netlist runs of revision 2.1
+----------------------------------
+
+For revision 2.1, ``make eco-final-sim`` runs the five tests of 2.0 and ``trig-missed`` on the change's netlist
+with its patched bench, which expects ``ID`` = ``0x42480003``. ``trig-missed`` drives ``trig`` and reads
+``STATUS`` over SPI at the pins: an edge with ``TRIG_EN`` clear leaves the flag clear; an edge that starts a burst
+leaves it clear; an edge during that burst sets it, and the burst keeps its length on ``stat_burst``; an
+``ilock_n`` pulse leaves it set; ``ERR_CLEAR`` clears it and leaves ``FAULT``; an edge with ``FAULT`` set sets it
+again and starts no burst; ``rst_n`` clears it. ``make eco-final-sim-negative`` runs that test on the 2.0 netlist
+and passes only on the line that gives ``STATUS`` without bit 10 after the edge during the burst. The meeting
+cases of the conflicts table cannot be placed in one cycle from the pins of this bench, and are left to the RTL
+bench. The chains of 2.1 are those of 2.0, and ``make eco-scan-shift`` reads their lengths from 2.0's stitch log.
 
 Test-mode equivalence of revision 1.1
 -------------------------------------
