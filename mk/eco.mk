@@ -142,7 +142,7 @@ eco: eco-start eco-synth
 ECO_SPEF_DIR := $(ECO_SIGNOFF_OUT)/parasitics
 ECO_USED_SPARES := $(ECO_OUT)/reports/eco_spares.txt
 ECO_OWN_CHECKS := eco-check-final-floorplan eco-check-layout eco-check-spare-cells eco-check-spare-cells-negative \
-  eco-check-power eco-scan-shift eco-four-state eco-final-sim eco-final-sim-negative eco-masks
+  eco-check-power eco-scan-shift eco-four-state eco-final-sim eco-final-sim-negative eco-masks eco-nets
 
 .PHONY: signoff-eco eco-antenna-strict eco-handoff eco-check-spare-cells-negative $(ECO_OWN_CHECKS)
 
@@ -242,3 +242,10 @@ eco-masks-negative:
 .PHONY: eco-picture
 eco-picture:
 	ECO_OUT=$(ECO_OUT) PICTURE_OUT=runs/images QT_QPA_PLATFORM=offscreen openroad -no_init -gui eco/picture.tcl
+
+# List the nets whose wiring the change moved, and those of them that its edit did not touch
+.PHONY: eco-nets
+eco-nets:
+	@mkdir -p $(ECO_OUT)/checks
+	python3 checks/net_diff.py $(FLOW_OUT)/6_final.def $(ECO_OUT)/6_final.def $(ECO_OUT)/reports/eco_nets.txt \
+	  | tee $(ECO_OUT)/checks/net_diff.txt | grep -v "^net-diff: \(new\|rerouted [^ ]*\)$$"
