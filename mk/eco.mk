@@ -248,4 +248,4 @@ eco-picture:
 eco-nets:
 	@mkdir -p $(ECO_OUT)/checks
 	python3 checks/net_diff.py $(FLOW_OUT)/6_final.def $(ECO_OUT)/6_final.def $(ECO_OUT)/reports/eco_nets.txt \
-	  | tee $(ECO_OUT)/checks/net_diff.txt | grep -v "^net-diff: \(new\|rerouted [^ ]*\)$$"
+	  | tee $(ECO_OUT)/checks/net_diff.txt | grep -v -e "^net-diff: new " -e "^net-diff: rerouted [^ ]*$$"
