@@ -91,11 +91,28 @@ proc loads {net} {
   return $count
 }
 
+# Setup slack at a net's driver, on the placed wires' estimate
+proc driver_slack {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set sta_pin [sta::find_pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+      if {$sta_pin ne "NULL"} {
+        return [get_property $sta_pin slack_max]
+      }
+    }
+  }
+  return 0.0
+}
+
 # Pick the copy of a point nearest to a place
 # A function often sits on several nets, a buffered copy or an inverted one. Only copies of the true
-# polarity with room for one more load under the kit's fanout limit are taken.
+# polarity with room for one more load under the kit's fanout limit are taken, and of those the nearest whose
+# driver keeps 3 ns of setup slack on the placed wires' estimate, or else the one with the most. A trial that
+# took the nearest copy of select_status, driven by a nor2_1 with 1.8 ns of slack, slowed it by 2.5 ns with the
+# new wire and load.
+set slack_margin 3.0
 proc point_net {name point} {
-  global points fanout_limit
+  global points fanout_limit slack_margin
   set best ""
   foreach candidate $points($name) {
     lassign $candidate net_name polarity
@@ -107,14 +124,21 @@ proc point_net {name point} {
       continue
     }
     set xy [net_xy $net $point]
-    if {$best eq "" || [distance $xy $point] < [lindex $best 1]} {
-      set best [list $net [distance $xy $point]]
+    set slack [driver_slack $net]
+    set rank [list [expr {$slack >= $slack_margin ? 0 : 1}] \
+      [expr {$slack >= $slack_margin ? [distance $xy $point] : -$slack}]]
+    if {$best eq "" || [lindex $rank 0] < [lindex $best 2] \
+        || ([lindex $rank 0] == [lindex $best 2] && [lindex $rank 1] < [lindex $best 3])} {
+      set best [list $net [distance $xy $point] {*}$rank]
     }
   }
   if {$best eq ""} {
     error "eco: no net with room for a load carries $name"
   }
-  return [lindex $best 0]
+  set net [lindex $best 0]
+  puts [format "eco: %s on %s, %.1f um away, %d loads, driver slack %.3f ns" $name [$net getName] \
+    [um [lindex $best 1]] [loads $net] [driver_slack $net]]
+  return $net
 }
 
 # Collect the free spare cells
@@ -230,6 +254,9 @@ if {$step in {plan edit route}} {
   read_libraries
   set_layer_models
   set block [ord::get_db_block]
+  set ::clock_tree_built 1
+  read_constraints func
+  estimate_parasitics -placement
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -347,9 +374,6 @@ if {$step in {plan edit route}} {
     }
   }
   set nearest [tcl::mathfunc::min {*}[lmap entry [dict values $leaves] {lindex $entry 1}]]
-  set ::clock_tree_built 1
-  read_constraints func
-  estimate_parasitics -placement
   foreach entry [dict values $leaves] {
     lassign $entry clock d sink
     if {$d > $nearest + 50000} {
@@ -370,13 +394,18 @@ if {$step in {plan edit route}} {
 
   # Read the flag in STATUS bit 10
   # rdata_q takes read_word when register_read_q is high, and bit 10 of the STATUS word is 0 in 2.0, so an OR of
-  # the old next value with select_status & register_read_q & flag gives the new one.
+  # the old next value with select_status & register_read_q & flag gives the new one. The address decode sits
+  # beside the trigger logic, 500 um from the read registers, and its select nets carry the read path's slack,
+  # so the term is formed beside the flag, where a select gains the shortest wire, and one new net carries it to
+  # the read registers. A trial that took the select to the read registers slowed rdata_q[0] by 1.5 ns. The
+  # spare mux with its A1 input left on the tie gives ~S & A0.
+  set flag_q [odb::dbNet_create $block u_core.u_regs.trig_missed_q]
+  attach $flag Q $flag_q
+  set status_read_n [spare_gate sg13g2_nand2_1 u_core.u_regs.status_read_n $flag_place \
+    [list A [point_net select_status $flag_place] B [point_net register_read $flag_place]] Y]
+  set status_flag [spare_gate sg13g2_mux2_1 u_core.u_regs.status_trig_missed $flag_place \
+    [list S $status_read_n A0 $flag_q] X]
   set place [pin_xy [$status_bit findITerm D]]
-  set select_status [point_net select_status $place]
-  set status_read_n [spare_gate sg13g2_nand2_1 u_core.u_regs.status_read_n $place \
-    [list A $select_status B [point_net register_read $place]] Y]
-  set status_flag [spare_gate sg13g2_nor2_1 u_core.u_regs.status_trig_missed $place \
-    [list A $status_read_n B $flag_qn] Y]
   set status_new [spare_gate sg13g2_or2_1 u_core.u_regs.rdata_next_10 $place [list A $status_next B $status_flag] X]
   attach $status_bit D $status_new
 
@@ -384,7 +413,8 @@ if {$step in {plan edit route}} {
   # ID goes from 0x42480002 to 0x42480003, and bit 0 of the ID word is 0 in 2.0. The next value of rdata_q[0] is
   # a NAND of a load term, which carries the element phase on the chip's slowest path, and a hold term, which
   # carries the register's own output. The new term enters on the hold side as hold & ~(select_id &
-  # register_read_q), since a 0 on either input of the NAND gives a 1.
+  # register_read_q), since a 0 on either input of the NAND gives a 1. The AND is formed beside the flag, as the
+  # STATUS term is, and a spare mux with A1 on its tie gives the hold term's ~S & A0.
   set id_driver [[lindex [lmap pin [$id_next getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0] getInst]
   if {![string match sg13g2_nand2_* [[$id_driver getMaster] getName]]} {
     error "eco: the next value of rdata_q\[0\] comes from [[$id_driver getMaster] getName], not a NAND2"
@@ -410,11 +440,10 @@ if {$step in {plan edit route}} {
     error "eco: no input of [$id_driver getName] holds rdata_q\[0\]"
   }
   set hold [$hold_pin getNet]
+  set id_read [spare_gate sg13g2_and2_1 u_core.u_regs.id_read $flag_place \
+    [list A [point_net select_id $flag_place] B [point_net register_read $flag_place]] X]
   set place [pin_xy $hold_pin]
-  set select_id [point_net select_id $place]
-  set id_read_n [spare_gate sg13g2_nand2_1 u_core.u_regs.id_read_n $place \
-    [list A $select_id B [point_net register_read $place]] Y]
-  set id_hold [spare_gate sg13g2_and2_1 u_core.u_regs.rdata_hold_0 $place [list A $hold B $id_read_n] X]
+  set id_hold [spare_gate sg13g2_mux2_1 u_core.u_regs.rdata_hold_0 $place [list S $id_read A0 $hold] X]
   attach $id_driver [[$hold_pin getMTerm] getName] $id_hold
   puts "eco: rdata_q\[0\] takes the ID term on [$id_driver getName]/[[$hold_pin getMTerm] getName], net [$hold getName]"
 }
@@ -481,6 +510,17 @@ if {$step in {plan edit route}} {
 
   dict for {name net} $held {
     $net setDoNotTouch 1
+  }
+
+  # Open the ties that serve no input now
+  # A tie cell whose every load went to the change keeps an open output, like the other spares' outputs.
+  dict for {name net} $touched {
+    if {[string match spare_*_low_* $name] && [loads $net] == 0} {
+      dict unset touched $name
+      dict unset held $name
+      odb::dbNet_destroy $net
+      puts "eco: tie net $name serves no input and is removed"
+    }
   }
 
   # Check that no cell was added, removed, moved or resized
