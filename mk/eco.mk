@@ -55,16 +55,23 @@ eco-bench: eco-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/eco_bench
 
 # Run the patched bench on the 2.0 RTL and expect the revision's tests to fail
+# Each listed run must stand as failed in the sign-off's list, and its own log must hold a failed check of the
+# new flag, because the ID check fails on 2.0 as well and would hide a flag test that passes.
 ECO_BENCH_FAILS := trig_missed
+ECO_BENCH_FAIL_TEXT := TRIG_MISSED
+ECO_NEGATIVE_OUT := $(CI_OUT)/eco_bench_negative
 eco-bench-negative: eco-base-src
 	@echo "eco-bench-negative: expecting the patched bench to fail on the 2.0 RTL"
 	@if signoff run $(ECO_CONFIG) -D src=$(ECO_BASE_SRC) --only lock,design,bench -j $(SIGNOFF_JOBS) \
-	    --out $(CI_OUT)/eco_bench_negative > $(CI_OUT)/eco_bench_negative.log 2>&1; then \
-	  cat $(CI_OUT)/eco_bench_negative.log; echo "eco-bench-negative: FAIL, the bench passed the 2.0 RTL"; exit 1; fi
-	@grep -E "FAIL|fail" $(CI_OUT)/eco_bench_negative.log | head -20
+	    --out $(ECO_NEGATIVE_OUT) > $(ECO_NEGATIVE_OUT).log 2>&1; then \
+	  cat $(ECO_NEGATIVE_OUT).log; echo "eco-bench-negative: FAIL, the bench passed the 2.0 RTL"; exit 1; fi
+	@grep -E "^ +fail run/" $(ECO_NEGATIVE_OUT).log | cut -c1-150
 	@for test in $(ECO_BENCH_FAILS); do \
-	  grep -q "test=$$test" $(CI_OUT)/eco_bench_negative.log \
-	    || { echo "eco-bench-negative: FAIL, no failure of $$test reported"; exit 1; }; \
+	  grep -qE "^ +fail run/test=$$test(,|:)" $(ECO_NEGATIVE_OUT).log \
+	    || { echo "eco-bench-negative: FAIL, the run test=$$test is not listed as failed"; exit 1; }; \
+	  grep -hE "^BENCH FAIL .*$(ECO_BENCH_FAIL_TEXT)" $(ECO_NEGATIVE_OUT)/bench/run.test=$$test,*.log \
+	    $(ECO_NEGATIVE_OUT)/bench/run.test=$$test.log 2>/dev/null | head -3 | grep . \
+	    || { echo "eco-bench-negative: FAIL, test=$$test failed no $(ECO_BENCH_FAIL_TEXT) check"; exit 1; }; \
 	done
 	@echo "eco-bench-negative: PASS, the bench failed as it should"
 
