@@ -822,24 +822,37 @@ which is cleared by ``rst_n``. ``STATUS`` bit 10 reads ``trig_missed_q``. On the
 ``next = ~(~(trig_edge & TRIG_EN) | burst_go) | ~(Q_N | err_clear)``
 
 with one NAND, two NORs and an OR in front of a spare ``sg13g2_dfrbp_1``. ``rdata_q[10]`` takes its old next
-value OR ``select_status & register_read_q & flag``, a NAND and a NOR into an OR, because bit 10 of the ``STATUS``
-word is 0 in 2.0 and ``rdata_q`` loads ``read_word`` when ``register_read_q`` is high. Bit 0 of the ``ID`` word
-is 0 in 2.0 too, but the next value of ``rdata_q[0]`` is the chip's slowest path, from the element phase read,
-and a gate in front of its ``D`` pin would add the wire to a spare group and back. That next value is a NAND of a
-load term and a hold term that carries ``rdata_q[0]`` itself, so the new term enters on the hold side: the hold
-term is ANDed with ``~(select_id & register_read_q)``, and a 0 there gives a 1 at the NAND's output. The script
-finds the hold input as the one whose driver reads the register's own output, and stops if the next value does
-not come from a NAND2.
+value OR ``select_status & register_read_q & flag``, because bit 10 of the ``STATUS`` word is 0 in 2.0 and
+``rdata_q`` loads ``read_word`` when ``register_read_q`` is high. The term is a NAND of the select and
+``register_read_q`` into a spare mux whose ``A1`` input stays on its tie cell, which gives ``~S & A0`` with the
+flag on ``A0``, and an OR in front of ``D``.
+
+Bit 0 of the ``ID`` word is 0 in 2.0 too, but the next value of ``rdata_q[0]`` is the chip's slowest path, from
+the element phase read, and a gate in front of its ``D`` pin would add the wire to a spare group and back. That
+next value is a NAND of a load term and a hold term that carries ``rdata_q[0]`` itself, so the new term enters on
+the hold side: a spare mux with ``A1`` on its tie passes the hold term unless ``select_id & register_read_q``
+(an AND) is high, and a 0 on the NAND's input gives a 1 at its output. The script finds the hold input as the one
+whose driver reads the register's own output, and stops if the next value does not come from a NAND2.
+
+The address decode sits beside the trigger logic, about 500 um from the read registers, and its select nets
+carry the read path's own slack (1.8 and 2.9 ns on the placed wires' estimate). A trial that took
+``select_status`` to a gate beside the read registers slowed its NOR driver by 1.5 ns and missed setup at
+``rdata_q[0]`` by 0.74 ns. So both AND terms are formed in the flag's group, where a select gains the shortest
+wire, and one new net carries each to its read register.
 
 Netlist points
 ~~~~~~~~~~~~~~
 
 ``eco/find_points.py`` finds each point by its function, not by a gate name. It simulates 2.0's final netlist
 on 2,048 random patterns of its flip-flop outputs, with the address biased towards the decoded words, and takes
-every net whose values equal the point's function, or its complement. Register outputs are found by register
+every net whose values equal the point's function, or its complement. Three patterns in four take an address of
+the register map or one bit away from a decoded word, since random addresses would almost never select a
+register. A first draw with fewer addresses matched ``select_id`` on a net that also reads ``CFG``, and the
+equivalence before routing failed on ``rdata_q[0]``. Register outputs are found by register
 name, which synthesis keeps. ``eco/eco.tcl`` then takes the copy of true polarity nearest to the gate that it
-feeds, among those with room for one more load under the kit's fanout limit of 8, and stops if a changed net
-ends over that limit. The sign-off's equivalence with the patched RTL is the proof, so a match that held only on the patterns
+feeds, among those with room for one more load under the kit's fanout limit of 8 and whose driver keeps 3 ns of
+setup slack on the placed wires' estimate (or else the one with the most slack), and stops if a changed net ends
+over that limit. The sign-off's equivalence with the patched RTL is the proof, so a match that held only on the patterns
 would fail there.
 
 .. list-table::

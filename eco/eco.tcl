@@ -508,19 +508,22 @@ if {$step in {plan edit route}} {
   puts "eco: [llength $used] spare cells in use, listed in $reports/eco_spares.txt"
   puts [exec cat $reports/eco_spares.txt]
 
-  dict for {name net} $held {
-    $net setDoNotTouch 1
-  }
-
   # Open the ties that serve no input now
   # A tie cell whose every load went to the change keeps an open output, like the other spares' outputs.
   dict for {name net} $touched {
     if {[string match spare_*_low_* $name] && [loads $net] == 0} {
       dict unset touched $name
       dict unset held $name
+      $net setDoNotTouch 0
+      set tie [[$net getFirstOutput] getInst]
+      $tie setDoNotTouch 0
       odb::dbNet_destroy $net
-      puts "eco: tie net $name serves no input and is removed"
+      $tie setDoNotTouch 1
+      puts "eco: tie net $name of [$tie getName] serves no input and is removed"
     }
+  }
+  dict for {name net} $held {
+    $net setDoNotTouch 1
   }
 
   # Check that no cell was added, removed, moved or resized

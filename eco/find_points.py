@@ -149,10 +149,14 @@ def main():
     half = args.patterns // 2
 
     # Bias the address
-    # Random addresses would almost never select one register, so every pattern takes one of the addresses
-    # near the targets, in equal shares, and a quarter take a random one.
+    # Random addresses would almost never select one register, so three patterns in four take an address of the
+    # register map or one bit away from a decoded word, and the rest a random one. A first draw that lacked the
+    # map's other registers matched select_id on a net that also reads CFG.
     address = [netlist.register_q(f"u_core.u_spi.addr_q[{bit}]_reg") for bit in range(16)]
-    choices = [0x4000, 0x4001, 0x4005, 0x4004, 0x4007, 0x4015, 0x0001, 0xC001, 0x4401, 0x4041]
+    decoded = [0x4000, 0x4001, 0x4005]
+    choices = sorted(set(decoded + [word ^ (1 << bit) for word in decoded for bit in range(16)]
+                         + list(range(0x4000, 0x4008)) + [0x4010, 0x401F, 0x4020, 0x402F, 0x4030, 0x403F, 0x4040,
+                                                           0x407F, 0x4080, 0x40BF, 0x40C0, 0x0000, 0x3FFF, 0xFFFF]))
     words = []
     for k in range(args.patterns):
         words.append(random.choice(choices) if k % 4 else random.getrandbits(16))

@@ -101,7 +101,7 @@ eco-start:
 $(ECO_OUT)/points.key: eco-start FORCE
 	$(call flow_key,$(FLOW_OUT)/6_final.v eco/find_points.py $(ECO_LIBERTY))
 $(ECO_OUT)/points.tcl: $(ECO_OUT)/points.key
-	python3 eco/find_points.py --netlist $(FLOW_OUT)/6_final.v --liberty $(ECO_LIBERTY) --out $@ --patterns 2048
+	python3 eco/find_points.py --netlist $(FLOW_OUT)/6_final.v --liberty $(ECO_LIBERTY) --out $@ --patterns 8192
 
 $(ECO_OUT)/6_1_edit.key: $(ECO_OUT)/points.tcl FORCE
 	$(call flow_key,$(ECO_START) $(ECO_OUT)/points.tcl $(ECO_INPUTS))
