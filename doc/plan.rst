@@ -879,13 +879,16 @@ would fail there.
      - 3, and 2 inverted
    * - ``select_id``
      - ``bus_addr == 0x4000``
-     - 3, and 1 inverted
+     - 2, and 1 inverted
    * - ``register_read``
      - output of ``register_read_q_reg``
      - 5 (its fanout buffers), and 1 inverted
 
 None of the selects is folded away, so no decode is rebuilt from the address bits. ``ctrl_write`` is found too
-(2 nets and 1 inverted), but ``err_clear`` itself exists and is used.
+(2 nets and 1 inverted), but ``err_clear`` itself exists and is used. The copies taken are ``_36874_``
+(``trig_edge``), ``_36250_`` (``err_clear``), ``u_core.trig_enable``, ``_36881_`` (``burst_go``), ``_35859_``
+(``select_status``, 1.8 ns of slack, the most of the copies with room), ``_35829_`` (``select_id``, 2.9 ns) and
+``net2512`` (``register_read``, 4.1 ns, for both terms). Net names are those of the 2.0 netlist.
 
 Spare cells
 ~~~~~~~~~~~
@@ -893,8 +896,9 @@ Spare cells
 Each gate takes the free spare of its kind nearest to the point that it serves. The flag serves the middle of the
 trigger edge, ``TRIG_EN``, the burst start and the error clear, at (577.2, 1398.6) um, and takes group 14's
 flip-flop, 192.9 um from that point. Its four gates serve the flag and take the cells of the same group, 18.7 to
-31.9 um from the flag. The read gates serve the ``D`` pin of ``rdata_q[10]`` at (599.5, 1976.9) um and the hold input of the NAND in
-front of ``rdata_q[0]`` (at (582.2, 2124.4) um), and take group 23, which holds every cell that both need. Distances below are from the cell's
+31.9 um from the flag. The two AND terms are formed beside the flag too, in the same group, and their last gates serve the ``D`` pin of
+``rdata_q[10]`` at (599.5, 1976.9) um and the hold input of the NAND in front of ``rdata_q[0]`` (at (582.2, 2124.4)
+um), in group 23. Distances below are from the cell's
 centre to the point it serves, along rows and columns.
 
 .. list-table::
@@ -923,35 +927,38 @@ centre to the point it serves, along rows and columns.
      - 18.7
    * - ``spare_14_dfrbp_0``
      - ``sg13g2_dfrbp_1``
-     - ``trig_missed_qn`` (``Q`` is left open)
+     - ``trig_missed_q`` and ``trig_missed_qn``
      - 192.9
-   * - ``spare_23_nand2_0``
+   * - ``spare_14_nand2_0``
      - ``sg13g2_nand2_1``
      - ``status_read_n``
-     - 95.0
-   * - ``spare_23_nor2_0``
-     - ``sg13g2_nor2_1``
+     - 33.8
+   * - ``spare_14_mux2_0``
+     - ``sg13g2_mux2_1``
      - ``status_trig_missed``
-     - 98.8
+     - 13.2
+   * - ``spare_14_and2_0``
+     - ``sg13g2_and2_1``
+     - ``id_read``
+     - 21.1
    * - ``spare_23_or2_0``
      - ``sg13g2_or2_1``
      - ``rdata_next_10``
      - 110.1
-   * - ``spare_23_nand2_1``
-     - ``sg13g2_nand2_1``
-     - ``id_read_n``
-     - 250.1
-   * - ``spare_23_and2_0``
-     - ``sg13g2_and2_1``
+   * - ``spare_23_mux2_0``
+     - ``sg13g2_mux2_1``
      - ``rdata_hold_0``
-     - 260.9
+     - 268.8
    * - ``spare_10_buf_0``
      - ``sg13g2_buf_4``
      - ``bank_host_data[160]_split``
      - 0.0 (see "Antenna net")
 
-The longest new wire is the flag's ``Q_N`` from group 14 to group 23, about 620 um, because the trigger logic
-and the read registers lie that far apart. Every other new wire is within the spares' 350 um reach.
+The longest new wires are the two terms from group 14 to group 23, about 620 um each, and the branch of
+``register_read`` from its buffer at (615, 1702) um to group 14, about 450 um, because the address decode and the
+flag lie that far from the read registers. Every other new wire is within the spares' 350 um reach. Group 14's
+first tie cell serves no input after the change, and its net is removed, so that it drives nothing, like the
+spares' open outputs.
 
 Clock and reset of the flag
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1023,10 +1030,10 @@ both antenna readings.
 Nets that reroute
 ~~~~~~~~~~~~~~~~~
 
-The change touches 29 nets: the 11 new nets of the spare outputs, the 10 nets that gain a pin (the seven
+The change touches 29 nets: the 12 new nets of the spare outputs, the 10 nets that gain a pin (the seven
 points, the clock leaf, the reset branch, and the split net, which gives its gate pin to the buffer), the old
 next value of ``rdata_q[10]`` and the hold term of ``rdata_q[0]``, which each move from one gate pin to another,
-and the 6 tie nets that give up spare inputs. Each tie keeps at least two loads, so none is left driving
-nothing. Each of the 29 loses its wire and is routed again. The router may also move a few neighbours to clear
+and the 5 tie nets that give up some spare inputs. A sixth tie net, ``spare_14_low_0``, gives up all of its
+inputs and is removed. Each of the 29 loses its wire and is routed again. The router may also move a few neighbours to clear
 its own spacing faults. The goal for ``nets_rerouted`` is at most 45, the 29 and a margin of 16 for such
 neighbours.
