@@ -300,8 +300,9 @@ a trial route of the change and before its release build.
      - ``make enable-activity-units`` on the RTL of ``bce7955``, which has not changed since: 6,345 cycles in the
        window, flip-flop counts from the RTL's declarations.
    * - G1
-     - The new wires run up to 620 um (the flag's ``Q_N`` to the ``STATUS`` gate) and 250 to 261 um (the ``ID``
-       terms) into inputs of 0.19 to 0.24 um2. Scaled from the 2.0 net, such a run on one layer, joined to its
+     - The new wires run up to 620 um (in the plan as reviewed, the flag's ``Q_N`` to the ``STATUS`` gate; in
+       the plan as built, the two read terms from the flag's group to the read registers) and 250 to 450 um
+       (the select and ``register_read`` branches) into inputs of 0.18 to 0.41 um2. Scaled from the 2.0 net, such a run on one layer, joined to its
        driver only on a higher layer, reads 217 to 537 against the limit of 200, and no diode may be added.
      - high
      - The ratio stays bounded only where each long run meets its driver's diffusion on its own layer or below.
