@@ -2,8 +2,9 @@ Release notes
 =============
 
 Bhangradrum-HFC has had three releases, each on its own tag: release 1.0 (``v1.0``), revision 1.1 (``v1.1``),
-an engineering change on the routed database of 1.0, and release 2.0 (``v2.0``). The targets of the newest
-release, with their measured figures, are in the `README <../README.rst>`_.
+an engineering change on the routed database of 1.0, and release 2.0 (``v2.0``). Revision 2.1 (``v2.1``) is a
+metal-only change on the routed database of 2.0, and its targets, with their measured figures, are in the
+`README <../README.rst>`_.
 
 Release 2.0
 -----------
@@ -66,6 +67,109 @@ Power on the peak window and over the whole workload run, revision 1.1's release
      - 52.31
      - 30.16
      - -42.3%
+
+Targets of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 (tag ``v2.0``) is **not signed off**. Every figure in this table comes from its release build,
+``make signoff SIGNOFF_FLAGS=--record`` of commit ``e6fc1f8`` (run record "Release 2.0: clock gates, spare cells
+and the peak window"). "sign-off" is that build's ``signoff run signoff/bhangradrum.toml --record``, whose verdict
+is **SIGNOFF OPEN**, 28 checks passed, with only the 'tool:' routing row open. The other rows name the own check,
+run in the same ``make signoff``, and the equivalence to 1.1 ran in CI on ``e6fc1f8``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 34 18
+
+   * - Target
+     - Specification
+     - Measured on the release build
+     - Run
+   * - Setup, ``func`` and ``bist``
+     - 10 ns, slack >= 0 at every corner
+     - +0.147 ns slow, +2.362 ns typical, +3.588 ns fast
+     - sign-off
+   * - Setup, ``shift``
+     - slack >= 0
+     - +11.307 ns slow, +14.653 ns typical, +16.277 ns fast
+     - sign-off
+   * - Hold
+     - slack >= 0
+     - ``func`` and ``bist`` +0.244 ns slow, +0.156 ns typical, +0.069 ns fast; ``shift`` +0.244, +0.129 and
+       +0.051 ns
+     - sign-off
+   * - Slew, capacitance, fanout
+     - Liberty's and the SDC's limits
+     - no pin over in any mode or corner
+     - sign-off
+   * - Clocks
+     - clock slew 150 ps, port skew 0.5 ns
+     - clock slew 110 ps; port skew 0.202 ns at the slow corner
+     - sign-off
+   * - Channel outputs
+     - 12 ns from the clock pad, all 64 within 2 ns
+     - latest 8.884 ns, spread 0.454 ns (slow corner)
+     - own check (``make check-channel-spread``)
+   * - Power on the peak window
+     - at most 91.47 mW (goal, 15% below 1.1)
+     - 72.85 mW, 32.3% below 1.1's 107.61 mW
+     - sign-off
+   * - Static IR drop on the peak window
+     - 1.6% per rail
+     - VDD 0.223% (2.68 mV), VSS 0.202% (2.43 mV)
+     - sign-off
+   * - Static IR drop at 1.25 times the peak window
+     - 2% per rail
+     - VDD 0.28%, VSS 0.25% (revision 1.1 at the peak: 0.44% and 0.32%)
+     - own check (``make check-ir``)
+   * - DRC, LVS, antenna
+     - clean
+     - DRC clean; LVS clean (263,557 instances, 60,341 nets, 82 ports); no antenna violation
+     - sign-off
+   * - Stricter antenna reading
+     - no marker
+     - **16 markers on one gate's net, ratio 200.47** (open)
+     - ``make antenna-strict``
+   * - Current density at 1.25 times the peak window
+     - under 70% of ``DCCURRENTDENSITY``
+     - worst 23.6% (a Metal1 rail, in the BIST scenario)
+     - own check (``make check-current-density``)
+   * - Interlock, final netlist
+     - 40 ns
+     - latest channel 13.032 ns after ``ilock_n`` (slow corner); final netlist 12.179 ns, and in test mode the
+       scan-output pads 7.763 ns
+     - own check and ``make final-sim``
+   * - Scan shift, four-state
+     - every bit back; no control output unknown
+     - 4 of 4 chains; 69 of 69 outputs known
+     - own simulations
+   * - Utilization
+     - 53% within 1 point on the final database
+     - 53.28%
+     - own check (``make check-layout``)
+   * - Die
+     - at most 10,570,000 um2
+     - 3,237 um square (10,478,169 um2), core 2,476.80 um x 2,475.90 um
+     - sign-off
+   * - Spare cells
+     - every row point within 350 um of a group
+     - 49 groups, 686 cells, every point within 338.33 um
+     - own check (``make check-spare-cells``)
+   * - Scan
+     - four chains within 1%
+     - 1,931, 1,930, 1,930 and 1,930 flip-flops, 342 lockups, each chain through its interlock gate
+     - own floorplan check
+   * - Iteration, bench, mutants, coverage
+     - 2,400 cycles; all pass
+     - 2,115 cycles; 16 of 16 runs; mutants 96.7% (control 85%); lines 99.68%, branches 99.01%
+     - sign-off
+   * - Equivalence to 1.1
+     - equal in every cycle
+     - the five changed modules and the core, every output and register, proved for every cycle
+     - ``make rtl-equiv`` (CI on ``e6fc1f8``)
+
+Worst paths of release 2.0, by mode and corner, are excerpted in the `timing report <timing.rst>`_, and the
+grid's figures are in the `power grid report <power_grid.rst>`_.
 
 Revision 1.1
 ------------
