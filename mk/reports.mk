@@ -33,6 +33,17 @@ timing-report:
 # Show the timing report failing on a setup report without a path
 # The sign-off folder is mirrored by links, with the slow corner's func setup report replaced by the bad one.
 TIMING_NEGATIVE_OUT = $(REPORT_OUT)/timing_negative
+# Run the timing report on the mirror and expect one failure
+# The arguments are the target, the start of the failure line expected and the reason given when it passes.
+define timing_negative
+	@if SIGNOFF_DIR=$(TIMING_NEGATIVE_OUT) TIMING_LOGS=$(TIMING_LOGS) REPORT_DOC=$(TIMING_NEGATIVE_OUT)/doc \
+	    REPORT_RUN=negative python3 checks/grid_report.py timing > $(TIMING_NEGATIVE_OUT).log 2>&1; then \
+	  echo "$(1): FAIL, the report passed $(3)"; exit 1; fi
+	@grep "^check: FAIL timing-report $(2)" $(TIMING_NEGATIVE_OUT).log \
+	  || { echo "$(1): FAIL, not the failure expected, see $(TIMING_NEGATIVE_OUT).log"; exit 1; }
+	@echo "$(1): PASS, the report failed as it should"
+endef
+
 timing-report-negative:
 	@echo "timing-report-negative: expecting no path in a setup report"
 	@rm -rf $(TIMING_NEGATIVE_OUT) && mkdir -p $(TIMING_NEGATIVE_OUT)
@@ -40,12 +51,7 @@ timing-report-negative:
 	@ln -s $(abspath $(REPORT_SIGNOFF))/report.json $(TIMING_NEGATIVE_OUT)/report.json
 	@for report in $(TIMING_NEGATIVE_OUT)/timing/func/slow*/setup.rpt; do \
 	  rm $$report && cp tests/cases/grid_report_timing_no_path.rpt $$report; done
-	@if SIGNOFF_DIR=$(TIMING_NEGATIVE_OUT) TIMING_LOGS=$(TIMING_LOGS) REPORT_DOC=$(TIMING_NEGATIVE_OUT)/doc \
-	    REPORT_RUN=negative python3 checks/grid_report.py timing > $(TIMING_NEGATIVE_OUT).log 2>&1; then \
-	  echo "timing-report-negative: FAIL, the report passed a setup report without a path"; exit 1; fi
-	@grep "^check: FAIL timing-report no path" $(TIMING_NEGATIVE_OUT).log \
-	  || { echo "timing-report-negative: FAIL, not the failure expected, see $(TIMING_NEGATIVE_OUT).log"; exit 1; }
-	@echo "timing-report-negative: PASS, the report failed as it should"
+	$(call timing_negative,timing-report-negative,no path,a setup report without a path)
 
 # Show the timing report failing when the sign-off's setup figure and the worst path disagree
 # The mirror's report.json raises the slow shift output setup item by 1 ns, so it no longer matches the
@@ -60,9 +66,4 @@ timing-report-disagree-negative:
 	  value = float(re.match(r"(-?[0-9.]+) ns", item["text"]).group(1)); \
 	  item["text"] = re.sub(r"^-?[0-9.]+ ns", f"{value + 1.0:.4f} ns", item["text"]); \
 	  json.dump(report, open(sys.argv[2], "w"))' $(REPORT_SIGNOFF)/report.json $(TIMING_NEGATIVE_OUT)/report.json
-	@if SIGNOFF_DIR=$(TIMING_NEGATIVE_OUT) TIMING_LOGS=$(TIMING_LOGS) REPORT_DOC=$(TIMING_NEGATIVE_OUT)/doc \
-	    REPORT_RUN=negative python3 checks/grid_report.py timing > $(TIMING_NEGATIVE_OUT).log 2>&1; then \
-	  echo "timing-report-disagree-negative: FAIL, the report passed a figure that its path does not give"; exit 1; fi
-	@grep "^check: FAIL timing-report the worst setup path of shift slow" $(TIMING_NEGATIVE_OUT).log \
-	  || { echo "timing-report-disagree-negative: FAIL, not the failure expected, see $(TIMING_NEGATIVE_OUT).log"; exit 1; }
-	@echo "timing-report-disagree-negative: PASS, the report failed as it should"
+	$(call timing_negative,timing-report-disagree-negative,the worst setup path of shift slow,a figure that its path does not give)
