@@ -804,8 +804,7 @@ Revision 2.1
 
 Revision 2.1 is a metal-only change on the routed database of release 2.0. It adds the sticky flag
 ``STATUS.TRIG_MISSED`` (the interface page, "Missed triggers") and changes ``ID`` to ``0x42480003`` (the interface
-page, "Address map"), and it cures
-the one net that the stricter antenna reading finds on 2.0's stream. It uses only the cells of the spare groups
+page, "Address map"), and it cures the one net that the stricter antenna reading finds on 2.0's stream. It uses only the cells of the spare groups
 ("Spare cells"), rewired. No cell is added, removed, moved or resized, and every base layer stays as 2.0 has it.
 The RTL and scripts of 2.0 stay as they are. The RTL change is ``eco/rtl.patch``, and the change on the database
 is ``eco/eco.tcl``, which runs on 2.0's final database (``make eco``).
