@@ -508,19 +508,36 @@ if {$step in {plan edit route}} {
   puts "eco: [llength $used] spare cells in use, listed in $reports/eco_spares.txt"
   puts [exec cat $reports/eco_spares.txt]
 
-  # Open the ties that serve no input now
-  # A tie cell whose every load went to the change keeps an open output, like the other spares' outputs.
+  # Give each emptied tie a load again
+  # A tie cell whose every load went to the change takes one input of a free spare of its group from a tie
+  # that serves two or more. A tie left without a net reads as a removed cell in the netlist, where it keeps
+  # no connection.
+  set used_names [lmap entry $used {[lindex $entry 0] getName}]
   dict for {name net} $touched {
-    if {[string match spare_*_low_* $name] && [loads $net] == 0} {
-      dict unset touched $name
-      dict unset held $name
-      $net setDoNotTouch 0
-      set tie [[$net getFirstOutput] getInst]
-      $tie setDoNotTouch 0
-      odb::dbNet_destroy $net
-      $tie setDoNotTouch 1
-      puts "eco: tie net $name of [$tie getName] serves no input and is removed"
+    if {![string match spare_*_low_* $name] || [loads $net] > 0} {
+      continue
     }
+    regexp {^spare_(\d+)_} $name -> group
+    set moved ""
+    foreach inst [$block getInsts] {
+      if {$moved ne "" || ![string match spare_${group}_* [$inst getName]] || [lsearch -exact $used_names [$inst getName]] >= 0} {
+        continue
+      }
+      foreach pin [$inst getITerms] {
+        set source [$pin getNet]
+        if {$moved eq "" && [$pin isInputSignal] && $source ne "NULL" && $source ne $net \
+            && [string match spare_${group}_low_* [$source getName]] && [loads $source] >= 2} {
+          $inst setDoNotTouch 0
+          attach $inst [[$pin getMTerm] getName] $net
+          $inst setDoNotTouch 1
+          set moved "[$inst getName]/[[$pin getMTerm] getName] from [$source getName]"
+        }
+      }
+    }
+    if {$moved eq ""} {
+      error "eco: tie net $name serves no input, and no free input of group $group can move to it"
+    }
+    puts "eco: tie net $name serves no input, and takes $moved"
   }
   dict for {name net} $held {
     $net setDoNotTouch 1

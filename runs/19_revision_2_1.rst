@@ -46,3 +46,125 @@ check, before any stream was written.
 
 A fifth edit found ``select_id`` on a net that also reads ``CFG``, and the equivalence before routing stopped it
 on ``rdata_q[0]``. The point query now draws its addresses from the whole register map.
+
+The change
+----------
+
+``eco/find_points.py`` found every point on 2.0's final netlist by its function (8,192 patterns), and
+``eco/eco.tcl`` took these spares (``reports/eco_spares.txt`` of the release build; distance to the point that
+each serves):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 34 14
+
+   * - Spare
+     - Cell
+     - Drives
+     - Distance (um)
+   * - ``spare_14_dfrbp_0``
+     - ``sg13g2_dfrbp_1``
+     - the flag, ``trig_missed_q`` and ``trig_missed_qn``
+     - 192.9
+   * - ``spare_14_nand2_1``, ``spare_14_nor2_1``, ``spare_14_nor2_0``, ``spare_14_or2_0``
+     - NAND, NOR, NOR, OR
+     - the flag's next state
+     - 18.7 to 31.9
+   * - ``spare_14_nand2_0``, ``spare_14_mux2_0``
+     - NAND, mux
+     - the ``STATUS`` term
+     - 33.8, 13.2
+   * - ``spare_14_and2_0``
+     - AND
+     - the ``ID`` read
+     - 21.1
+   * - ``spare_23_or2_0``
+     - OR
+     - ``rdata_q[10]``'s next value
+     - 110.1
+   * - ``spare_23_mux2_0``
+     - mux
+     - ``rdata_q[0]``'s hold term
+     - 268.8
+   * - ``spare_10_buf_0``
+     - ``sg13g2_buf_4``
+     - the gate half of ``bank_host_data[160]``
+     - 295.4 from the driver, 345.1 from the gate
+
+The edit took the copies ``_36874_`` (``trig_edge``), ``_36250_`` (``err_clear``), ``u_core.trig_enable``,
+``_36881_`` (``burst_go``), ``_35859_`` (``select_status``, the copy with room and the most slack, 1.812 ns on the
+placed estimate), ``_35829_`` (``select_id``, 2.898 ns) and ``net2512`` (``register_read``, 4.103 ns). The flag's
+clock is ``clknet_leaf_40_clk_core_regs`` (35.4 um, the earliest of six leaves on the estimate) and its reset
+``fanout_tree_56_0_80_out`` (16.5 um; the nearest branch already had 8 loads). The ``ID`` term entered on input
+``B`` of ``u_regs._843_``, the NAND in front of ``rdata_q[0]``. The equivalence with the synthesized patched RTL
+passed before routing (6 of 6 items), and the route step repeated the same netlist.
+
+.. image:: images/revision_2_1_change.png
+   :width: 400
+
+The picture shows the area from the antenna net's buffer (bottom right) to the read registers (top), with the
+spares in use in one colour and the new and rerouted nets in another.
+
+The flag's paths
+----------------
+
+The change's own extraction and timing in ``func`` (``reports/eco_paths_func.txt`` of the release build; the
+sign-off's figures are below):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 18 34
+
+   * - Check
+     - Corner
+     - Slack (ns)
+     - Worst path
+   * - Setup at the flag's ``D``
+     - slow
+     - +3.332
+     - ``bus_addr[3]`` through ``err_clear``
+   * - Hold at the flag's ``D``
+     - fast
+     - +0.180
+     - the flag's ``Q_N`` through the NOR and the OR
+   * - Recovery at ``RESET_B``
+     - slow
+     - +6.011
+     - ``u_rst_sync.stage2_reg``
+   * - Removal at ``RESET_B``
+     - fast
+     - +1.272
+     - ``u_rst_sync.stage2_reg``
+   * - Setup from the flag to ``rdata_q[10]``
+     - slow
+     - +7.713
+     - the flag through the mux and the OR
+   * - Hold from the flag to ``rdata_q[10]``
+     - fast
+     - +0.463
+     - the same
+   * - Setup at ``rdata_q[0]``
+     - slow
+     - +0.333
+     - the element phase read, as in 2.0
+   * - Setup at ``rdata_q[10]``
+     - slow
+     - +1.714
+     - ``bus_addr[3]`` through ``select_status``
+
+::
+
+   Startpoint: spare_14_dfrbp_0 (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: spare_14_dfrbp_0 (rising edge-triggered flip-flop clocked by clk)
+   Path Type: min, Corner: fast
+      0.004    1.243 ^ spare_14_dfrbp_0/CLK (sg13g2_dfrbp_1)
+      0.111    1.355 ^ spare_14_dfrbp_0/Q_N (sg13g2_dfrbp_1)
+      0.031    1.386 v spare_14_nor2_0/Y (sg13g2_nor2_1)
+      0.064    1.450 v spare_14_or2_0/X (sg13g2_or2_1)
+               1.450   data arrival time
+               1.271   data required time
+               0.180   slack (MET)
+
+Every mode met at the change's own extraction: ``func`` and ``bist`` setup +0.147 ns (slow) and +3.588 ns (fast),
+hold +0.244 and +0.069 ns; ``shift`` setup +11.307 and +16.277 ns, hold +0.244 and +0.051 ns; no slew or
+capacitance miss. These are 2.0's worst paths, which the change does not touch.
