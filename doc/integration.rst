@@ -229,7 +229,9 @@ Pins, timing budgets, supplies, scan chains and test mode are those of 2.0.
    * - Item
      - Revision 2.1
    * - Masks that change
-     - MASKS_TEXT
+     - Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5, with the metal fill of Metal2 to Metal5. Every
+       layer from the wells to the contacts, Metal1 and the two top metals with their vias are those of 2.0
+       (``make eco-masks``, run record "Revision 2.1: a metal-only change from the spare cells").
    * - Spare cells in use
      - 11 of the 539 spare logic cells, in groups 10, 14 and 23, listed with the net that each drives in the
        hand-off's ``spare_cells.csv`` (column ``use``). 528 stay free, and every group keeps at least one cell of

@@ -10,7 +10,29 @@ base layer stays as 2.0 has it.
 The release build
 -----------------
 
-RELEASE_BUILD_TEXT
+The release build started from a fresh clone of commit ``0a0c5bb`` (tag ``v2.0``) in an empty build folder,
+``make signoff`` of that commit, which built release 2.0 to its stream in 2 h 27 min. Its own sign-off was stopped
+at the start, and ``make signoff SIGNOFF_FLAGS=--record`` of commit ``d68852e`` was started in the same folder:
+by the stages' content keys make found every stage of 2.0 up to date, synthesized the patched RTL, applied the
+revision and signed off both names. The revision's sign-off failed its goal ``cells_removed`` (1, against 0): the
+change had removed the net of a tie cell whose every load it took, and the netlist comparison counts a cell with
+no connection as removed. Commit ``98b6606`` gives such a tie one input of a free spare of its group instead.
+With it, ``make eco`` redid the revision's stages in the same folder, and the revision's sign-off, own checks and
+stricter antenna reading ran again. Release 2.0's sign-off and own checks of the first ``make signoff`` stand.
+
+Release 2.0 against its release build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This is the first build of 2.0's sources from an empty folder. Its final database, DEF and netlist are byte for
+byte those of the 2.0 release build of ``e6fc1f8``, which reused a build of ``aca114c`` up to ``5_5_hold``
+(``cmp`` of ``6_final.odb`` and ``6_final.v``). The sign-off is SIGNOFF OPEN, 28 checks passed, with only the
+'tool:' routing row, and every figure of the release notes' table of 2.0 is the same: setup +0.147, +2.362 and
++3.588 ns in ``func``, +11.307, +14.653 and +16.277 ns in ``shift``; hold +0.244, +0.156 and +0.069 ns, and
++0.051 ns in ``shift`` at the fast corner; clock slew 110 ps; port skew 0.202 ns; power 72.85 mW on the peak
+window; IR 0.223% (VDD) and 0.202% (VSS); DRC clean; LVS clean with 263,557 instances, 60,341 nets and 82 ports.
+ZERO_OWN_TEXT
+
+FROZEN_TEXT
 
 The trials
 ----------
