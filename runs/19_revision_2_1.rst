@@ -32,7 +32,75 @@ byte those of the 2.0 release build of ``e6fc1f8``, which reused a build of ``ac
 window; IR 0.223% (VDD) and 0.202% (VSS); DRC clean; LVS clean with 263,557 instances, 60,341 nets and 82 ports.
 ZERO_OWN_TEXT
 
-FROZEN_TEXT
+Frozen figures
+--------------
+
+The sign-off's ``frozen`` check compares the final database with 2.0's (``signoff/bhangradrum_eco.toml``), and its
+goals were set in the plan before the first run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Goal
+     - First release run (``d68852e``)
+     - Release run (``98b6606``)
+   * - ``cells_added``
+     - 0
+     - 0
+     - FZ_ADDED
+   * - ``cells_removed``
+     - 0
+     - **1**
+     - FZ_REMOVED
+   * - ``cells_moved``
+     - 0
+     - 0
+     - FZ_MOVED
+   * - ``cells_resized``
+     - 0
+     - 0
+     - FZ_RESIZED
+   * - ``nets_rerouted``
+     - at most 45
+     - 32
+     - FZ_NETS
+
+The kept items (ports, pins, pin order, outline, placement, base layers and clock tree, with the flag's flip-flop
+as the one allowed change of the tree) all passed with 0 changes. ``make eco-nets`` compares the DEF files: 18
+nets of 2.0 were rerouted and 12 are new, 30 in all, which are the 30 that the edit changed (``reports/eco_nets.txt``),
+and the router moved one more, ``clknet_2_3__leaf_u_core.u_regs.g_focus[1].point_clock``, a leaf of the register
+file's gated clock beside group 23, to clear spacing around the new pins there. Its cells, places and sinks are
+unchanged. The sign-off counts 32.
+
+Masks
+-----
+
+``make eco-masks`` compares 2.0's stream with 2.1's layer by layer:
+
+::
+
+   masks: the change touches 8 masks: Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+   check: PASS masks: only metal, via and their fill differ
+
+Metal2 has 371 shapes that differ and Metal3 201, Metal4 54, Metal5 15, with 2,704, 585, 87 and 74 fill shapes and
+5, 19, 233, 40 and 22 via instances (Via1 in two forms, Via2 to Via4). No shape on Metal1, TopMetal1 or TopMetal2 differs.
+
+The antenna net
+---------------
+
+ANTENNA_TEXT
+
+Tests
+-----
+
+TESTS_TEXT
+
+Own checks
+----------
+
+OWN_TEXT
 
 The trials
 ----------
