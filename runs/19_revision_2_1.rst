@@ -95,7 +95,42 @@ ANTENNA_TEXT
 Tests
 -----
 
-TESTS_TEXT
+The bench patch (``eco/tb.patch``, ``eco/design.patch``) makes the locked bench expect ``0x42480003`` and a set
+``TRIG_MISSED`` where its ``burst`` and ``interlock`` runs already miss a trigger, and adds the run
+``trig_missed`` (161 checks), which reads the whole ``STATUS`` word after each case: an edge during a running
+burst, with ``FAULT`` set, while ``ilock_n`` is low, with ``BURST_LEN`` or ``CARRIER`` 0 (set); an edge with
+``TRIG_EN`` clear, one that starts a burst, one during ``rst_n`` low (left); an ``ilock_n`` pulse on a set flag
+(left); ``ERR_CLEAR`` and ``rst_n`` (cleared); reset in the middle of a burst; and the two meeting cases. For those
+it measures at the pins the clock edge at which ``stat_burst`` rises after a ``BURST`` write (6 edges after its
+last ``spi_sck`` edge) and after a ``trig`` edge (4), then sweeps the edge from 3 cycles before to 3 after:
+
+- against a ``BURST`` write, every offset gives exactly one burst in the predicted cycle, and ``TRIG_MISSED`` is 0
+  up to the offset at which the command starts the burst and 1 after it;
+- against an ``ERR_CLEAR`` during a burst, the flag is cleared for edges 3 and 2 cycles before the write takes
+  effect and kept from 1 cycle before on.
+
+The sign-off's bench, on the patched RTL with the patched bench, passed 16 of 16 items (12 runs). The sign-off
+allows 12 runs, so the patch replaces the ``resets`` run with seed 8 by ``trig_missed``. ``make
+eco-bench-negative`` (in CI) runs the patched bench on 2.0's RTL and requires the ``trig_missed`` run to fail on a
+``TRIG_MISSED`` check. On commit ``d68852e`` it gave 9 failed runs, among them:
+
+::
+
+   fail run/test=trig_missed,seed=11: BENCH FAIL [2770.0 ns] ID of revision 2.1 reads 0x42480002, expected 0x42480003
+   BENCH FAIL [121098.0 ns] STATUS reads 0x00000002, expected 0x00000402 under mask 0xffffffff: a trig edge
+     during a burst sets TRIG_MISSED and no other flag
+   eco-bench-negative: PASS, the bench failed as it should
+
+The sign-off's gate simulation ran every bench run on the synthesized and the final netlist of 2.1 from four
+start states, ``trig_missed`` included (GATESIM_TEXT). ``make eco-final-sim`` runs the test ``trig-missed`` with
+the sign-off's extracted delays at the slow and fast corners beside 2.0's five tests (FINAL_SIM_TEXT), and
+``make eco-final-sim-negative`` requires it to fail on 2.0's netlist.
+
+The sign-off's mutant draw on 2.1 caught MUTANTS_TEXT. No mutant fell in the new logic, so the test was also run
+on eleven faults put by hand into copies of the patched RTL (the set term without ``TRIG_EN``, without the burst
+start, on the level in place of the edge; the clear never, always, in its own cycle, or by ``FAULT_CLEAR`` too;
+no stickiness; no reset; the flag in bit 11), and ``trig_missed`` failed on all eleven. The copies are not kept.
+Coverage is COVERAGE_TEXT.
 
 Own checks
 ----------
