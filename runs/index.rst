@@ -327,6 +327,23 @@ Runs
      - 0
      - 0
      - 1,107,486
+   * - Release 2.0, first build from an empty folder (``make signoff`` of ``0a0c5bb``, sign-off of ``d68852e``;
+       OPEN: routing)
+     - sign-off
+     - +0.147
+     - 0.000
+     - +0.051
+     - 0
+     - 0
+     - 1,107,486
+   * - Revision 2.1, release build in the same folder (sign-off of ``98b6606``; OPEN: routing)
+     - sign-off
+     - +0.147
+     - 0.000
+     - +0.051
+     - 0
+     - 0
+     - 1,107,486
 
 WNS and TNS are setup at the slow corner and hold is at the fast corner, with ideal clocks before the tree and
 propagated clocks after it, on placement parasitics unless the row says otherwise. Overflow is the global router's
@@ -337,8 +354,8 @@ select kept in the SPI clock", "Clock tree and the floorplan for routing", "Firs
 "Repair on the routed wires and the first clean-checkout builds", "Closure at the final outline", "Routed loads,
 the layer model and the release build", "Antenna repair first, the last repair's database and the release build",
 "The kit's extra rules on the release stream, and a rebuild of the release", "Revision 1.1 on the routed
-database of release 1.0", "Revision 1.1 on the peak window", "Spare cells through placement" and "Release 2.0: clock gates, spare cells
-and the peak window". The first
+database of release 1.0", "Revision 1.1 on the peak window", "Spare cells through placement", "Release 2.0: clock gates, spare cells
+and the peak window" and "Revision 2.1: a metal-only change from the spare cells". The first
 revision run was stopped on the sign-off's routing check (18 new nets open),
 and the second on its electrical check (one pin 8 fF over its limit), whose figures here come from the change's own
 extraction. The release build of revision 1.1 built 1.0 and the revision in one run; its 1.0 sign-off gave the
