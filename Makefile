@@ -128,8 +128,8 @@ $(FLOW_OUT)/5_5_hold.key: $(FLOW_OUT)/5_4_eco.odb flow/eco.tcl flow/rename_nets.
 $(FLOW_OUT)/5_5_hold.odb: $(FLOW_OUT)/5_5_hold.key
 	$(call flow_stage,eco_hold,ECO_STEP=shift $(OPENROAD) flow/eco.tcl)
 
-$(FLOW_OUT)/6_final.key: $(FLOW_OUT)/5_5_hold.odb flow/finish.tcl flow/routed_checks.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
-	$(call flow_key,$(FLOW_OUT)/5_5_hold.odb flow/finish.tcl flow/routed_checks.tcl $(FLOW_COMMON) $(FLOW_SDC))
+$(FLOW_OUT)/6_final.key: $(FLOW_OUT)/5_5_hold.odb flow/finish.tcl flow/routed_checks.tcl flow/antenna_rounds.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+	$(call flow_key,$(FLOW_OUT)/5_5_hold.odb flow/finish.tcl flow/routed_checks.tcl flow/antenna_rounds.tcl $(FLOW_COMMON) $(FLOW_SDC))
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/6_final.key
 	$(call flow_stage,finish,$(OPENROAD) flow/finish.tcl)
 

@@ -10,7 +10,7 @@ set_thread_count $route_threads
 set reports $out/reports
 file mkdir $reports
 
-set violations [check_antennas -report_file $reports/antenna_round0.rpt]
+set violations [with_antenna_margin {check_antennas -report_file $reports/antenna_round0.rpt}]
 puts "antenna: $violations nets in violation after detailed routing"
 set violations [repair_antenna_rounds $reports antenna $violations]
 if {$violations > 0} {

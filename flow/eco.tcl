@@ -285,7 +285,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_connect
 
   # Repair the antennas that the new routes break
-  set violations [check_antennas -report_file $reports/eco_antenna_$step$round.rpt]
+  set violations [with_antenna_margin {check_antennas -report_file $reports/eco_antenna_$step$round.rpt}]
   puts "eco: round $round, $violations nets in antenna violation"
   if {$violations > 0} {
     repair_antenna_rounds $reports eco_antenna_$step$round $violations

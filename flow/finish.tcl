@@ -1,6 +1,7 @@
 # Final database
 source [file join [file dirname [info script]] settings.tcl]
 source [file join $flow_dir routed_checks.tcl]
+source [file join $flow_dir antenna_rounds.tcl]
 load_stage 5_5_hold.odb
 set reports $out/reports
 file mkdir $reports
@@ -14,6 +15,8 @@ puts "finish: $fillers filler cells"
 check_placement -verbose
 global_connect
 check_antennas -report_file $reports/final_antenna.rpt
+set near [with_antenna_margin {check_antennas -report_file $reports/final_antenna_margin.rpt}]
+puts "finish: $near nets within $::antenna_car_margin% of the cumulative antenna rule"
 
 # Report timing on the routed wires
 set ::clock_tree_built 1
