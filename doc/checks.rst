@@ -856,6 +856,11 @@ and that target runs from the tag ``v2.1``.
 ``make antenna-strict-negative`` (in CI) feeds the marker count the report of the 1.0 stream, which holds 18
 markers on two nets (``tests/cases/antenna_strict_markers.lyrdb``), and passes only when the count fails on them.
 
+The reading counts a gate's own Metal1 pin into the cumulative ratio, which OpenROAD's check leaves out, so the
+flow's routed stages repair against the cumulative rule lowered by 5% (plan, section "Antenna margin"), and the
+final stage's log gives the nets within that margin. That count is a forecast, not a check: only the reading
+judges the stream. On the release build of 3.0 the count was 0 and the reading found no marker.
+
 
 Enable activity
 ---------------

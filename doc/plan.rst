@@ -1173,6 +1173,23 @@ clock gates runs on the final netlist with the SRAM models and extracted delays,
 in its chain (``make scan-capture-final``, an own check of the sign-off, with its failing case
 ``make scan-capture-final-negative``).
 
+Antenna margin
+~~~~~~~~~~~~~~
+
+The stricter antenna reading of 3.0's first build marked input ``A`` of ``fanout1975`` (``sg13g2_buf_1``) at a
+cumulative ratio of 200.06 after Metal4, against the rule of 200, where OpenROAD's check read 199.34 and passed
+it. Both count Metal3 (185.08) and Metal4 (13.46) alike; the deck also counts the gate's own Metal1 pin (0.72),
+which OpenROAD leaves out. The nets that the reading marked on the streams of 1.0 and 2.0 read 200.81, 200.36
+and 199.93 in OpenROAD, so the class is nets within 1% of the rule. ``repair_antennas -ratio_margin`` lowers only
+the partial ratios, and the kit's metal rules are cumulative, so a margin given there finds nothing. The routed
+stages (antenna, routed repair and shift hold repair) therefore check and repair against the routing layers'
+cumulative rule lowered by 5%, to 190, and restore the kit's rule before they go on (``with_antenna_margin`` in
+``flow/antenna_rounds.tcl``). The final stage reports the nets within that margin. On the first build's routed
+database, whose stages up to detailed routing the release build repeated byte for byte, the lowered rule finds
+94 nets after detailed routing, against 71 under the kit's rule, and three repair rounds cure all of them,
+``net1975`` with three diodes. The release build's final stage found no net within the margin, and the stricter
+reading of its stream no marker (run record "Release 3.0: the release build").
+
 RTL freeze
 ~~~~~~~~~~
 

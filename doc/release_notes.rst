@@ -1,10 +1,11 @@
 Release notes
 =============
 
-Bhangradrum-HFC has had four releases, each on its own tag: release 1.0 (``v1.0``), revision 1.1 (``v1.1``),
-an engineering change on the routed database of 1.0, release 2.0 (``v2.0``), and revision 2.1 (``v2.1``), a
-metal-only change on the routed database of 2.0. Main builds release 3.0. Each earlier release builds from its
-tag, as "Building earlier releases" below describes.
+Bhangradrum-HFC has had five releases, each on its own tag: release 1.0 (``v1.0``), revision 1.1 (``v1.1``),
+an engineering change on the routed database of 1.0, release 2.0 (``v2.0``), revision 2.1 (``v2.1``), a
+metal-only change on the routed database of 2.0, and release 3.0 (``v3.0``, commit ``743087a``), a full mask set.
+Main builds release 3.0. Each earlier release builds from its tag, as "Building earlier releases" below
+describes.
 
 Release 3.0
 -----------
@@ -13,12 +14,14 @@ Release 3.0 is a full mask set, pin for pin the chip of revision 2.1. It takes r
 into the RTL as an ordinary register in a scan chain, rejects a ``BURST`` in every cycle of a burst, reads ``ID``
 ``0x42480004``, and stitches the scan chains along the placement (the `plan <plan.rst>`_, section "Release 3.0").
 
-Release 3.0 is **not signed off**, and its release build, one ``make signoff`` from a clean checkout into an empty
-folder, has not been run. The figures below come from its first build (run record "Release 3.0"): ``make
-flow-final`` and ``make flow-gds`` of ``e4b09ce``, with the RTL frozen at ``6d06ba9``, then the sign-off, the own
-checks of ``make signoff`` and the stricter antenna reading on its final database. The sign-off's verdict is
-SIGNOFF OPEN, 28 checks passed, with only the 'tool:' routing row open. Every own check passed except the stricter
-antenna reading of the stream. 2.1's figures are those of its release
+Release 3.0 is SIGNOFF OPEN with only the 'tool:' routing row open, as every earlier release, and every own check
+passes, the stricter antenna reading of the stream included. The figures below come from its release build (run
+record "Release 3.0: the release build"): one ``make signoff SIGNOFF_FLAGS=--record`` of a clean checkout of
+commit ``743087a``, tag ``v3.0``, into an empty folder, in one call of 195 min. The RTL is frozen at ``6d06ba9``.
+The first build of 3.0 (commit ``e4b09ce``, run record "Release 3.0: the flag in the RTL, BURST rejected in
+every burst cycle, chains stitched by placement") failed the stricter antenna reading on one
+net; ``743087a`` holds the routed stages' antenna repair 5% under the cumulative rule (plan, section "Antenna
+margin"), and the release build started again from empty with it. 2.1's figures are those of its release
 build, given in full under "Revision 2.1" below.
 
 .. list-table::
@@ -26,52 +29,52 @@ build, given in full under "Revision 2.1" below.
    :widths: 28 36 36
 
    * - Target
-     - 3.0, first build
+     - 3.0, release build
      - 2.1, release build
    * - Setup, ``func`` and ``bist`` (ns)
-     - +0.133 slow, +2.658 typical, +3.767 fast
+     - +0.140 slow, +2.641 typical, +3.757 fast
      - +0.147, +2.362, +3.588
    * - Setup, ``shift`` (ns)
-     - +11.051, +14.468, +16.157
+     - +11.030, +14.453, +16.145
      - +11.307, +14.653, +16.277
    * - Hold, ``func`` and ``bist`` (ns)
-     - +0.326, +0.187, +0.089
+     - +0.330, +0.185, +0.091
      - +0.244, +0.156, +0.069
    * - Hold, ``shift`` (ns)
-     - +0.133, +0.090, +0.031
+     - +0.157, +0.100, +0.032
      - +0.244, +0.129, +0.051
    * - Electrical
      - 28 of 28 items, no pin over
      - 28 of 28
    * - Clock slew; port skew
-     - 65 ps; 0.177 ns in ``func``, 0.386 ns in ``shift`` (limit 1.2 ns)
+     - 65 ps; 0.171 ns in ``func``, 0.392 ns in ``shift`` (limit 1.2 ns)
      - 110 ps; 0.202 ns, 0.317 ns
    * - Channel outputs (slow corner)
-     - latest 8.634 ns, spread 0.550 ns
+     - latest 8.624 ns, spread 0.540 ns
      - latest 8.568 ns, spread 0.454 ns
    * - Interlock, routed timing
-     - latest channel 13.041 ns
+     - latest channel 13.101 ns
      - 13.032 ns
    * - Power on the peak window (goal 74.32 mW)
-     - 72.24 mW
+     - 72.26 mW
      - 72.86 mW
    * - Static IR drop on the peak window
-     - VDD 0.241% (2.90 mV), VSS 0.201% (2.41 mV)
+     - VDD 0.241% (2.90 mV), VSS 0.202% (2.42 mV)
      - VDD 0.223% (2.68 mV), VSS 0.202% (2.43 mV)
    * - Own IR and current density at 1.25 times the peak window
      - VDD 0.30%, VSS 0.26%; worst 31.8%
      - 0.28% and 0.25%; 23.6%
    * - DRC, LVS, sign-off antenna
-     - clean; clean with 263,569 instances, 59,809 nets and 82 ports; clean
+     - clean; clean with 263,598 instances, 59,811 nets and 82 ports; clean
      - clean; 263,557 instances, 60,341 nets, 82 ports; clean
    * - Stricter antenna reading
-     - **fails**: 8 markers on one net (``net1975`` into ``fanout1975/A``)
+     - no marker in 31 rule categories (first build: 8 markers on ``fanout1975/A``)
      - no marker
    * - Utilization (own check)
-     - 53.10%
+     - 53.11%
      - 53.28%
    * - Scan chains
-     - 1,933, 1,933, 1,931 and 1,925 flip-flops; 1 lockup; 283,295 um of links, longest 887.1 um from a flip-flop;
+     - 1,933, 1,933, 1,931 and 1,925 flip-flops; 1 lockup; 283,094 um of links, longest 887.1 um from a flip-flop;
        pad registers' links at most 31.0 um; no link buffer
      - 1,931, 1,930, 1,930 and 1,930 (2.0's chains); 342 lockups; 372,731 um, longest 2,208.1 um; 62 link buffers
    * - Spare cells
@@ -81,27 +84,28 @@ build, given in full under "Revision 2.1" below.
      - 14 of 14 at both corners; 30,888 bits and 1,368 gate outputs equal at each corner
      - 12 of 12; capture on the stitched netlist only
    * - Bench; mutants; coverage
-     - 16 of 16 items in 12 runs; 96.7% and control 85.0%; lines 99.68%, branches 99.02%
+     - 16 of 16 items in 12 runs; 96.7% and control 85.0% (80.0% by the own bench alone); lines 99.68%, branches
+       99.02%
      - 16 of 16; 96.7% and 80.0%; 99.68%, 99.02%
    * - Equivalence
-     - final netlist to RTL: 7,722 of 7,722 registers; RTL comparison 7,763 of 7,814 proved, no difference in 64
-       random runs; own proof of 3.0's RTL against 2.1's, 0 of 5 checks failed
+     - final netlist to RTL: 7,722 of 7,722 registers; RTL comparison 7,763 of 7,814 proved, the rest on 20,000
+       random cycles; own proof of 3.0's RTL against 2.1's, 0 of 5 checks failed
      - 7,762 of 7,814 proved
 
-The figures that are worse than 2.1's have these causes. Setup in ``func`` at the slow corner is 14 ps lower, on a
+The figures that are worse than 2.1's have these causes. Setup in ``func`` at the slow corner is 7 ps lower, on a
 register-file path to the sequencer of 19 stages, after a new placement. Shift hold is set by the links between
 clock branches that lost their lockup latches: the worst joins the sequencer's free flip-flops to a register
-behind a gate of the register file, clocked 0.39 ns later, and the routed repair leaves it at +0.031 ns. The
-channel spread grew by 0.096 ns because each channel register now drives its scan link of up to 31 um itself,
+behind a gate of the register file, clocked 0.39 ns later, and the routed repair leaves it at +0.032 ns. The
+channel spread grew by 0.086 ns because each channel register now drives its scan link of up to 31 um itself,
 where 2.0 gave 62 of them a buffer. Port skew in ``shift`` counts every scan flip-flop and grew with the new
 placement. VDD's drop grew by 0.22 mV at a clock buffer in the middle of the core, and the
 worst current density at 1.25 times the peak window (31.8% of the limit, against 23.6%) lies on the Metal1 rail
 beside the same cluster of clock buffers, at (1536.0, 1289.0) um, where 2.1's worst was a rail in the BIST
 scenario. Shift setup at the slow corner
-is 0.256 ns lower on the interlock path to chain 3's scan-output pad, which 3.0 does not change.
+is 0.277 ns lower on the interlock path to chain 3's scan-output pad, which 3.0 does not change.
 
-Power is 0.62 mW below 2.1's on the same window (0.9% less), within the goal of 74.32 mW: the clock network takes
-22.09 mW, the pads 23.52 mW and the macros 4.80 mW.
+Power is 0.60 mW below 2.1's on the same window (0.8% less), within the goal of 74.32 mW: the clock network takes
+22.10 mW, the pads 23.52 mW and the macros 4.80 mW.
 
 What changed for the board and the test program is in the `integration notes <integration.rst>`_, "Release 3.0":
 the ``ID``, the ``BURST`` outcome and the scan chains.
@@ -109,15 +113,13 @@ the ``ID``, the ``BURST`` outcome and the scan chains.
 Open at release 3.0
 ~~~~~~~~~~~~~~~~~~~
 
-- The release build has not been run. It is one ``make signoff`` of a clean checkout into an empty folder, and
-  the tag ``v3.0`` waits for it.
-- The stricter antenna reading of the first build's stream finds 8 markers, all on input ``A`` of ``fanout1975``
-  (``sg13g2_buf_1`` at (1277.8, 1756.0) um, net ``net1975``), in the cumulative ratio after Metal4, Metal5,
-  TopMetal1 and TopMetal2. The sign-off's antenna check and the router's pass the net, as they passed 2.0's
-  marked net. The flow repairs antennas only where the router's check fails, so a release build of the same
-  sources would stream the same net: a cure (a diode or a jumper on such nets, found before the stream) is needed
-  first. A repair round with a 10% ratio margin was tried on 2.0's routed databases and found no net, so it was
-  taken out again.
+- The stricter antenna reading stays a check after the stream. The first build's stream showed one net,
+  ``fanout1975/A``, at 200.06 against the rule of 200, which OpenROAD read as 199.34: the kit's deck counts the
+  gate's own Metal1 pin, OpenROAD does not, and ``repair_antennas -ratio_margin`` lowers only partial ratios, so
+  the 10% margin tried on 2.0's routed databases found nothing. The routed stages now repair against the
+  cumulative rule lowered by 5%, and the final stage reports the nets within that margin (none on the release
+  build). The margin rests on the three nets marked so far, all within 1% of the rule; a net whose deck ratio
+  exceeds OpenROAD's by more than 5% would show only in the reading.
 - The routing check counts the 78 signal ports on the kit's bond pads (TopMetal2) as nets above Metal5. Its
   'tool:' row stays in ``signoff/pending``; signoff 1.6d gave the same on 2.0's final database again, and the own
   floorplan check stands in, finding signal wiring only up to Metal5.
