@@ -21,8 +21,11 @@ on. The RTL is that of the freeze, ``6d06ba9``.
 The build
 ---------
 
-Every stage database up to detailed routing (``1_synth.v`` to ``5_2_route.odb``) is byte for byte that of the
-first build, so the placement, the tree and the stitch are the same. From the antenna stage on the builds differ.
+Of the 16 stage outputs from synthesis to detailed routing (``1_synth.v`` to ``5_2_route.odb``), 15 are byte
+for byte those of the first build's folder. ``4_2_func.odb`` differs, yet the database made from it,
+``4_3_bist.odb``, and every later one up to ``5_2_route.odb`` are again the same; the cause was not looked into.
+The placement, the tree, the stitch and the detailed routes are therefore the first build's. From the antenna
+stage on the builds differ.
 The stages to the filled stream took 108 min of stage time; the whole call, with the sign-off and the own checks
 after it, 195 min.
 
