@@ -3,6 +3,7 @@
 module bank (
   input clk,
   input rst_n,
+  input macro_enable,
   input access_enable,
   input access_write,
   input access_host,
@@ -45,10 +46,11 @@ module bank (
 
   // Drive the macro
   // The functional pins come straight from the sequencer's registers, so that a request in cycle t is
-  // in the capture register in cycle t + 2.
+  // in the capture register in cycle t + 2. Both enables are gated with the sequencer's registered core reset,
+  // so an access that a mid-cycle reset caught part-way is dropped.
   sram_1024x64 u_sram (
     .clk(clk),
-    .men(access_enable),
+    .men(access_enable & macro_enable),
     .wen(access_write),
     .ren(~access_write),
     .addr(access_address),
@@ -57,7 +59,7 @@ module bank (
     .dout(macro_data),
     .bist_en(bist_enable_pin),
     .bist_clk(clk),
-    .bist_men(bist_enable_port),
+    .bist_men(bist_enable_port & macro_enable),
     .bist_wen(bist_write_pin),
     .bist_ren(bist_read_pin),
     .bist_addr(bist_address_pin),
@@ -66,8 +68,9 @@ module bank (
   );
 
   // Register the BIST port
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // These registers drive macro pins, so they take the core reset only at a clock edge.
+  always @(posedge clk) begin
+    if (!macro_enable) begin
       bist_enable_pin <= 1'b0;
       bist_enable_port <= 1'b0;
       bist_write_pin <= 1'b0;

@@ -123,6 +123,8 @@ module bhangradrum_core #(
   wire burst_run;
   wire swap;
   wire carrier_wrap;
+  wire [23:0] burst_carrier;
+  wire macro_enable;
 
   // Solver datapath
   wire next_op_valid;
@@ -363,6 +365,8 @@ module bhangradrum_core #(
     .burst_start(burst_start),
     .burst_run(burst_run),
     .swap(swap),
+    .burst_carrier(burst_carrier),
+    .macro_enable(macro_enable),
     .carrier_wrap(carrier_wrap)
   );
 
@@ -373,6 +377,7 @@ module bhangradrum_core #(
       bank u_bank (
         .clk(clk),
         .rst_n(core_rst_n),
+        .macro_enable(macro_enable),
         .access_enable(access_enable[b]),
         .access_write(access_write),
         .access_host(access_host),
@@ -527,7 +532,7 @@ module bhangradrum_core #(
     .chan_clear_n(chan_clear_n),
     .burst_start(burst_start),
     .burst_run(burst_run),
-    .carrier_inc(carrier_inc),
+    .carrier_inc(burst_carrier),
     .carrier_wrap(carrier_wrap),
     .write_enable(write_enable),
     .write_channel(write_channel),

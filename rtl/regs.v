@@ -219,9 +219,8 @@ module regs (
   wire burst_take = burst_bit & ~burst_blocked & ~fault_after & (burst_length_q != 16'd0) & (carrier_q != 24'd0);
   wire bist_take = bist_bit & ~solver_busy & ~bist_busy & ~solve_take;
 
-  wire reject_before_clear = fault_clear_bit & ~fault_clear_take;
   wire reject_after_clear = (init_bit & ~init_take) | (solve_bit & ~solve_take) | (apply_bit & ~apply_take) |
-                            (burst_bit & ~burst_take) | (bist_bit & ~bist_take);
+                            (bist_bit & ~bist_take);
 
   // Issue the accepted commands
   reg cmd_solve_q;
@@ -251,6 +250,28 @@ module regs (
       cmd_fault_clear_q <= fault_clear_take;
     end
   end
+
+  // Judge a refused BURST or FAULT_CLEAR from its issued command
+  // Both commands depend on the interlock clear, which can change at any point of a cycle. Their REJECT comes a
+  // cycle later from the command register, so a command is either issued or rejected, never both or neither. A
+  // FAULT_CLEAR refused in a write with ERR_CLEAR stays cleared, as it comes before ERR_CLEAR.
+  reg burst_asked_q;
+  reg fault_clear_asked_q;
+  reg err_clear_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst_asked_q <= 1'b0;
+      fault_clear_asked_q <= 1'b0;
+      err_clear_q <= 1'b0;
+    end else begin
+      burst_asked_q <= burst_bit;
+      fault_clear_asked_q <= fault_clear_bit;
+      err_clear_q <= err_clear_bit;
+    end
+  end
+
+  wire reject_late = (burst_asked_q & ~cmd_burst_q) | (fault_clear_asked_q & ~cmd_fault_clear_q & ~err_clear_q);
 
   assign cmd_solve = cmd_solve_q;
   assign cmd_init = cmd_init_q;
@@ -292,7 +313,7 @@ module regs (
     end else if (err_clear_bit) begin
       reject_q <= reject_after_clear;
     end else begin
-      reject_q <= reject_q | reject_before_clear | reject_after_clear | write_rejected;
+      reject_q <= reject_q | reject_after_clear | reject_late | write_rejected;
     end
   end
 

@@ -91,6 +91,8 @@ module sequencer #(
   output reg burst_start,
   output burst_run,
   output reg swap,
+  output reg [23:0] burst_carrier,
+  output macro_enable,
   input carrier_wrap
 );
 
@@ -172,6 +174,8 @@ module sequencer #(
   reg trig_previous;
   reg [15:0] burst_remaining;
   reg burst_active;
+  reg burst_hold;
+  reg macro_run;
 
   wire [3:0] last_focus;
   wire [4:0] slot_last;
@@ -504,9 +508,19 @@ module sequencer #(
   assign host_refuse = host_free & (solver_busy | bist_busy);
   assign host_start = host_free & ~solver_busy & ~bist_busy;
 
+  // Take the core reset for the macro ports at a clock edge
+  // The core reset asserts at any point of a cycle. The registers that drive the macros' pins take it only
+  // through this register, so their pins change at clock edges alone, and the enables are gated with it in the
+  // banks. A reset then lets a macro access finish whole or drops it whole.
+  always @(posedge clk) begin
+    macro_run <= rst_n;
+  end
+
+  assign macro_enable = macro_run;
+
   // Drive the bank access port
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always @(posedge clk) begin
+    if (!macro_run) begin
       access_enable <= 8'd0;
       access_write <= 1'b0;
       access_host <= 1'b0;
@@ -794,11 +808,35 @@ module sequencer #(
     end
   end
 
+  // Hold the carrier of a starting burst
+  // The accumulator runs on this copy, so a CARRIER write during the burst, or in the cycle that decides its
+  // start, takes effect from the next burst.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst_carrier <= 24'd0;
+    end else if (burst_go) begin
+      burst_carrier <= carrier_inc;
+    end
+  end
+
+  // Register the burst state for the swap
+  // The interlock clears the burst registers at any point of a cycle, so the swap decision takes their state
+  // through this one register. swap and swap_pending then decide from the same settled value. A starting burst
+  // holds the swap off from the cycle after its decision, and a swap waiting for a burst's end lands a cycle
+  // later than the burst registers would allow.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst_hold <= 1'b0;
+    end else begin
+      burst_hold <= burst_go | burst_busy;
+    end
+  end
+
   // Swap between bursts
   // A swap requested with a burst start still lands before the burst, because its pulse comes with the start
   // pulse. A swap also waits for a running APPLY, so that APPLY and SWAP in one write act in table order.
   assign swap_request = cmd_swap | apply_finish;
-  assign swap_fire = (swap_pending | swap_request) & ~burst_busy & ~shadow_busy & ~apply_start;
+  assign swap_fire = (swap_pending | swap_request) & ~burst_hold & ~shadow_busy & ~apply_start;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
