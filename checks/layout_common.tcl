@@ -56,9 +56,9 @@ proc keepout_box {block} {
   return [list [$core xMin] [$core yMin] [expr {[$core xMin] + $side}] [expr {[$core yMin] + $side}]]
 }
 
-# Load one timing corner in func mode
+# Load one timing corner in one mode, func unless named
 # Each corner gets its own session, because the latencies of several corners in one session mix.
-proc load_corner {name corner} {
+proc load_corner {name corner {mode func}} {
   global corner_libs out
   if {![dict exists $corner_libs $corner]} {
     finish 0 $name "unknown corner $corner"
@@ -82,12 +82,12 @@ proc load_corner {name corner} {
   } else {
     puts "$name: NOTE clock pad drives $fanout pins, no tree yet, so clocks are ideal"
   }
-  set files [lmap file [dict get $::mode_sdc func] {file join $::flow_dir constraints $file}]
+  set files [lmap file [dict get $::mode_sdc $mode] {file join $::flow_dir constraints $file}]
   if {[info exists ::env(CHECK_SDC_EXTRA)]} {
     lappend files $::env(CHECK_SDC_EXTRA)
     puts "$name: NOTE extra constraints from $::env(CHECK_SDC_EXTRA)"
   }
-  read_constraints func $files
+  read_constraints $mode $files
 
   # Read the corner's SPEF, or estimate from placement
   set spef ""

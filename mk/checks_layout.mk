@@ -4,14 +4,14 @@ CHECK_DB ?= $(FLOW_OUT)/6_final.odb
 CHECK_OUT ?= $(FLOW_OUT)/checks
 NEGATIVE_DB ?= $(FLOW_OUT)/3_1_global.odb
 NEGATIVE_PLACED_DB ?= $(FLOW_OUT)/3_place.odb
-LAYOUT_CHECKS := utilization keep-out channel-spread interlock
+LAYOUT_CHECKS := utilization keep-out channel-spread interlock frame-end
 OPENROAD_BANNER := ^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components
 
 .PHONY: check-layout check-layout-negative $(addprefix check-,$(LAYOUT_CHECKS)) \
   $(addsuffix -negative,$(addprefix check-,$(LAYOUT_CHECKS)))
 
 # Run one check on CHECK_DB
-check-utilization check-keep-out check-channel-spread check-interlock:
+check-utilization check-keep-out check-channel-spread check-interlock check-frame-end:
 	@mkdir -p $(CHECK_OUT)
 	@set -o pipefail; CHECK_DB=$(CHECK_DB) CHECK_OUT=$(CHECK_OUT) \
 	  $(OPENROAD) checks/$(subst -,_,$(@:check-%=%)).tcl 2>&1 \
@@ -59,5 +59,10 @@ check-channel-spread-negative: $(NEGATIVE_DB)
 INTERLOCK_NEGATIVE := CHECK_CORNERS=slow CHECK_SDC_EXTRA=tests/cases/interlock_slow_pad.sdc
 check-interlock-negative: $(NEGATIVE_PLACED_DB)
 	$(call layout_negative,interlock,$(NEGATIVE_PLACED_DB),$(INTERLOCK_NEGATIVE),interlock: latest)
+
+# Raise spi_cs_n 5 ns before the last spi_sck edge, in func mode at the slow corner only
+FRAME_END_NEGATIVE := CHECK_CORNERS=slow CHECK_MODES=func FRAME_END_NS=-5.0
+check-frame-end-negative: $(NEGATIVE_DB)
+	$(call layout_negative,frame-end,$(NEGATIVE_DB),$(FRAME_END_NEGATIVE),frame-end: worst)
 
 check-layout-negative: $(addsuffix -negative,$(addprefix check-,$(LAYOUT_CHECKS)))

@@ -1,4 +1,6 @@
 # RTL equivalence of release 3.0 against revision 2.1
+# The proof holds for release 3.0's RTL at commit 743087a (tag v3.0), where it runs in CI. Later RTL changes the
+# proved modules on purpose, so the targets stay here for that commit and are no longer part of CI.
 
 RTL_EQUIV_OUT ?= build/rtl_equiv
 RTL_EQUIV_REVISION ?= rtl

@@ -74,7 +74,7 @@ reason = "interlock state for the sequencer, from an outside pin through a two-s
 scheme = "reset"
 from = ["ilock_n"]
 modes = ["func", "bist"]
-reason = "the interlock clears the channel output registers at once and is released through a reset synchronizer"
+reason = "the interlock clears at once the channel slices' output registers, the channel unit's side run enables and the sequencer's burst_active, burst_start and burst_remaining, and is released through a reset synchronizer. Registers of the core reset see that state each through one register and never decide from it together. These are burst_hold for the swap, fault_latched, the BURST and FAULT_CLEAR command registers, whose REJECT follows from them a cycle later, trig_missed_q and the STATUS read capture. burst_carrier and the carrier accumulator also see it, and the next burst start loads them again"
 
 [[crossing]]
 scheme = "reset"
