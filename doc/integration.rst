@@ -110,13 +110,21 @@ Every budget counts from the pin of its clock. The constraints of each mode are 
    * - ``spi_sck``
      -
      - At most 25 MHz, with 1 ns of uncertainty
-   * - ``spi_mosi``, ``spi_cs_n``
+   * - ``spi_mosi``
      - ``spi_sck`` rising
      - Driven between 0 ns and 16 ns after an edge and sampled on the next edge
+   * - ``spi_cs_n``
+     - ``spi_sck`` rising
+     - Falls at least 20 ns before the first rising edge and rises at least 20 ns after the last, while
+       ``spi_sck`` may still be high (the interface description, section "SPI frames")
    * - ``spi_miso``
      - ``spi_sck`` rising
      - Valid at most 20 ns after the edge that launches it, so you sample it on the next edge
-   * - ``trig``, ``ilock_n``, ``rst_n``
+   * - ``trig``
+     - none
+     - Asynchronous, taken in by a two-stage synchronizer, with the pulse lengths of the interface description,
+       section "Pins"
+   * - ``ilock_n``, ``rst_n``
      - none
      - Asynchronous, each taken in by a two-stage synchronizer, with the minimum pulse lengths of the interface
        description, section "Resets"

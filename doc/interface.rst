@@ -45,7 +45,8 @@ Every signal pin has its own pad. Inputs use ``sg13g2_IOPadIn`` and outputs ``sg
    * - ``trig``
      - in
      - async
-     - Burst trigger. A rising edge starts a burst when ``CFG.TRIG_EN`` is set. Scan input 3 in test mode.
+     - Burst trigger. A rising edge starts a burst when ``CFG.TRIG_EN`` is set. High and low for at least 20 ns
+       each. Scan input 3 in test mode.
    * - ``ilock_n``
      - in
      - async
@@ -118,7 +119,8 @@ and wraps from ``0xFFFF`` to ``0x0000``.
 
 On a read, the chip launches frame bit ``n`` on rising edge ``n`` of ``spi_sck``, counting the fall of
 ``spi_cs_n`` as edge 0, so you sample it on edge ``n + 1``. ``spi_miso`` is low during the command, the
-address and the dummy bits, and between frames.
+address and the dummy bits, and between frames. A read frame fetches up to two words beyond the last word that
+you read, so a read that ends at ``0xFFFE`` or ``0xFFFF`` during a solve or BIST sets ``ACCESS_ERR``.
 
 The frame timing at the pins is as follows.
 
@@ -130,24 +132,30 @@ The frame timing at the pins is as follows.
      - Value
    * - ``spi_sck`` period, minimum
      - 40 ns
+   * - ``spi_sck`` high and low, minimum
+     - 16 ns
    * - ``spi_mosi`` and ``spi_cs_n`` valid after the previous rising edge of ``spi_sck``, maximum
      - 16 ns
    * - ``spi_miso`` valid after the rising edge of ``spi_sck``, maximum (output delay)
      - 20 ns
    * - ``spi_cs_n`` fall to the first rising edge of ``spi_sck``, minimum
      - 20 ns
+   * - ``spi_cs_n`` rise after the last rising edge of ``spi_sck``, minimum
+     - 20 ns
    * - ``spi_cs_n`` high between frames, minimum
      - 100 ns
    * - first frame after ``rst_n`` rises, earliest
      - 100 ns
 
-Words are accepted at the full 25 MHz rate with no gap, in both directions.
+``spi_sck`` may still be high when ``spi_cs_n`` rises. Words are accepted at the full 25 MHz rate with no gap, in
+both directions.
 
 Address map
 -----------
 
 Addresses are word addresses and every word is 32 bits wide. Bits that a register does not hold read as zero and
-are ignored on writes. A read of an address that is not listed returns zero.
+are ignored on writes. A read of an address that is not listed returns zero. A write to a read-only register or
+to an address that is not listed is ignored and leaves ``REJECT`` clear.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +226,11 @@ Commands
 ~~~~~~~~
 
 A write to ``CTRL`` issues every command whose bit is set, in the order of the table. A command that cannot
-be carried out is dropped and sets ``STATUS.REJECT``.
+be carried out is dropped and sets ``STATUS.REJECT``. Each command sees the effects of those before it in the same
+write, so ``APPLY`` and ``BIST`` in the write that starts a solve are rejected, and a ``BURST`` in the write whose
+``FAULT_CLEAR`` is taken is not held off by the fault. A ``SWAP`` waits for an ``APPLY`` of the same write to
+finish, and a ``BURST`` of that write starts first, on the old active values. The swap then follows at the
+burst's end.
 
 .. list-table::
    :header-rows: 1
@@ -331,15 +343,18 @@ During the burst, channel ``c`` is high in every cycle in which
 so a duty of 128 gives a 25% pulse and a duty of 255 almost 50%. Counting the first cycle of the burst as
 ``n = 0``, cycle ``n`` uses the accumulator value ``n x CARRIER mod 2^24``. The burst lasts
 ``ceil(BURST_LEN x 2^24 / CARRIER)`` cycles, so it ends with the cycle before the accumulator value that follows
-its last overflow, and every channel is then low. Sixteen periods at 3 MHz give 534 cycles. The outputs follow
-the burst with a fixed latency of a few cycles that is the same for every channel.
+its last overflow, and every channel is then low. Sixteen periods at 3 MHz give 534 cycles. ``stat_burst`` is
+high from ``F`` to ``E``, and the channel outputs show burst cycle ``n`` two ``clk`` cycles after ``stat_burst``
+shows it. A burst keeps the ``CARRIER`` and ``BURST_LEN`` with which it started. Writes during a burst take effect
+from the next burst.
 
 Bursts and commands
 ~~~~~~~~~~~~~~~~~~~
 
 The cycles below are ``clk`` cycles inside the chip. A ``CTRL`` write is taken in its write cycle ``W``, and a
 ``trig`` edge in the cycle ``T`` that begins with the first ``clk`` edge at which its synchronizer passes it, two
-or three edges after the pin.
+or three edges after the pin. A write to any register is taken in its write cycle ``W``, at the same point of its
+frame as a ``CTRL`` write.
 Call ``F`` the first cycle of a burst (``n = 0`` above) and ``E`` its last. A ``BURST`` taken in cycle ``W``
 starts a burst with ``F = W + 3``, and a ``trig`` edge taken in cycle ``T`` one with ``F = T + 2``.
 
@@ -434,7 +449,7 @@ Where two requests meet on one register or resource, the outcome is as follows.
    * - Read of ``WEIGHT``, ``MAGNITUDE`` or ``PHASE`` while the solver runs
      - Returns a value of the running iteration, which is not defined. Read them once ``DONE`` is set.
    * - ``SWAP`` while no burst runs
-     - The swap takes place within 4 cycles of the command.
+     - The swap takes place within 4 cycles of the command, or of the end of an ``APPLY`` in the same write.
 
 Resets
 ------

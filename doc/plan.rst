@@ -155,8 +155,30 @@ Foci that are not selected keep their weight and magnitude. Reset sets every mag
 The common scale keeps the largest weight in range over any number of iterations. A single focus that receives
 more than its share of the field even at a small weight sees its weight fall by a constant factor each iteration,
 as it does in the floating-point algorithm, and once its quotient is 0 the weight stays 0 until ``INIT``. The
-resolution of ``q_f`` follows ``t_f x 64 / m_f``, so targets near ``m_f / 64`` use the full 16 bits. For 16 foci
-on a matrix of amplitude 16,000, ``m_f`` is about 500,000 to 700,000 and targets of 3,000 to 8,000 fit.
+resolution of ``q_f`` follows ``t_f x 64 / m_f``, so targets near ``m_f / 64`` use the full 16 bits.
+
+The table gives ``m_f`` for 16 foci on random-phase matrices of amplitude 16,000 after 20 iterations, from the
+reference model on eight matrices and targets from 1,500 to 8,000 (``python3 model/focus_range.py --seeds 8``).
+The chip is built with ``LANES`` = 1, where ``P`` = 6 halves ``m_f``. A target fits when no weight reaches 65535,
+because a saturated weight no longer follows its focus. The targets tried were 1,500, 2,000 to 4,000 in steps of
+500, 5,000, 6,000 and 8,000, so each limit lies between its two columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 30 24
+
+   * - ``LANES``
+     - ``m_f`` (``MAGNITUDE``)
+     - Largest target that fits
+     - Smallest target that saturates
+   * - 1 (as built)
+     - about 170,000 to 300,000
+     - 3,500
+     - 4,000
+   * - 2
+     - about 390,000 to 650,000
+     - 6,000
+     - 8,000
 
 The focus phasor for the backward pass is ``v_f = ((w_f cos10(theta_f)) >>> 16, (w_f sin10(theta_f)) >>> 16)``
 with the new weight, 12-bit signed. ``INIT`` and reset set every ``w_f`` to 32768.
