@@ -1,7 +1,7 @@
 Layout checks
 =============
 
-The sign-off command does not measure four of the chip's targets, so the project checks them with its own
+The sign-off command does not measure five of the chip's targets, so the project checks them with its own
 scripts in ``checks/``. Each script reads one database, prints its progress and ends with a line that starts
 with ``check: PASS`` or ``check: FAIL``. It exits with a non-zero status when the target is missed, and also when
 the database, a library, a report or a path that it needs is missing.
@@ -29,15 +29,22 @@ the database, a library, a report or a path that it needs is missing.
      - Delay from the ``ilock_n`` pin to each ``ch_out`` pad through the interlock reset synchronizer and the
        clear of the channel output register, at the slow, typical and fast corners
      - 4 cycles of ``clk`` (40 ns) for the latest channel at every corner
+   * - ``check-frame-end``
+     - Hold slack at every SPI request register (``request_toggle``, ``request_write``, ``request_addr``,
+       ``request_wdata``) of the path from the rise of ``spi_cs_n`` through the frame clear and the frame
+       flip-flops' clears, with ``spi_cs_n`` rising 20 ns after the last rising edge of ``spi_sck``, in every mode
+       at the slow, typical and fast corners
+     - slack of at least 0 in every mode and corner
 
-``make check-layout`` runs all four and counts the failures. The database is ``CHECK_DB``, by default
+``make check-layout`` runs all five and counts the failures. The database is ``CHECK_DB``, by default
 ``build/flow/6_final.odb``, and the logs go to ``build/flow/checks``.
 
 Timing checks
 -------------
 
-The two timing checks open one OpenROAD session for each corner, because the clock latencies of several corners
-in one session are mixed. Each session reads the corner's standard cell, pad and SRAM views and the ``func``
+The timing checks open one OpenROAD session for each corner, because the clock latencies of several corners
+in one session are mixed. The frame-end check opens one for each mode and corner, the three modes of a corner side
+by side. Each session reads the corner's standard cell, pad and SRAM views and the ``func``
 constraints. Clocks are propagated once a clock tree drives the registers, which the script takes to be so when
 the ``clk`` pad drives at most 64 pins. Before the tree, arrivals leave out the clock pad and the tree, so the
 spread is an estimate.
@@ -54,6 +61,14 @@ channels is. The interlock is measured from the pin, so the 4 ns input delay of 
 The timer does not follow a clear to a register's output by default, so the script turns this on, and it
 rejects a path that reaches a channel pad without passing a register clear.
 
+The rise of ``spi_cs_n`` clears the frame's bit count, command and phase flags, and through their outputs it turns
+off the write, address and load edges at the request registers' inputs, while the last rising edge of
+``spi_sck`` may still be on its way to their clocks. The frame-end check times this race with the clear arcs
+switched on, as a hold check against that edge, at the host's minimum of 20 ns from the last rising edge to the
+rise of ``spi_cs_n`` (interface, "SPI frames"). The SPI slave's frame flip-flops and shift register are
+cleared by the same rise, so their inputs are not judged. In ``shift`` mode ``test_mode`` holds the frame clear
+on the test reset and ``spi_sck`` is no clock, so no path exists there and the check says so.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 72
@@ -62,6 +77,11 @@ rejects a path that reaches a channel pad without passing a register clear.
      - Use
    * - ``CHECK_CORNERS``
      - Corners to run, by default ``slow typ fast``
+   * - ``CHECK_MODES``
+     - Modes of the frame-end check, by default ``func bist shift``
+   * - ``FRAME_END_NS``
+     - Time from the last rising edge of ``spi_sck`` to the rise of ``spi_cs_n`` in the frame-end check, by
+       default 20 ns
    * - ``CHECK_PROPAGATED``
      - 1 or 0 to propagate clocks or keep them ideal, in place of the test on the ``clk`` pad's fanout
    * - ``CHECK_SDC_EXTRA``
@@ -97,6 +117,9 @@ global placement is not yet buffered and misses the budget by itself.
    * - ``check-interlock-negative``
      - The ``ilock_n`` input pad set to 35 ns on the placed database
      - more than 40 ns to the latest channel
+   * - ``check-frame-end-negative``
+     - ``spi_cs_n`` rising 5 ns before the last rising edge of ``spi_sck``, ``func`` mode on the global placement
+     - a negative hold slack (-2.878 ns at the slow corner in CI)
 
 Power grid checks
 -----------------
