@@ -1152,8 +1152,8 @@ Testbench of release 3.0
 The sign-off's bench check runs ``tb/bhangradrum_tb.sv`` with the twelve runs of ``design.json``. It is revision
 2.1's patched bench with every run and check, and with the ``resets`` run with seed 8 that 2.1 dropped to make room
 for ``trig_missed``. A run can name several tests joined by ``+``. Each test then starts from its own reset
-(100 ns of ``rst_n``, 50 ns for ``resets``), with the output checks armed as at the start of a run. Ten runs are
-2.0's, unchanged, and two join tests:
+(100 ns of ``rst_n``, 50 ns for ``resets``), with the output checks armed as at the start of a run. Nine runs are
+2.0's, unchanged, and three join tests:
 
 .. list-table::
    :header-rows: 1
@@ -1166,9 +1166,15 @@ for ``trig_missed``. A run can name several tests joined by ``+``. Each test the
        both run exactly as in 2.1.
    * - ``+test=trig_missed+burst_meet+ilock_race +seed=11``
      - 2.1's ``trig_missed``, then the ``BURST`` sweeps and the ``ilock_n`` race below
+   * - ``+test=burst+carrier_zero+carrier_trig+burst_write +seed=2``
+     - 2.0's ``burst``, then the three tests of a burst's carrier below. ``burst`` comes first, so it draws the
+       same random numbers as before.
 
-The twelve runs take 29.8 s of simulation in the sign-off (2.1: 27.4 s), the longest (``solve``) about 7.5 s, under
-the 40 s of ``design.json``.
+In two runs of the sign-off's bench check (``signoff run signoff/bhangradrum.toml --only lock,design,bench -j 4``)
+with the carrier tests, the twelve runs took 32.0 s and 33.5 s of processor time, and 32.1 s in one run of the same
+check just before they were added. The machine's load moves each run by up to about half a second. The run with the
+carrier tests took 3.3 s and 3.2 s against 2.0 s for ``burst`` alone, and the longest run (``solve``) 7.7 s and
+8.5 s. Every total is under the 40 s of ``design.json``.
 
 BURST sweeps
 ~~~~~~~~~~~~
@@ -1238,6 +1244,81 @@ The bound on ``stat_burst`` is ``L - F + 1`` with the two-edge pass, because the
 interlock in ``F`` may end the burst before ``stat_burst`` shows it. After each trial ``FAULT_CLEAR`` and
 ``ERR_CLEAR`` must leave ``STATUS`` at 0. On 3.0's RTL the race gives ``TRIG_MISSED`` clear at +1, and
 ``stat_burst`` high for 0, 1 and 2 cycles at +1, +2 and +3.
+
+Carrier held by a burst
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A burst keeps the ``CARRIER`` and ``BURST_LEN`` that it started with. Its length and pattern follow the
+interface's "Channels and bursts" with those values, and a write to either register during the burst takes effect
+from the next burst. A write in the cycle ``T`` of the trig edge that starts a burst is judged as the interface's
+"Conflicts" gives it, with the values before the write, both for the burst and for ``TRIG_MISSED``. Release 3.0's
+RTL ran the burst on the live ``CARRIER``, so a write of 0 left a burst running for good and any other write
+changed its pattern and its length. Note that the interface does not yet state the case of a write during a
+running burst, and the tests take the values judged at the burst's start, in ``T`` for a trig edge, so a write in
+``T + 1`` must also leave the burst as it is.
+
+Every channel ``c`` stands at phase ``16 c`` and duty 128. Exactly 16 channels are then high in every cycle of a
+burst at any carrier, so ``ch_out`` shows the burst's length as ``stat_burst`` does. The writes are placed as in
+the trigger sweep, and an offset of -1 puts a one-word write in ``T``. Each trial checks the following:
+
+- ``stat_burst`` rises in the expected cycle and stays high for the expected length, or never rises.
+- ``ch_out`` has a channel high in exactly as many cycles, in one run.
+- All 64 channels follow the pulse rule at the expected carrier in every cycle (the burst checker).
+- ``stat_burst`` and every channel are low 24 cycles after the expected end.
+- ``STATUS`` reads exactly the expected flags, and the written register reads back its new value.
+
+A burst that still runs four times its length after its start is reported and ended by ``rst_n``, and the chip is
+programmed again, so that the later trials are still judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Test
+     - Trials and expected outcome
+   * - ``carrier_zero``
+     - ``CARRIER`` 0x200000 and ``BURST_LEN`` 250 (2,000 cycles), started by ``BURST``, with ``CARRIER`` 0 written
+       in the next frame (``F + 233``). The burst lasts 2,000 cycles at 0x200000, and a ``BURST`` after it is
+       rejected. ``CARRIER`` 0 written in ``F`` and in ``E`` of a 24-cycle burst started by trig leaves it at 24
+       cycles, and the next trig edge starts no burst and sets ``TRIG_MISSED``.
+   * - ``carrier_trig``
+     - Bursts of 24 cycles (``CARRIER`` 0x200000, ``BURST_LEN`` 3) started by trig. ``CARRIER`` 0x300000 written
+       in ``T - 1`` gives 16 cycles at 0x300000, and in ``T`` 24 cycles at 0x200000. ``CARRIER`` 0 or
+       ``BURST_LEN`` 0 in ``T - 1`` gives no burst and ``TRIG_MISSED``, and in ``T`` 24 cycles and no flag.
+       ``BURST_LEN`` 6 in ``T`` gives 24 cycles. A lone trig edge after each write in ``T`` follows the new value.
+   * - ``burst_write``
+     - ``CARRIER`` written in every cycle from ``T + 1`` to ``E + 1`` of a 24-cycle burst started by trig, in turn
+       0x300000, 0x100000, 0xFFFFFF and 0x0C0FFE, and ``BURST_LEN`` 1, 0xFFFF and 0 in ``F``, ``F + 10`` and
+       ``E``. Each burst lasts 24 cycles at 0x200000. A 2,000-cycle burst started by ``BURST`` gets ``CARRIER``
+       0x100000 and ``BURST_LEN`` 1 in the next two frames and lasts 2,000 cycles, and the next ``BURST`` gives
+       16 cycles at 0x100000.
+
+The trials in ``T - 1`` hold the placement to the cycle. A write that landed after ``T`` would turn their
+expected 16 cycles or missed trigger into a 24-cycle burst.
+
+Release 3.0's RTL fails all three tests. The failing case was run as the sign-off's bench check on a copy of
+``design.json`` that names the RTL of the tag ``v3.0``, and only the run of these tests failed there:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Trial
+     - Release 3.0
+   * - ``CARRIER`` 0 in ``F + 233`` of 2,000 cycles
+     - ``stat_burst`` still high 10,424 cycles after it rose, ``ch_out`` held at 0xffff000000000000
+   * - ``CARRIER`` 0 in ``F``, and in ``T``
+     - ``stat_burst`` still high 544 cycles after it rose
+   * - ``CARRIER`` 0x300000 in ``T``
+     - 16 cycles, following 0x300000
+   * - ``CARRIER`` in ``T + 1`` to ``F + 21``
+     - From 4 to 61 cycles, each following the new value
+   * - ``CARRIER`` and ``BURST_LEN`` in the frames after ``BURST``
+     - 3,766 cycles, following 0x100000
+
+On 3.0's RTL the trials in ``T - 1``, the ``BURST_LEN`` trials and the ``CARRIER`` writes in ``F + 22``, ``E``
+and ``E + 1`` pass. A write in the last two cycles of a burst reaches no output of 3.0 before the burst ends, so
+those trials cannot tell the two apart.
 
 Changed expectations
 ~~~~~~~~~~~~~~~~~~~~

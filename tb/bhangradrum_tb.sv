@@ -2942,6 +2942,14 @@ module bhangradrum_tb;
   // The offset counts in cycles of stat_burst: at 0 a trig edge alone would raise stat_burst in the same cycle
   // as the write's BURST bit. Frames start 3 ns after a clk edge, so the write lands in the same cycle each time.
   task automatic command_with_trig(input logic [31:0] bits, input int offset, output longint last_edge_cycle);
+    write_with_trig(ADDR_CTRL, bits, offset, last_edge_cycle);
+  endtask
+
+  // Write any register with a trig edge at a cycle offset from the write
+  // A write takes effect when the last bit of its word is sampled, whatever its address, so the offsets are those
+  // of CTRL.
+  task automatic write_with_trig(input logic [15:0] address, input logic [31:0] value, input int offset,
+                                 output longint last_edge_cycle);
     int frame;
     real edge_at;
     real trig_at;
@@ -2949,7 +2957,7 @@ module bhangradrum_tb;
     frame = spi_frames + 1;
     edge_cycle = -1;
     fork
-      command(bits);
+      write_reg(address, value);
       begin
         wait (spi_frames == frame);
         edge_at = spi_frame_start + spi_lead + 55.0 * spi_period;
@@ -3578,6 +3586,342 @@ module bhangradrum_tb;
     end
   endtask
 
+  // Burst hold runs
+  // A burst keeps the CARRIER and BURST_LEN with which it started, and a write to either during the burst or in
+  // the cycle T of its trig edge takes effect from the next burst. Channel c stands at phase 16 c and duty 128, so
+  // exactly 16 channels are high in every cycle of a burst at any carrier, and ch_out shows the burst's length as
+  // stat_burst does.
+  localparam logic [23:0] HOLD_CARRIER = 24'h20_0000;
+  localparam logic [15:0] HOLD_LENGTH = 16'd3;
+  string hold_test = "";
+
+  // Cycles with a channel high, and runs of such cycles, since the counts were last cleared
+  longint active_cycles = 0;
+  int active_runs = 0;
+  bit active_before = 1'b0;
+
+  always @(negedge clk) begin
+    if (ch_functional !== 64'd0) begin
+      active_cycles++;
+      if (!active_before)
+        active_runs++;
+    end
+    active_before = ch_functional !== 64'd0;
+  end
+
+  // Channels at phase 16 c and duty 128, TRIG_EN set
+  task automatic hold_setup();
+    for (int c = 0; c < 64 * once; c++) begin
+      shadow_phase[c] = 10'(16 * c);
+      shadow_duty[c] = 8'd128;
+    end
+    write_channels();
+    request_swap();
+    write_reg(ADDR_CFG, CFG_RESET | CFG_TRIG_EN);
+  endtask
+
+  task automatic clear_trial();
+    rise_cycles.delete();
+    fall_cycles.delete();
+    active_cycles = 0;
+    active_runs = 0;
+  endtask
+
+  // Wait for the end of a burst, and end one that outlives its length by a reset
+  // A burst that never ends would hold every later trial, so rst_n ends it after four times its expected length.
+  // The caller must then program the chip again.
+  task automatic await_burst_end(input string trial, input longint length, output bit stuck);
+    int n;
+    n = 0;
+    while (s_burst && n < 4 * length + 400) begin
+      @(posedge clk);
+      n++;
+    end
+    stuck = s_burst;
+    if (stuck) begin
+      fail($sformatf("%s: stat_burst still high %0d cycles after it rose, expected %0d, ch_out 0x%016h",
+                     trial, cycle - rise_cycles[0], length, s_ch));
+      note($sformatf("%s: end the burst by rst_n and program the chip again", trial));
+      pulse_reset(100.0);
+      wait_cycles(5);
+    end
+    wait_bursts_checked(3000);
+  endtask
+
+  // Judge one trial: stat_burst, ch_out, the channels after the end, STATUS and the written register
+  // A length of 0 expects no burst. The pulse rule of each burst is checked by the burst checker.
+  task automatic judge_trial(input string trial, input longint expected_rise, input longint length, input int started_before,
+                             input logic [31:0] expected_status, input logic [15:0] address, input logic [31:0] expected_value,
+                             output bit stuck);
+    longint expected_rises [$];
+    logic [31:0] value;
+
+    // Outputs after the expected end
+    while (cycle < expected_rise + length + 24)
+      @(posedge clk);
+    check(s_ch === 64'd0 && !s_burst,
+          $sformatf("%s: stat_burst and every channel are low 24 cycles after the expected end (ch_out 0x%016h)", trial, s_ch));
+    await_burst_end(trial, length, stuck);
+
+    // Burst on stat_burst and ch_out
+    if (length == 0)
+      check(rise_cycles.size() == 0 && bursts_started == started_before && active_cycles == 0,
+            $sformatf("%s: no burst, stat_burst and ch_out stay low", trial));
+    else begin
+      expected_rises.push_back(expected_rise);
+      check_burst_pin(trial, expected_rises, length);
+      check(active_cycles == length && active_runs == 1,
+            $sformatf("%s: ch_out has channels high in %0d cycles in %0d run(s), expected %0d cycles in one run",
+                      trial, active_cycles, active_runs, length));
+    end
+    if (stuck)
+      return;
+
+    // Flags and the written value
+    read_reg(ADDR_STATUS, value);
+    check(value === expected_status, $sformatf("%s: STATUS reads 0x%08h, expected 0x%08h", trial, value, expected_status));
+    if (value !== 32'h0)
+      clear_errors();
+    if (address != ADDR_CTRL)
+      expect_reg(address, expected_value, $sformatf("%s: the written register", trial));
+  endtask
+
+  // Name a cycle of a trig burst from its distance to T, with F = T + 2 and E = T + 25 at 24 cycles
+  function automatic string hold_cycle_name(input int delay);
+    if (delay < 0)
+      return $sformatf("T - %0d", -delay);
+    if (delay == 0)
+      return "T";
+    if (delay == 1)
+      return "T + 1, while the burst starts";
+    if (delay == 2)
+      return "F";
+    if (delay == 25)
+      return "E";
+    if (delay == 26)
+      return "E + 1";
+    return $sformatf("F + %0d", delay - 2);
+  endfunction
+
+  // Start a burst of 24 cycles by trig, with a register written in cycle T + delay
+  // The expected burst is given by expected_carrier and expected_length, and none when expected_length is 0.
+  task automatic trig_write_trial(input logic [15:0] address, input logic [31:0] value, input int delay,
+                                  input logic [23:0] expected_carrier, input logic [15:0] expected_length,
+                                  input logic [31:0] expected_status, output bit stuck);
+    string register_name;
+    string trial;
+    longint edge_cycle;
+    longint length;
+    int started_before;
+    register_name = "BURST_LEN";
+    if (address == ADDR_CARRIER)
+      register_name = "CARRIER";
+    trial = $sformatf("%s 0x%0h in %s", register_name, value, hold_cycle_name(delay));
+    note($sformatf("%s: %s", hold_test, trial));
+
+    // Registers of a 24-cycle burst
+    spi_tx.delete();
+    spi_tx.push_back({8'h00, HOLD_CARRIER});
+    spi_tx.push_back({16'h0000, HOLD_LENGTH});
+    write_words(ADDR_CARRIER);
+
+    // Expected burst, taken by the burst checker as stat_burst rises
+    model_carrier = (expected_length == 0) ? HOLD_CARRIER : expected_carrier;
+    model_burst_len = (expected_length == 0) ? HOLD_LENGTH : expected_length;
+    length = (expected_length == 0) ? 0 : burst_cycles(expected_carrier, expected_length);
+    clear_trial();
+    started_before = bursts_started;
+    write_with_trig(address, value, -1 - delay, edge_cycle);
+    judge_trial(trial, edge_cycle + command_latency - 1 - delay, length, started_before, expected_status, address,
+                value & ((address == ADDR_CARRIER) ? CARRIER_MASK : BURST_LEN_MASK), stuck);
+
+    // Registers as written, for the next burst
+    if (!stuck) begin
+      if (address == ADDR_CARRIER)
+        model_carrier = value[23:0];
+      else
+        model_carrier = HOLD_CARRIER;
+      model_burst_len = (address == ADDR_BURST_LEN) ? value[15:0] : HOLD_LENGTH;
+    end else
+      hold_setup();
+  endtask
+
+  // A lone trig edge after a trial, which must follow the registers as written
+  task automatic next_trig_trial(input string trial);
+    int started_before;
+    longint length;
+    bit stuck;
+    note($sformatf("%s: %s", hold_test, trial));
+    length = (model_carrier == 0 || model_burst_len == 0) ? 0 : burst_cycles(model_carrier, model_burst_len);
+    clear_trial();
+    started_before = bursts_started;
+    trig_pulse(3);
+    judge_trial(trial, trig_cycle + trig_latency, length, started_before, (length == 0) ? ST_TRIG_MISSED : 32'h0,
+                ADDR_CTRL, 32'h0, stuck);
+    if (stuck)
+      hold_setup();
+  endtask
+
+  // CARRIER 0 in mid-burst
+  task automatic test_carrier_zero();
+    int frame;
+    longint edge_cycle;
+    longint write_cycle;
+    longint length;
+    int started_before;
+    bit stuck;
+
+    hold_test = "carrier_zero";
+    note("carrier_zero: channel c at phase 16 c and duty 128, swapped in with no burst running");
+    spi_align = 1'b1;
+    hold_setup();
+    expect_status(ST_ALL, 32'h0, "SWAP with no burst leaves nothing pending");
+    calibrate_starts();
+
+    // Burst of 2000 cycles with CARRIER 0 in the next frame
+    note("carrier_zero: CARRIER 0x200000 and BURST_LEN 250, a burst of 2000 cycles started by BURST, CARRIER 0 in the next frame");
+    set_carrier(HOLD_CARRIER);
+    set_burst_len(16'd250);
+    length = burst_cycles(model_carrier, model_burst_len);
+    clear_trial();
+    started_before = bursts_started;
+    frame = spi_frames + 1;
+    fork
+      command(CMD_BURST);
+      begin
+        at_edge(frame, 56);
+        edge_cycle = cycle;
+      end
+    join
+    frame = spi_frames + 1;
+    fork
+      write_reg(ADDR_CARRIER, 32'h0);
+      begin
+        at_edge(frame, 56);
+        write_cycle = cycle;
+      end
+    join
+    note($sformatf("carrier_zero: CARRIER 0 written in F + %0d", write_cycle - edge_cycle - 3));
+    judge_trial("CARRIER 0 in mid-burst", edge_cycle + command_latency, length, started_before, 32'h0, ADDR_CARRIER, 32'h0,
+                stuck);
+
+    // The next BURST sees CARRIER 0
+    if (stuck) begin
+      note("carrier_zero: the burst did not end by itself, so the chip is programmed again and the next BURST is not tried");
+      hold_setup();
+    end else begin
+      note("carrier_zero: the next BURST is rejected, because CARRIER is now 0");
+      model_carrier = 24'd0;
+      command(CMD_BURST);
+      expect_no_burst(40, "BURST with CARRIER 0 after the burst starts no burst");
+      expect_status(ST_ALL, ST_REJECT, "BURST with CARRIER 0 after the burst is rejected");
+      clear_errors();
+    end
+
+    // Short bursts with CARRIER 0 in the first and the last cycle
+    note("carrier_zero: CARRIER 0 in F and in E of a burst of 24 cycles started by trig");
+    trig_write_trial(ADDR_CARRIER, 32'h0, 2, HOLD_CARRIER, HOLD_LENGTH, 32'h0, stuck);
+    trig_write_trial(ADDR_CARRIER, 32'h0, 25, HOLD_CARRIER, HOLD_LENGTH, 32'h0, stuck);
+    next_trig_trial("the next trig edge finds CARRIER 0");
+    spi_align = 1'b0;
+  endtask
+
+  // Writes in the cycle of a trig edge and the cycle before it
+  task automatic test_carrier_trig();
+    bit stuck;
+
+    hold_test = "carrier_trig";
+    note("carrier_trig: channel c at phase 16 c and duty 128, TRIG_EN set");
+    spi_align = 1'b1;
+    hold_setup();
+    calibrate_starts();
+
+    note("carrier_trig: bursts of 24 cycles (CARRIER 0x200000, BURST_LEN 3) started by trig, a write in T - 1 or T");
+    trig_write_trial(ADDR_CARRIER, 32'h30_0000, -1, 24'h30_0000, HOLD_LENGTH, 32'h0, stuck);
+    trig_write_trial(ADDR_CARRIER, 32'h30_0000, 0, HOLD_CARRIER, HOLD_LENGTH, 32'h0, stuck);
+    next_trig_trial("the next trig edge follows CARRIER 0x300000");
+    trig_write_trial(ADDR_CARRIER, 32'h0, -1, HOLD_CARRIER, 16'd0, ST_TRIG_MISSED, stuck);
+    trig_write_trial(ADDR_CARRIER, 32'h0, 0, HOLD_CARRIER, HOLD_LENGTH, 32'h0, stuck);
+    next_trig_trial("the next trig edge finds CARRIER 0");
+    trig_write_trial(ADDR_BURST_LEN, 32'h0, -1, HOLD_CARRIER, 16'd0, ST_TRIG_MISSED, stuck);
+    trig_write_trial(ADDR_BURST_LEN, 32'h0, 0, HOLD_CARRIER, HOLD_LENGTH, 32'h0, stuck);
+    next_trig_trial("the next trig edge finds BURST_LEN 0");
+    trig_write_trial(ADDR_BURST_LEN, 32'd6, 0, HOLD_CARRIER, HOLD_LENGTH, 32'h0, stuck);
+    next_trig_trial("the next trig edge follows BURST_LEN 6");
+    expect_status(ST_ALL, 32'h0, "no flag left after the trials");
+    spi_align = 1'b0;
+  endtask
+
+  // Nonzero writes in every cycle of a running burst
+  task automatic test_burst_write();
+    logic [31:0] carriers [4];
+    int frame;
+    longint edge_cycle;
+    int started_before;
+    bit stuck;
+
+    hold_test = "burst_write";
+    note("burst_write: channel c at phase 16 c and duty 128, TRIG_EN set");
+    spi_align = 1'b1;
+    hold_setup();
+    calibrate_starts();
+
+    // CARRIER in every cycle from T + 1 to E + 1
+    note("burst_write: CARRIER written in every cycle from T + 1 to E + 1 of a burst of 24 cycles started by trig");
+    carriers[0] = 32'h30_0000;
+    carriers[1] = 32'h10_0000;
+    carriers[2] = 32'hFF_FFFF;
+    carriers[3] = 32'h0C_0FFE;
+    for (int delay = 1; delay <= 26 * once; delay++)
+      trig_write_trial(ADDR_CARRIER, carriers[delay % 4], delay, HOLD_CARRIER, HOLD_LENGTH, 32'h0, stuck);
+    next_trig_trial("the next trig edge follows CARRIER 0x300000");
+
+    // BURST_LEN in F, in mid-burst and in E
+    note("burst_write: BURST_LEN written in F, in F + 10 and in E");
+    trig_write_trial(ADDR_BURST_LEN, 32'd1, 2, HOLD_CARRIER, HOLD_LENGTH, 32'h0, stuck);
+    trig_write_trial(ADDR_BURST_LEN, 32'hFFFF, 12, HOLD_CARRIER, HOLD_LENGTH, 32'h0, stuck);
+    trig_write_trial(ADDR_BURST_LEN, 32'h0, 25, HOLD_CARRIER, HOLD_LENGTH, 32'h0, stuck);
+
+    // Long burst with both registers written while it runs
+    note("burst_write: a burst of 2000 cycles started by BURST, CARRIER 0x100000 and BURST_LEN 1 written in the next two frames");
+    set_carrier(HOLD_CARRIER);
+    set_burst_len(16'd250);
+    clear_trial();
+    started_before = bursts_started;
+    frame = spi_frames + 1;
+    fork
+      command(CMD_BURST);
+      begin
+        at_edge(frame, 56);
+        edge_cycle = cycle;
+      end
+    join
+    write_reg(ADDR_CARRIER, 32'h10_0000);
+    write_reg(ADDR_BURST_LEN, 32'd1);
+    judge_trial("CARRIER and BURST_LEN in mid-burst", edge_cycle + command_latency, burst_cycles(model_carrier, model_burst_len),
+                started_before, 32'h0, ADDR_BURST_LEN, 32'd1, stuck);
+    if (stuck) begin
+      spi_align = 1'b0;
+      return;
+    end
+    note("burst_write: the next BURST follows CARRIER 0x100000 and BURST_LEN 1");
+    model_carrier = 24'h10_0000;
+    model_burst_len = 16'd1;
+    clear_trial();
+    started_before = bursts_started;
+    frame = spi_frames + 1;
+    fork
+      command(CMD_BURST);
+      begin
+        at_edge(frame, 56);
+        edge_cycle = cycle;
+      end
+    join
+    judge_trial("the next BURST", edge_cycle + command_latency, burst_cycles(model_carrier, model_burst_len), started_before,
+                32'h0, ADDR_CARRIER, 32'h10_0000, stuck);
+    spi_align = 1'b0;
+  endtask
+
   // Run selection
 
   initial begin : main
@@ -3637,6 +3981,9 @@ module bhangradrum_tb;
         "trig_missed": test_trig_missed();
         "burst_meet": test_burst_meet();
         "ilock_race": test_ilock_race();
+        "carrier_zero": test_carrier_zero();
+        "carrier_trig": test_carrier_trig();
+        "burst_write": test_burst_write();
         default: fail($sformatf("unknown test %s", tests[t]));
       endcase
     end
