@@ -1253,9 +1253,9 @@ interface's "Channels and bursts" with those values, and a write to either regis
 from the next burst. A write in the cycle ``T`` of the trig edge that starts a burst is judged as the interface's
 "Conflicts" gives it, with the values before the write, both for the burst and for ``TRIG_MISSED``. Release 3.0's
 RTL ran the burst on the live ``CARRIER``, so a write of 0 left a burst running for good and any other write
-changed its pattern and its length. Note that the interface does not yet state the case of a write during a
-running burst, and the tests take the values judged at the burst's start, in ``T`` for a trig edge, so a write in
-``T + 1`` must also leave the burst as it is.
+changed its pattern and its length. The interface's "Channels and bursts" states that a burst keeps both values,
+and the tests take them as judged at the burst's start, in ``T`` for a trig edge, so a write in ``T + 1`` must also
+leave the burst as it is.
 
 Every channel ``c`` stands at phase ``16 c`` and duty 128. Exactly 16 channels are then high in every cycle of a
 burst at any carrier, so ``ch_out`` shows the burst's length as ``stat_burst`` does. The writes are placed as in
@@ -1296,8 +1296,11 @@ programmed again, so that the later trials are still judged.
 The trials in ``T - 1`` hold the placement to the cycle. A write that landed after ``T`` would turn their
 expected 16 cycles or missed trigger into a 24-cycle burst.
 
-Release 3.0's RTL fails all three tests. The failing case was run as the sign-off's bench check on a copy of
-``design.json`` that names the RTL of the tag ``v3.0``, and only the run of these tests failed there:
+Release 3.0's RTL fails all three tests. ``make bench-3-0-negative`` runs the sign-off's bench check on it
+(``build/rtl_3_0/rtl``, written by ``make rtl-3-0`` from ``checks/rtl_3_0.patch``) with
+``signoff/bhangradrum_bench_3_0.toml``, in its own ``--out``. It passes only when the check fails and the log of
+the burst run holds the lines of ``CARRIER`` 0 in ``F + 233`` and of ``CARRIER`` 0x300000 in ``T`` below. Only
+the run of these tests fails there:
 
 .. list-table::
    :header-rows: 1
@@ -1347,18 +1350,20 @@ Failing case
 
 ``make bench-2-1-negative`` runs the sign-off's bench check on revision 2.1's patched RTL (``build/rtl_2_1/rtl``,
 written by ``make rtl-2-1``) with ``signoff/bhangradrum_bench_2_1.toml``, in its own ``--out``. It passes only
-when the check fails, the runs ``test=trig_missed+burst_meet+ilock_race,seed=11`` and ``test=spi,seed=1`` are
-listed as failed, and their logs hold these lines:
+when the check fails, the runs ``test=trig_missed+burst_meet+ilock_race,seed=11``, ``test=spi,seed=1`` and
+``test=burst+carrier_zero+carrier_trig+burst_write,seed=2`` are listed as failed, and their logs hold these lines:
 
 .. code-block:: text
 
+   BENCH FAIL [1941745.0 ns] CARRIER 0x300000 in T: ch_out has channels high in 16 cycles in 1 run(s), expected 24 cycles in one run
    BENCH FAIL [2770.0 ns] ID of release 3.0 reads 0x42480003, expected 0x42480004
    BENCH FAIL [675518.0 ns] trig start, BURST in F - 2: STATUS reads 0x00000000, expected 0x00000100 (the write is rejected and the burst runs on)
    BENCH FAIL [228898.0 ns] offset -1: STATUS reads 0x00000000, expected 0x00000100 (the edge started the burst, the BURST write in its cycle F - 2 is rejected)
    BENCH FAIL [10547.8 ns] ID reads 0x42480003, expected 0x42480004
 
-On 2.1's RTL seven runs fail, each on the ``ID``, and no sweep offset other than ``F - 2`` and no ``ilock_race``
-check fails. On 3.0's RTL in place of 2.1's the target fails, because the bench passes.
+On 2.1's RTL eight runs fail, seven on the ``ID`` and the burst run on the carrier tests, whose fault 2.1 shares
+with 3.0. No sweep offset other than ``F - 2`` and no ``ilock_race`` check fails. On 3.0's RTL in place of 2.1's
+the target fails, because the ``ID`` and ``F - 2`` lines are missing.
 
 Extra benches
 -------------
