@@ -365,9 +365,12 @@ releases name the targets of their own release, which run from its tag.
        conflicts table.
      - low
      - The conflicts table gives it: the edge is judged with the values before the write, for the burst and for
-       ``TRIG_MISSED`` alike, because both read the registers.
-     - The RTL, by reading: the burst start and the flag take the same register outputs. No test places a write
-       in the edge's cycle.
+       ``TRIG_MISSED`` alike. The burst takes ``CARRIER`` and ``BURST_LEN`` in the cycle that decides its start
+       and keeps them to its end.
+     - The bench's ``carrier_trig`` writes ``CARRIER`` (0x300000 and 0) and ``BURST_LEN`` (0 and 6) in the edge's
+       cycle ``T``, with ``T - 1`` as the control, and ``burst_write`` writes ``CARRIER`` in every later cycle of
+       the burst. ``make bench-3-0-negative`` shows 3.0's RTL, which ran the burst on the live ``CARRIER``,
+       failing them.
    * - G8
      - The plan's text had four faults: the flop's 192.9 um is to the middle of the trigger logic, not to a gate;
        a sentence still said the leaf was chosen by distance; the fallback for hold named a buffer pair, but a
