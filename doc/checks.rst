@@ -1368,9 +1368,10 @@ the target fails, because the ``ID`` and ``F - 2`` lines are missing.
 Extra benches
 -------------
 
-Beside the testbench, the sign-off runs three benches of the project's own, each named under
-``[[extra_bench]]`` in ``signoff/bhangradrum.toml``. They drive the chip at its pins alone, take their figures
-from the interface description, and end with ``BENCH PASS`` or ``BENCH FAIL``. They count toward the mutant bars
+Beside the testbench, the sign-off runs four benches of the project's own, each named under
+``[[extra_bench]]`` in ``signoff/bhangradrum.toml``. They take their figures from the interface description and
+end with ``BENCH PASS`` or ``BENCH FAIL``. Three of them drive the chip at its pins alone, and ``bist_fault_tb``
+also places a fault in the kit's macro model. They count toward the mutant bars
 and coverage of the sign-off, but not at a release, where the testbench alone is judged.
 
 .. list-table::
@@ -1398,19 +1399,43 @@ and coverage of the sign-off, but not at a release, where the testbench alone is
        1 ns after a ``clk`` edge, so before the second edge that ends the core reset. Each is ignored and
        ``CARRIER`` keeps its reset value, while the next frame is taken. A frame 100 ns after the pin is taken.
      - 0.05 ms
+   * - ``bist_fault_tb``
+     - Two BIST runs with a coupling fault in the macros of banks 1, 3, 4 and 6, then of banks 0, 2, 5 and 7.
+       ``BIST_FAIL`` must read 0x5A and then 0xA5, with ``BIST_DONE`` set.
+     - 0.83 ms
 
-The three benches include ``tests/bench_common.svh`` inside their modules. It contains the register addresses,
+The four benches include ``tests/bench_common.svh`` inside their modules. It contains the register addresses,
 the pins and the ``dut`` instance, the clock, the SPI frame and register tasks, the ``check`` function, the
 watchdog and the final verdict. Each ``[[extra_bench]]`` entry lists ``tests`` under ``inc``, and
 ``make bench-negative`` passes ``-Itests``, so the file is found from the project root. A bench must declare
 ``PRINT_PASSED_CHECKS`` before the include. ``swap_write_tb`` sets it to 0 and prints only its progress and
-failures, and the other two print a line for every check that passes.
+failures, and the others print a line for every check that passes.
 
 The two phases of ``swap_write_tb`` are 0 and 512 at a duty of 128, which give disjoint pulses, so every
 channel shows one of them alone. In each burst every channel but the one written last must follow the phase
 that the bench expects, cycle by cycle. The sweep on one channel and the check of all 64 at the same offsets
 find a channel that takes the write a cycle early or late, which a sweep over different channels cannot
 tell from the spread of the write's arrival.
+
+BIST with a faulty macro
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench runs the BIST on fault-free macro models, so it never sees ``BIST_FAIL`` set. A bank that drives
+its BIST write strobe inverted then passes too: each write step of the March C- test writes nothing, and each
+read step writes the value that it expects just before it reads it. The mutant check left this change to
+bank 6 as a survivor. ``bist_fault_tb`` binds ``tests/bist_coupling_fault.sv`` into every instance of the kit's
+``SRAM_1P_behavioral_bm_bist``. In a bank that the bench selects, a BIST write to word 0x155 also lands in
+word 0x2AA, and the rising read element of March C- then finds the wrong value in word 0x2AA. An inverted
+write strobe turns every read into a write of the expected value, so the fault no longer shows and that bank's
+bit of ``BIST_FAIL`` stays clear. Each run splits every BIST pair (``b`` and ``b + 4``) into a faulty and a
+fault-free bank, and the second run swaps them, so a fail bit that is lost, stuck or taken from the other bank
+of its pair is found.
+
+The module finds its bank from its own instance path, which holds ``g_bank[b]`` in the RTL and in the
+flattened copy that the mutant check simulates. The bench first checks that the module stands in all eight
+banks, and fails if it does not. The sign-off forbids the testbench to reach inside ``dut``, and a ``bind``
+counts as doing so, so the fault stays in this extra bench. A release judges the testbench alone, where this
+mutant still survives.
 
 Mutants
 ~~~~~~~
@@ -1506,3 +1531,6 @@ clock gate from the scan shift bench.
    * - ``reset_release_tb``
      - ``tests/cases/reset_release_no_sync.patch``, the core reset taken from the pin in functional mode
      - ``CARRIER`` reads 1193046 after the frame 2 ns after ``rst_n`` rose
+   * - ``bist_fault_tb``
+     - ``tests/cases/bist_fault_write_inverted.patch``, bank 6's BIST write strobe inverted at the macro pin
+     - ``BIST_FAIL`` reads 0x1a, expected 0x5a

@@ -1,6 +1,6 @@
 # Extra benches on faulty RTL
 
-.PHONY: bench-negative bench-negative-swap-write bench-negative-reset-release
+.PHONY: bench-negative bench-negative-swap-write bench-negative-reset-release bench-negative-bist-fault
 
 BENCH_NEGATIVE_OUT ?= build/bench_negative
 BENCH_NEGATIVE_JOBS ?= 3
@@ -8,7 +8,7 @@ BENCH_NEGATIVE_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 BENCH_NEGATIVE_SRAM := $(BENCH_NEGATIVE_PLATFORM)/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-bench-negative: bench-negative-swap-write bench-negative-reset-release
+bench-negative: bench-negative-swap-write bench-negative-reset-release bench-negative-bist-fault
 
 # Write the kit cells from Liberty
 # The clock gate comes from the scan shift bench instead, because Liberty gives it no function.
@@ -19,7 +19,8 @@ $(BENCH_NEGATIVE_OUT)/cells.v:
 	  delete sg13g2_slgcp_1; write_verilog -noattr $@"
 
 # Build a bench on a patched copy of the RTL and expect its failure
-# Arguments: case (tests/cases/CASE.patch), bench top, text of the expected BENCH FAIL line.
+# Arguments: case (tests/cases/CASE.patch), bench top, text of the expected BENCH FAIL line, and the bench's other
+# files, if any.
 define bench_negative
 bench-negative-$(subst _,-,$(2:_tb=)): $(BENCH_NEGATIVE_OUT)/cells.v
 	@echo "bench-negative: $(2) on the RTL with tests/cases/$(1).patch, expecting a failure"
@@ -31,7 +32,7 @@ bench-negative-$(subst _,-,$(2:_tb=)): $(BENCH_NEGATIVE_OUT)/cells.v
 	    -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= \
 	    --x-initial unique --x-assign unique -Itests --Mdir $(BENCH_NEGATIVE_OUT)/$(1)/obj -o bench \
 	    $(BENCH_NEGATIVE_OUT)/cells.v tb/scan_shift_cells.v $(BENCH_NEGATIVE_SRAM) \
-	    $(addprefix $(BENCH_NEGATIVE_OUT)/$(1)/,$(RTL)) tests/$(2).sv > $(BENCH_NEGATIVE_OUT)/$(1)/build.log 2>&1 \
+	    $(addprefix $(BENCH_NEGATIVE_OUT)/$(1)/,$(RTL)) $(4) tests/$(2).sv > $(BENCH_NEGATIVE_OUT)/$(1)/build.log 2>&1 \
 	  || { tail -20 $(BENCH_NEGATIVE_OUT)/$(1)/build.log; echo "bench-negative: FAIL, $(2) did not build"; exit 1; }
 	@$(BENCH_NEGATIVE_OUT)/$(1)/obj/bench +period_ns=10 > $(BENCH_NEGATIVE_OUT)/$(1)/run.log 2>&1 || true
 	@if grep -q "^BENCH PASS" $(BENCH_NEGATIVE_OUT)/$(1)/run.log; then \
@@ -46,6 +47,9 @@ $(eval $(call bench_negative,swap_write_early_phase,swap_write_tb,channel 43.* c
 
 # The core reset follows the pin in functional mode
 $(eval $(call bench_negative,reset_release_no_sync,reset_release_tb,CARRIER reads 1193046 after a frame))
+
+# Bank 6 drives its BIST write strobe inverted to the macro
+$(eval $(call bench_negative,bist_fault_write_inverted,bist_fault_tb,BIST_FAIL reads 0x1a,tests/bist_coupling_fault.sv))
 
 # The bench on revision 2.1's patched RTL
 # The RTL comes from make rtl-2-1. The bench must fail on the two changes of release 3.0: the ID in the run of the

@@ -42,6 +42,16 @@ files = ["tests/reset_release_tb.sv"]
 inc = ["tests"]
 plusargs = ["+test=reset_release"]
 
+# Coupling fault in the macros under BIST
+# The locked bench runs the BIST on fault-free macro models only, so a bank whose BIST write strobe is inverted
+# still ends with BIST_FAIL clear. This bench binds a coupling fault into the kit's macro model, so that a BIST
+# write to word 0x155 also lands in word 0x2AA, and expects BIST_FAIL to show exactly the faulty banks.
+[[extra_bench]]
+top = "bist_fault_tb"
+files = ["tests/bist_coupling_fault.sv", "tests/bist_fault_tb.sv"]
+inc = ["tests"]
+plusargs = ["+test=bist_fault"]
+
 # Power on the peak window
 # Release 3.0 may draw at most 2% more than revision 2.1's 72.86 mW on the same window.
 [[goal]]
