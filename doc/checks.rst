@@ -1437,6 +1437,29 @@ banks, and fails if it does not. The sign-off forbids the testbench to reach ins
 counts as doing so, so the fault stays in this extra bench. A release judges the testbench alone, where this
 mutant still survives.
 
+The run ``signoff run signoff/bhangradrum.toml --only lock,design,bench,mutants -j 4`` on the sources of commit ``b45c02d``
+gives the figures below. ``bist_fault_tb`` catches the inverted write strobe of bank 6 (mutant 107) and also
+mutant 100, bank 1's BIST port enable that drops ``bist_read``, which leaves a read step without an access.
+The testbench alone catches neither.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Draw
+     - All benches
+     - Testbench alone
+   * - All, bar 26 of 30
+     - 29 of 30
+     - 29 of 30
+   * - Control, bar 14 of 20
+     - 18 of 20
+     - 15 of 20
+
+The survivors are mutant 11 (``valid_q`` of the SPI slave never reset), 93 (``init_hold`` loaded with 1 instead
+of 3) and 101 (``phasor_valid`` of the sequencer never reset). The bench adds 0.83 ms of simulated time, which
+took 0.7 s to 0.9 s, and the testbench's twelve runs took 32.9 s in the same run.
+
 Mutants
 ~~~~~~~
 
