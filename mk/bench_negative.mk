@@ -71,25 +71,29 @@ BENCH_2_1_LINES := \
 
 .PHONY: bench-2-1-negative
 
-bench-2-1-negative: rtl-2-1
-	@test -s $(RTL_2_1_OUT)/rtl/regs.v \
-	  || { echo "bench-2-1-negative: FAIL, no revision 2.1 RTL in $(RTL_2_1_OUT)/rtl (make rtl-2-1 writes it)"; exit 1; }
-	@mkdir -p $(BENCH_2_1_SRC) $(CI_OUT)
+# Run the sign-off's bench on an older RTL and expect the lines of a list to fail
+# Arguments: the RTL folder, the configuration, the folder of its design.json, the --out folder, the list of
+# run|text lines, and the release named in the messages.
+define bench_on_rtl
+	@test -s $(1)/rtl/regs.v || { echo "$@: FAIL, no $(6) RTL in $(1)/rtl"; exit 1; }
+	@mkdir -p $(3) $(CI_OUT)
 	@python3 -c 'import json, sys; design = json.load(open("design.json")); \
 	  design["files"] = [name.replace("rtl/", sys.argv[1] + "/rtl/", 1) for name in design["files"]]; \
-	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(RTL_2_1_OUT) $(BENCH_2_1_SRC)/design.json
-	@echo "bench-2-1-negative: expecting the bench to fail on revision 2.1's RTL in $(RTL_2_1_OUT)/rtl"
-	@if signoff run signoff/bhangradrum_bench_2_1.toml -D src=$(BENCH_2_1_SRC) --only lock,design,bench \
-	    -j $(SIGNOFF_JOBS) --out $(BENCH_2_1_OUT) > $(BENCH_2_1_OUT).log 2>&1; then \
-	  cat $(BENCH_2_1_OUT).log; echo "bench-2-1-negative: FAIL, the bench passed revision 2.1's RTL"; exit 1; fi
-	@grep -E "^ +fail run/" $(BENCH_2_1_OUT).log | cut -c1-150
-	@for line in $(BENCH_2_1_LINES); do \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(1) $(3)/design.json
+	@echo "$@: expecting the bench to fail on $(6)'s RTL in $(1)/rtl"
+	@if signoff run $(2) -D src=$(3) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(4) > $(4).log 2>&1; then \
+	  cat $(4).log; echo "$@: FAIL, the bench passed $(6)'s RTL"; exit 1; fi
+	@grep -E "^ +fail run/" $(4).log | cut -c1-150
+	@for line in $(5); do \
 	  run=$${line%%|*}; text=$${line#*|}; \
-	  grep -qF " fail run/$$run:" $(BENCH_2_1_OUT).log \
-	    || { echo "bench-2-1-negative: FAIL, the run $$run is not listed as failed"; exit 1; }; \
-	  grep -F "$$text" $(BENCH_2_1_OUT)/bench/run.$$run.log | grep "^BENCH FAIL" \
-	    || { echo "bench-2-1-negative: FAIL, $$run did not fail with: $$text"; exit 1; }; \
+	  grep -qF " fail run/$$run:" $(4).log || { echo "$@: FAIL, the run $$run is not listed as failed"; exit 1; }; \
+	  grep -F "$$text" $(4)/bench/run.$$run.log | grep "^BENCH FAIL" \
+	    || { echo "$@: FAIL, $$run did not fail with: $$text"; exit 1; }; \
 	done
+endef
+
+bench-2-1-negative: rtl-2-1
+	$(call bench_on_rtl,$(RTL_2_1_OUT),signoff/bhangradrum_bench_2_1.toml,$(BENCH_2_1_SRC),$(BENCH_2_1_OUT),$(BENCH_2_1_LINES),revision 2.1)
 	@echo "bench-2-1-negative: PASS, the bench failed on the ID, on a BURST in F - 2 and on the carrier of a running burst"
 
 # Release 3.0's RTL as a change of rtl/
@@ -141,20 +145,5 @@ BENCH_3_0_LINES := \
   "$(BENCH_3_0_BURST_RUN)|CARRIER 0x300000 in T: ch_out has channels high in 16 cycles in 1 run(s), expected 24 cycles in one run"
 
 bench-3-0-negative: rtl-3-0
-	@mkdir -p $(BENCH_3_0_SRC) $(CI_OUT)
-	@python3 -c 'import json, sys; design = json.load(open("design.json")); \
-	  design["files"] = [name.replace("rtl/", sys.argv[1] + "/rtl/", 1) for name in design["files"]]; \
-	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(RTL_3_0_OUT) $(BENCH_3_0_SRC)/design.json
-	@echo "bench-3-0-negative: expecting the bench to fail on release 3.0's RTL in $(RTL_3_0_OUT)/rtl"
-	@if signoff run signoff/bhangradrum_bench_3_0.toml -D src=$(BENCH_3_0_SRC) --only lock,design,bench \
-	    -j $(SIGNOFF_JOBS) --out $(BENCH_3_0_OUT) > $(BENCH_3_0_OUT).log 2>&1; then \
-	  cat $(BENCH_3_0_OUT).log; echo "bench-3-0-negative: FAIL, the bench passed release 3.0's RTL"; exit 1; fi
-	@grep -E "^ +fail run/" $(BENCH_3_0_OUT).log | cut -c1-150
-	@for line in $(BENCH_3_0_LINES); do \
-	  run=$${line%%|*}; text=$${line#*|}; \
-	  grep -qF " fail run/$$run:" $(BENCH_3_0_OUT).log \
-	    || { echo "bench-3-0-negative: FAIL, the run $$run is not listed as failed"; exit 1; }; \
-	  grep -F "$$text" $(BENCH_3_0_OUT)/bench/run.$$run.log | grep "^BENCH FAIL" \
-	    || { echo "bench-3-0-negative: FAIL, $$run did not fail with: $$text"; exit 1; }; \
-	done
+	$(call bench_on_rtl,$(RTL_3_0_OUT),signoff/bhangradrum_bench_3_0.toml,$(BENCH_3_0_SRC),$(BENCH_3_0_OUT),$(BENCH_3_0_LINES),release 3.0)
 	@echo "bench-3-0-negative: PASS, the bench failed on the carrier of a running burst"
