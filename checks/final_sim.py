@@ -15,7 +15,8 @@ ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tb" / "final_sim_tb.sv"
 SRAM = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
-TESTS = ["bist", "bist-fault", "interlock", "swap", "testmode-interlock", "trig-missed", "burst-meet"]
+TESTS = ["bist", "bist-fault", "interlock", "swap", "testmode-interlock", "trig-missed", "burst-meet",
+         "ilock-swap-sweep", "reset-load-sweep"]
 
 # Prefix of every printed line, which the final-netlist capture test sets to its own
 TAG = "final-sim"
@@ -329,6 +330,437 @@ def verdict(log, code):
     return passed, failures, [line for line in lines if line.startswith("final-sim:")]
 
 
+# Sweeps across a clock edge
+# A sweep first runs a dry run that trips once in mid-cycle and measures, through probes on the netlist, when the
+# trip reaches each register and macro input that decides the outcome. Each input has a critical offset, the
+# trip time from the pad's clk edge at which its change meets its own clock edge. The steps cover the spread of
+# those offsets with SWEEP_STEP, add SWEEP_SIDE steps on either side and two far steps, and are spread over up to
+# --jobs simulations.
+SWEEPS = ("ilock-swap-sweep", "reset-load-sweep")
+SWEEP_STEP = 25
+SWEEP_SIDE = 4
+SWEEP_FAR = (500, 1000)
+SWEEP_BANK = 2
+SWEEP_MACRO = f"u_core.g_bank[{SWEEP_BANK}].u_bank.u_sram.u_macro"
+MACRO_INPUTS = ("A_MEN", "A_WEN", "A_REN", "A_ADDR", "A_DIN", "A_BM")
+TRACED_INPUTS = MACRO_INPUTS + ("A_BIST_EN", "A_BIST_MEN", "A_BIST_WEN", "A_BIST_REN", "A_BIST_ADDR", "A_BIST_DIN")
+DRY_OFFSETS = {"ilock-swap-sweep": -5000, "reset-load-sweep": 5000}
+
+
+class SweepError(Exception):
+    """A sweep that cannot run, which fails the sweep and lets the other runs go on."""
+
+# Registers of the swap decision, by the end of their instance names
+DECISION_REGISTERS = ("u_core.u_seq.swap_reg", "u_core.u_seq.swap_pending_reg", "u_core.u_seq.burst_hold_reg")
+SIDE_REGISTERS = tuple(f"u_core.u_channel.g_side[{side}].swap_q_reg" for side in range(4))
+
+# Failing cases: the fault each step injects and the failure that the bench must report
+SWEEP_FAULTS = {
+    "ilock-swap-sweep": [("lost", -5000, r"lost swap: SWAP_PENDING 0 and the next burst on the old set"),
+                         ("split", -5000, r"split swap: .*east old")],
+    "reset-load-sweep": [("address", 5000, r"point 4 element 21 changed from"),
+                         ("data", 5000, r"element 21 reads 0x[0-9a-f]{8}, neither old"),
+                         ("window", 5000, r"A_MEN changed 10\.\d{3} ns before the macro clock edge")],
+}
+
+# The window case widens the setup window of A_MEN to 10.5 ns, so that every access hits it
+FAULT_PLUSARGS = {"window": ["+setup_A_MEN=10500"]}
+
+NETLIST_CELL = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+NETLIST_PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
+
+
+def plain(name):
+    return name.strip()[1:].strip() if name.strip().startswith("\\") else name.strip()
+
+
+def escaped(name):
+    return name if re.fullmatch(r"[A-Za-z_]\w*", name) else f"\\{name} "
+
+
+def cell_ports(kit):
+    """Return the output pins of every kit cell and the set of cells that hold state."""
+    outputs = {}
+    sequential = set()
+    for path in (kit / "sg13g2_stdcell" / "verilog" / "sg13g2_stdcell.v", kit / "sg13g2_io" / "verilog" / "sg13g2_io.v"):
+        for module in re.finditer(r"^module\s+(\w+)\s*\(.*?^endmodule\b", path.read_text(), re.S | re.M):
+            name = module.group(1)
+            outputs[name] = set()
+            for declaration in re.findall(r"^\s*output\s+([^;]*);", module.group(0), re.M):
+                outputs[name] |= {pin.strip() for pin in re.sub(r"\[[^]]*\]", "", declaration).split(",")}
+            if re.search(r"\bihp_(dff|latch)", module.group(0)):
+                sequential.add(name)
+    outputs[SRAM] = {"A_DOUT"}
+    return outputs, sequential
+
+
+def read_cells(netlist):
+    """Return every instance as name: (master, pins), each pin holding its list of nets."""
+    cells = {}
+    for found in NETLIST_CELL.finditer(netlist.read_text()):
+        master, name = found.group(1), plain(found.group(2))
+        if master in ("module", "input", "output", "wire", "inout", "assign"):
+            continue
+        pins = {}
+        for pin, connection in NETLIST_PIN.findall(found.group(3)):
+            text = connection.strip()
+            items = text[1:-1].split(",") if text.startswith("{") else [text]
+            pins[pin] = [plain(item) for item in items if item.strip()]
+        cells[name] = (master, pins)
+    return cells
+
+
+def trace_registers(nets, cells, drivers, outputs, sequential):
+    """Follow nets back through logic to the registers that drive them."""
+    found = []
+    seen = set()
+    waiting = list(nets)
+    while waiting:
+        net = waiting.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        name = drivers.get(net)
+        if name is None:
+            continue
+        master, pins = cells[name]
+        if master in sequential:
+            if name not in found:
+                found.append(name)
+            continue
+        if master.startswith("sg13g2_IOPad") or master == SRAM:
+            continue
+        for pin, connected in pins.items():
+            if pin not in outputs.get(master, ()):
+                waiting += connected
+    return found
+
+
+def netlist_probes(netlist, kit, paths):
+    """Place the probes of both sweeps on the final netlist, and name the nets that the failing cases force."""
+    outputs, sequential = cell_ports(kit)
+    cells = read_cells(netlist)
+    drivers = {}
+    for name, (master, pins) in cells.items():
+        for pin, connected in pins.items():
+            if pin in outputs.get(master, ()):
+                for net in connected:
+                    drivers[net] = name
+    by_end = {}
+    for name in cells:
+        for end in DECISION_REGISTERS + SIDE_REGISTERS:
+            if name.endswith(end):
+                by_end[end] = name
+    for end in ("u_core.u_seq.swap_reg", "u_core.u_seq.swap_pending_reg") + SIDE_REGISTERS:
+        if end not in by_end:
+            fail(f"no register {end} in {netlist}")
+    if SWEEP_MACRO not in cells or cells[SWEEP_MACRO][0] != SRAM:
+        fail(f"no macro {SWEEP_MACRO} in {netlist}")
+    probes = []
+
+    def register_probes(group, name, decides, pins=("D", "RESET_B")):
+        master = cells[name][0]
+        wires = paths.get(master, {}).get("wires", [])
+        clock = f"dut.{escaped(name)}.delayed_CLK"
+        for pin in pins:
+            if pin in wires:
+                probes.append((group, decides, f"{name}/{pin}", f"dut.{escaped(name)}.delayed_{pin}", clock))
+            elif pin == "D":
+                fail(f"the model of {master} ({name}) has no delayed copy of D")
+
+    # Swap decision: its registers' data, and the interlock-cleared registers that feed them
+    decision = [by_end[end] for end in DECISION_REGISTERS if end in by_end]
+    for name in decision + [by_end[end] for end in SIDE_REGISTERS]:
+        register_probes(1, name, True, ("D",))
+    sources = trace_registers([net for name in decision for net in cells[name][1]["D"]], cells, drivers, outputs,
+                              sequential)
+    cleared = []
+    for name in sources:
+        reset = cells[name][1].get("RESET_B", [])
+        if any("u_ilock_rs" in register for register in trace_registers(reset, cells, drivers, outputs, sequential)):
+            cleared.append(name)
+            for net in cells[name][1].get("Q", []):
+                probes.append((1, False, f"{name}/Q", f"dut.{escaped(net)}", f"dut.{escaped(name)}.delayed_CLK"))
+
+    # Reset across a write: every register that drives the bank's macro, and the macro's inputs
+    macro_pins = cells[SWEEP_MACRO][1]
+    drivers_of_macro = trace_registers([net for pin in TRACED_INPUTS for net in macro_pins.get(pin, [])], cells,
+                                       drivers, outputs, sequential)
+    for name in drivers_of_macro:
+        register_probes(2, name, True)
+    for pin in MACRO_INPUTS:
+        probes.append((2, True, f"{SWEEP_MACRO}/{pin}", f"dut.{escaped(SWEEP_MACRO)}.{pin}",
+                       f"dut.{escaped(SWEEP_MACRO)}.A_CLK"))
+    swap_net = cells[by_end["u_core.u_seq.swap_reg"]][1]["Q"][0]
+    side_net = cells[by_end[SIDE_REGISTERS[2]]][1]["Q"][0]
+    summary = {"decision": decision, "cleared": cleared, "macro drivers": drivers_of_macro}
+    return probes, f"dut.{escaped(swap_net)}", f"dut.{escaped(side_net)}", f"dut.{escaped(SWEEP_MACRO)}", summary
+
+
+def rtl_probes():
+    """Place the probes on the RTL, where they show only that the sweeps run."""
+    probes = [(1, True, f"u_core.u_seq.{net}", f"dut.u_core.u_seq.{net}", "dut.u_core.u_seq.clk")
+              for net in ("swap_fire", "burst_busy")]
+    probes.append((2, True, "u_core.u_seq.rst_n", "dut.u_core.u_seq.rst_n", "dut.u_core.u_seq.clk"))
+    macro = f"dut.{SWEEP_MACRO}"
+    for pin in MACRO_INPUTS:
+        probes.append((2, True, f"{SWEEP_MACRO}/{pin}", f"{macro}.{pin}", f"{macro}.A_CLK"))
+    return probes, "dut.u_core.swap", "dut.u_core.u_channel.g_side[2].swap_q", macro, {}
+
+
+def write_probes(include, probes, swap_net, side_net, macro, source):
+    lines = [f"// Sweep probes of {source}, written by checks/final_sim.py", "initial begin",
+             f"  probe_total = {len(probes)};"]
+    for index, (group, decides, name, _, _) in enumerate(probes):
+        lines.append(f'  probe_name[{index}] = "{name}";')
+        lines.append(f"  probe_group[{index}] = {group};")
+        lines.append(f"  probe_decides[{index}] = 1'b{int(decides)};")
+    lines.append("end")
+
+    # Give each net and each clock one always block. The bench's own blocks on the macro's nets serve the probes
+    # on them.
+    changes = {}
+    ticks = {}
+    for index, (_, _, name, net, clock) in enumerate(probes):
+        if net.startswith(macro + "."):
+            lines.append(f"`define SWEEP_PROBE_{net[len(macro) + 1:]} {index}")
+        else:
+            changes.setdefault(net, []).append(index)
+        ticks.setdefault(clock, []).append(index)
+    for net, indices in changes.items():
+        lines.append(f"always @({net}) begin " + " ".join(f"probe_change({index});" for index in indices) + " end")
+    for clock, indices in ticks.items():
+        calls = " ".join(f"probe_tick({index});" for index in indices)
+        if clock == f"{macro}.A_CLK":
+            lines.append(f"`define SWEEP_MACRO_TICKS {calls}")
+        else:
+            lines.append(f"always @(posedge {clock}) begin {calls} end")
+    lines.append(f"`define SWEEP_SWAP_NET {swap_net}")
+    lines.append(f"`define SWEEP_SIDE_SWAP_NET {side_net}")
+    lines.append(f"`define SWEEP_MACRO {macro}")
+    (include / "sweep_probes.vh").write_text("\n".join(lines) + "\n")
+
+
+def macro_windows(kit, corner):
+    """Take the largest setup and hold of each macro input from the macro's Liberty at the corner, in ps."""
+    names = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m55C"}
+    path = kit / "sg13g2_sram" / "lib" / f"{SRAM}_{names[corner]}.lib"
+    if not path.exists():
+        fail(f"no macro Liberty {path}")
+    text = path.read_text()
+    windows = []
+    for pin in MACRO_INPUTS:
+        start = re.search(rf"\bpin\s*\(\s*{pin}(\[[^]]*\])?\s*\)\s*\{{", text)
+        if start is None:
+            fail(f"no pin {pin} in {path}")
+        depth = 0
+        end = start.end() - 1
+        for end in range(start.end() - 1, len(text)):
+            depth += {"{": 1, "}": -1}.get(text[end], 0)
+            if depth == 0:
+                break
+        body = text[start.end():end]
+        for kind in ("setup", "hold"):
+            values = []
+            for arc in re.finditer(rf"timing_type\s*:\s*{kind}_rising\s*;(.*?)(?=timing_type|\Z)", body, re.S):
+                for table in re.findall(r"values\s*\((.*?)\)\s*;", arc.group(1), re.S):
+                    values += [float(value) for value in re.findall(r"-?\d+\.?\d*(?:[eE]-?\d+)?", table)]
+            if not values:
+                fail(f"no {kind} arc of {pin} in {path}")
+            windows.append(f"+{kind}_{pin}={max(0, round(max(values) * 1000))}")
+    return windows
+
+
+def parse_probes(lines):
+    probes = []
+    pattern = re.compile(r"probe (\d+) (decides|shows) clock (\S+) changes (\d+)(?: first (\S+) last (\S+))? "
+                         r"closed (\d) (\S+)")
+    for line in lines:
+        found = pattern.search(line)
+        if found:
+            probes.append({"decides": found.group(2) == "decides", "clock": float(found.group(3)),
+                           "changes": int(found.group(4)),
+                           "first": float(found.group(5)) if found.group(5) else None,
+                           "last": float(found.group(6)) if found.group(6) else None,
+                           "closed": found.group(7) == "1", "name": found.group(8)})
+    return probes
+
+
+def sweep_windows(test, probes, dry_offset):
+    """Return the windows of critical offsets in ps from the edge under test, and each input's offsets."""
+    spans = []
+    for probe in probes:
+        if not probe["decides"] or probe["changes"] == 0:
+            continue
+        # A change that comes within 0.3 ns of the input's next clock edge may belong to that edge. One at the
+        # edge itself comes from it, as in the RTL, where registers have no delay.
+        margin = abs(dry_offset) / 1000.0 + probe["clock"]
+        if abs(margin - probe["first"]) < 0.001:
+            continue
+        if margin - probe["last"] < 0.3 or not probe["closed"]:
+            raise SweepError(f"{test}: the dry run's trip reached {probe['name']} too close to its clock edge to measure")
+        early = round((probe["clock"] - probe["last"]) * 1000)
+        late = round((probe["clock"] - probe["first"]) * 1000)
+        spans.append((probe["name"], early, late))
+    if not spans:
+        raise SweepError(f"{test}: the dry run's trip reached no register or macro input that decides")
+    windows = []
+    if test == "ilock-swap-sweep":
+        windows.append(("the swap decision edge", min(s[1] for s in spans), max(s[2] for s in spans)))
+    else:
+        registers = [s for s in spans if not s[0].startswith(SWEEP_MACRO + "/")]
+        if registers:
+            windows.append(("E1", min(s[1] for s in registers), max(s[2] for s in registers)))
+        windows.append(("E2", min(s[1] for s in spans) + 10000, max(s[2] for s in spans) + 10000))
+    return windows, spans
+
+
+def sweep_steps(test, windows, spans):
+    steps = set()
+    for _, low, high in windows:
+        first = (low // SWEEP_STEP - SWEEP_SIDE) * SWEEP_STEP
+        last = (-(-high // SWEEP_STEP) + SWEEP_SIDE) * SWEEP_STEP
+        steps |= set(range(first, last + 1, SWEEP_STEP))
+        steps |= {low - far for far in SWEEP_FAR} | {high + far for far in SWEEP_FAR}
+
+    # Step to either side of every decision register's offsets, and into every gap between them that the grid
+    # may step over. A trip at an offset itself meets the clock edge in the same picosecond.
+    if test == "ilock-swap-sweep":
+        points = sorted({value for span in spans for value in span[1:]})
+        for left, right in zip(points, points[1:]):
+            if 4 < right - left <= SWEEP_STEP:
+                steps.add((left + right) // 2)
+        steps |= {point + side for point in points for side in (-2, 2)}
+    return sorted(step for step in steps if step > -9500)
+
+
+def step_lines(test, log):
+    text = log.read_text() if log.exists() else ""
+    pattern = re.compile(rf"^final-sim: {test} step (\d+) at (.*?) ns: (PASS|FAIL) (.*)$", re.M)
+    return [(int(found.group(1)), found.group(2), found.group(3), found.group(4)) for found in pattern.finditer(text)]
+
+
+def run_sweep(name, binary, test, work, options, extra):
+    """Run one sweep on one build: the dry run, then the steps. Return True when every step passed."""
+    start = time.monotonic()
+    dry_log = work / f"{name}_{test}_dry.log"
+    say(f"{name} {test}: dry run, one trip {abs(DRY_OFFSETS[test]) / 1000:.3f} ns from a clk edge")
+    code, seconds = simulate(binary, [f"+test={test}", "+dry"] + extra, dry_log, options.limit)
+    passed, failures, notes = verdict(dry_log, code)
+    for note in notes:
+        if " probe " not in note:
+            print(f"  {name} {test}: {note}", flush=True)
+    if not passed:
+        say(f"FAIL {name} {test}: the dry run failed (exit {code}) in {seconds:.0f} s, see {dry_log}")
+        for line in failures[:5]:
+            print(f"  {line}", flush=True)
+        return False, []
+    lines = dry_log.read_text().splitlines()
+    plusargs = list(extra)
+    if test == "reset-load-sweep":
+        found = re.search(r"dry: load_edge (\d+)", "\n".join(lines))
+        if not found:
+            raise SweepError(f"{name} {test}: the dry run found no write cycle")
+        plusargs.append(f"+load_edge={found.group(1)}")
+    probes = parse_probes(lines)
+    windows, spans = sweep_windows(test, probes, DRY_OFFSETS[test])
+    timing = {probe["name"]: probe for probe in probes}
+    changed = sorted(spans, key=lambda span: span[1])
+    for probe_name, early, late in changed[:6] + (changed[-3:] if len(changed) > 9 else changed[6:]):
+        probe = timing[probe_name]
+        say(f"{name} {test}: {probe_name} changed {probe['first']:.3f} to {probe['last']:.3f} ns after the trip, "
+            f"its clock arrives {probe['clock']:.3f} ns after the pad edge, so it decides at trip offsets "
+            f"{early / 1000:+.3f} to {late / 1000:+.3f} ns")
+    if len(changed) > 9:
+        say(f"{name} {test}: {len(changed) - 9} more inputs between those")
+    for probe in probes:
+        if not probe["decides"] and probe["changes"]:
+            say(f"{name} {test}: {probe['name']} changed {probe['first']:.3f} ns after the trip")
+        if probe["decides"] and not probe["changes"]:
+            say(f"{name} {test}: {probe['name']} did not change before its next clock edge")
+    for label, low, high in windows:
+        say(f"{name} {test}: window at {label}: {low / 1000:+.3f} to {high / 1000:+.3f} ns, spread {high - low} ps")
+    steps = sweep_steps(test, windows, spans)
+    if not steps:
+        raise SweepError(f"{name} {test}: no steps")
+
+    # Spread the steps so that every run ends well inside the time limit
+    estimate = seconds / 2.0
+    runs = max(min(options.jobs, len(steps)), -(-len(steps) * estimate // (0.7 * options.limit)))
+    runs = int(min(runs, len(steps)))
+    say(f"{name} {test}: {len(steps)} steps from {steps[0] / 1000:+.3f} to {steps[-1] / 1000:+.3f} ns, "
+        f"{SWEEP_STEP} ps apart across each window, in {runs} runs, {min(runs, options.jobs)} at a time "
+        f"(about {estimate:.0f} s a step)")
+    results = {}
+    clean = True
+    with ThreadPoolExecutor(max_workers=options.jobs) as pool:
+        running = {}
+        for part in range(runs):
+            chosen = steps[part::runs]
+            log = work / f"{name}_{test}_part{part}.log"
+            arguments = [f"+test={test}", "+sweep_offsets=" + ",".join(str(step) for step in chosen)] + plusargs
+            running[pool.submit(simulate, binary, arguments, log, options.limit)] = (part, chosen, log)
+        for done in as_completed(running):
+            part, chosen, log = running[done]
+            code, seconds = done.result()
+            found = step_lines(test, log)
+            for index, where, result, text in found:
+                if index < len(chosen):
+                    results[chosen[index]] = (where, result, text)
+            text = log.read_text() if log.exists() else ""
+            ended = "FINAL PASS" in text or "FINAL FAIL" in text
+            say(f"{name} {test}: run {part + 1} of {runs} ended (exit {code}) with {len(found)} of {len(chosen)} "
+                f"steps in {seconds:.0f} s")
+            if not ended or len(found) != len(chosen):
+                clean = False
+                say(f"FAIL {name} {test}: run {part + 1} did not finish its steps, see {log}")
+
+    # Print the table
+    table = [f"{test} on {name}: {len(steps)} steps, offsets in ns from the pad's clk edge under test"]
+    for label, low, high in windows:
+        table.append(f"  window at {label}: {low / 1000:+.3f} to {high / 1000:+.3f} ns")
+    edges = test == "reset-load-sweep"
+    table.append(f"  {'offset':>8}  " + (f"{'edge':<14} " if edges else "") + "result seen")
+    failed = 0
+    for step in steps:
+        where, result, text = results.get(step, ("", "FAIL", "not done"))
+        failed += result != "PASS"
+        table.append(f"  {step / 1000:+8.3f}  " + (f"{where:<14} " if edges else "") + f"{result:<6} {text}")
+    table.append(f"  {len(steps) - failed} of {len(steps)} steps passed, {failed} failed, "
+                 f"in {time.monotonic() - start:.0f} s")
+    (work / f"sweep_{name}_{test}.txt").write_text("\n".join(table) + "\n")
+    for line in table:
+        print(f"  {line}", flush=True)
+    return clean and failed == 0, steps
+
+
+def run_sweep_negative(name, binary, test, work, options, extra):
+    """Run a sweep's failing cases and require each to fail as expected."""
+    dry_log = work / f"{name}_{test}_negative_dry.log"
+    plusargs = list(extra)
+    if test == "reset-load-sweep":
+        say(f"{name} {test}: dry run to find the write cycle")
+        code, seconds = simulate(binary, [f"+test={test}", "+dry"] + extra, dry_log, options.limit)
+        found = re.search(r"dry: load_edge (\d+)", dry_log.read_text() if dry_log.exists() else "")
+        if not found:
+            say(f"FAIL {name} {test}: the dry run found no write cycle, see {dry_log}")
+            return 1
+        plusargs.append(f"+load_edge={found.group(1)}")
+    failed = 0
+    for fault, offset, expected in SWEEP_FAULTS[test]:
+        log = work / f"{name}_{test}_negative_{fault}.log"
+        code, seconds = simulate(binary, [f"+test={test}", f"+sweep_fault={fault}", f"+sweep_offsets={offset}"]
+                                 + FAULT_PLUSARGS.get(fault, []) + plusargs, log, options.limit)
+        lines = step_lines(test, log)
+        hits = [line for line in lines if line[2] == "FAIL" and re.search(expected, line[3])]
+        if hits and code == 0:
+            say(f"PASS {name} {test} with the {fault} fault failed as it should, in {seconds:.0f} s: {hits[0][3]}")
+        else:
+            failed += 1
+            say(f"FAIL {name} {test} with the {fault} fault did not fail as expected (exit {code}), see {log}")
+    return failed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--rtl", action="store_true", help="run the benches on the RTL of design.json")
@@ -336,7 +768,8 @@ def main():
     parser.add_argument("--corners", default="slow fast", help="SDF corners, slow and fast")
     parser.add_argument("--tests", default=" ".join(TESTS))
     parser.add_argument("--bench", default=str(BENCH), help="testbench file, such as a patched copy")
-    parser.add_argument("--negative", choices=["interlock", "swap", "testmode-interlock", "trig-missed", "burst-meet"],
+    parser.add_argument("--negative", choices=["interlock", "swap", "testmode-interlock", "trig-missed", "burst-meet",
+                                               *SWEEPS],
                         help="run one bench on its bad input and require its failure")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--limit", type=int, default=3600, help="seconds allowed for each run")
@@ -397,6 +830,11 @@ def main():
         corners = ["slow"] if not options.rtl else []
         expected = (r"^BENCH FAIL .*STATUS 0x[0-9a-f]{8} after a BURST in F - 2: "
                     r"bits 0x00000000, expected 0x00000100$")
+
+    # Inject each sweep's faults in one step and expect the step to fail
+    elif options.negative in SWEEPS:
+        tests = [options.negative]
+        corners = ["slow"] if not options.rtl else []
     for path in extra_sdf:
         if not path.exists():
             fail(f"no bad input {path}")
@@ -409,6 +847,7 @@ def main():
 
     # Build the RTL, or one annotated netlist for each corner
     builds = {}
+    windows = {}
     if options.rtl:
         design = json.loads((ROOT / "design.json").read_text())
         include = work / "models_rtl"
@@ -427,6 +866,7 @@ def main():
             if not path.exists():
                 fail(f"no RTL file {path}")
         sources = [bench] + files + models
+        write_probes(include, *rtl_probes()[:4], "the RTL")
         say(f"RTL of design.json, {len(design['files'])} files, kit cells with 50 ps from clock to output")
         builds["rtl"] = build("rtl", sources, work, include)
     else:
@@ -444,6 +884,17 @@ def main():
             f"`define FAULT_BANK {fault_bank}\n`define FAULT_BIT {fault_bit}\n")
         if not corners:
             fail("no corner named")
+
+        # Place the sweeps' probes
+        if any(test in SWEEPS for test in tests):
+            say(f"placing the sweep probes on {netlist.name}")
+            probes, swap_net, side_net, macro, summary = netlist_probes(netlist, kit, paths)
+            write_probes(include, probes, swap_net, side_net, macro, netlist.name)
+            say(f"{len(probes)} probes; swap decision registers {', '.join(summary['decision'])}; registers that "
+                f"the interlock clears ahead of them {', '.join(summary['cleared']) or 'none'}; "
+                f"{len(summary['macro drivers'])} registers drive bank {SWEEP_BANK}'s macro")
+        else:
+            (include / "sweep_probes.vh").write_text("// No sweep in this run\n")
         for corner in corners:
             if not spef_dir:
                 fail("CHECK_SPEF_DIR names no folder of the sign-off's parasitics")
@@ -462,11 +913,14 @@ def main():
                 fail(f"{len(unmatched)} SDF arcs without a model path, {cells - instances} SDF cells not found, "
                      f"first {unmatched[:3]}")
             builds[corner] = build(f"netlist_{corner}{suffix}", [bench, annotated] + models, work, include)
+            windows[corner] = macro_windows(kit, corner)
 
     # Run each test on each build
     jobs = []
     for name, binary in builds.items():
         for test in tests:
+            if test in SWEEPS:
+                continue
             bench_test = "bist" if test == "bist-fault" else test
             plusargs = [f"+test={bench_test}"] + (["+fault"] if test == "bist-fault" else [])
             if options.negative == "swap":
@@ -501,8 +955,27 @@ def main():
                 say(f"FAIL {name} {test} (exit {code}) in {seconds:.0f} s, see {log}")
                 for line in failures[:5]:
                     print(f"  {line}", flush=True)
-    say(f"{len(jobs) - failed} passed, {failed} failed in {time.monotonic() - start:.0f} s")
-    return 1 if failed or not jobs else 0
+
+    # Run the sweeps, each spread over its own runs
+    sweeps = 0
+    for name, binary in builds.items():
+        for test in [test for test in tests if test in SWEEPS]:
+            sweeps += 1
+            if options.negative:
+                failed += run_sweep_negative(name, binary, test, work, options, windows.get(name, []))
+                continue
+            try:
+                passed, _ = run_sweep(name, binary, test, work, options, windows.get(name, []))
+            except SweepError as error:
+                say(f"FAIL {name} {test}: {error}")
+                passed = False
+            if passed:
+                say(f"PASS {name} {test}")
+            else:
+                failed += 1
+                say(f"FAIL {name} {test}, see {work / f'sweep_{name}_{test}.txt'}")
+    say(f"{len(jobs) + sweeps - failed} passed, {failed} failed in {time.monotonic() - start:.0f} s")
+    return 1 if failed or not (jobs or sweeps) else 0
 
 
 if __name__ == "__main__":

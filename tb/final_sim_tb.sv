@@ -928,13 +928,883 @@ module final_sim_tb;
     end
   endtask
 
+  // Sweeps across a clock edge
+  // The runner passes the steps in whole picoseconds from the clk edge under test (+sweep_offsets=-250,-225).
+  // A dry run (+dry) trips once in mid-cycle and prints, for every probe that the runner placed, when the trip
+  // reached it and when its clock arrives, so that the runner can set the steps from the delays.
+  localparam integer STEPS_MAX = 512;
+  localparam integer PROBES_MAX = 1024;
+  localparam integer GROUP_ILOCK = 1;
+  localparam integer GROUP_RESET = 2;
+  localparam integer DRY_OFFSET = -5000;
+
+  integer sweep_offsets [0:STEPS_MAX-1];
+  integer sweep_count = 0;
+  integer steps_passed = 0;
+  integer steps_failed = 0;
+  string sweep_fault = "";
+
+  // Read the step offsets
+  task read_sweep_offsets;
+    string text;
+    integer i;
+    integer value;
+    integer negative;
+    integer digits;
+    begin
+      sweep_count = 0;
+      if ($value$plusargs("sweep_offsets=%s", text)) begin
+        value = 0;
+        negative = 0;
+        digits = 0;
+        for (i = 0; i <= text.len(); i = i + 1) begin
+          if (i == text.len() || text[i] == ",") begin
+            if (digits > 0 && sweep_count < STEPS_MAX) begin
+              sweep_offsets[sweep_count] = negative ? -value : value;
+              sweep_count = sweep_count + 1;
+            end
+            value = 0;
+            negative = 0;
+            digits = 0;
+          end else if (text[i] == "-") begin
+            negative = 1;
+          end else if (text[i] >= "0" && text[i] <= "9") begin
+            value = value * 10 + (text[i] - "0");
+            digits = digits + 1;
+          end
+        end
+      end
+      if (!$value$plusargs("sweep_fault=%s", sweep_fault))
+        sweep_fault = "";
+    end
+  endtask
+
+  // Probes
+  // The runner's sweep_probes.vh names the probes and calls probe_change and probe_tick on their nets. A probe
+  // that decides samples its net at its own clock edge: a register's data or reset input, or a macro input.
+  string probe_name [0:PROBES_MAX-1];
+  integer probe_group [0:PROBES_MAX-1];
+  reg probe_decides [0:PROBES_MAX-1];
+  real probe_clock [0:PROBES_MAX-1];
+  real probe_first [0:PROBES_MAX-1];
+  real probe_last [0:PROBES_MAX-1];
+  integer probe_changes [0:PROBES_MAX-1];
+  reg probe_open [0:PROBES_MAX-1];
+  integer probe_total = 0;
+  integer probe_armed = 0;
+  real probe_start = 0.0;
+  real pad_rise = 0.0;
+
+  always @(posedge clk) pad_rise = $realtime;
+
+  // Probes call these tasks from many processes in one time step, so every call needs its own arguments.
+  // Icarus shares a static task's arguments between callers that meet there.
+  task automatic probe_change(input integer index);
+    begin
+      if (probe_armed == probe_group[index] && probe_open[index] && $realtime >= probe_start) begin
+        if (probe_changes[index] == 0)
+          probe_first[index] = $realtime - probe_start;
+        probe_last[index] = $realtime - probe_start;
+        probe_changes[index] = probe_changes[index] + 1;
+      end
+    end
+  endtask
+
+  // Keep each probe's clock arrival from the pad edge, and close it at the first edge after the trip
+  task automatic probe_tick(input integer index);
+    real arrival;
+    begin
+      arrival = $realtime - pad_rise;
+      if (arrival >= CLK_PERIOD - 0.0005)
+        arrival = arrival - CLK_PERIOD;
+      probe_clock[index] = arrival;
+      if (probe_armed == probe_group[index] && $realtime > probe_start)
+        probe_open[index] = 1'b0;
+    end
+  endtask
+
+  task arm_probes(input integer group);
+    integer i;
+    begin
+      for (i = 0; i < probe_total; i = i + 1) begin
+        probe_changes[i] = 0;
+        probe_open[i] = 1'b1;
+      end
+      probe_start = $realtime;
+      probe_armed = group;
+    end
+  endtask
+
+  // Print every probe of a group, for the runner
+  task report_probes(input integer group);
+    integer i;
+    integer count;
+    begin
+      probe_armed = 0;
+      count = 0;
+      for (i = 0; i < probe_total; i = i + 1) begin
+        if (probe_group[i] == group) begin
+          count = count + 1;
+          if (probe_changes[i] > 0)
+            note($sformatf("probe %0d %0s clock %0.4f changes %0d first %0.4f last %0.4f closed %0d %0s", i,
+                           probe_decides[i] ? "decides" : "shows", probe_clock[i], probe_changes[i],
+                           probe_first[i], probe_last[i], !probe_open[i], probe_name[i]));
+          else
+            note($sformatf("probe %0d %0s clock %0.4f changes 0 closed %0d %0s", i,
+                           probe_decides[i] ? "decides" : "shows", probe_clock[i], !probe_open[i],
+                           probe_name[i]));
+        end
+      end
+      if (count == 0)
+        fail("the dry run has no probes on the netlist");
+    end
+  endtask
+
+`ifdef FAULT_HEADER
+  `include "sweep_probes.vh"
+`endif
+
+  function string offset_text(input integer offset);
+    begin
+      offset_text = $sformatf("%s%0d.%03d", offset < 0 ? "-" : "+", (offset < 0 ? -offset : offset) / 1000,
+                              (offset < 0 ? -offset : offset) % 1000);
+    end
+  endfunction
+
+  task step_result(input string test, input integer step, input string where, input integer passed,
+                   input string text);
+    begin
+      if (passed) begin
+        steps_passed = steps_passed + 1;
+        note($sformatf("%0s step %0d at %0s ns: PASS %0s", test, step, where, text));
+      end else begin
+        steps_failed = steps_failed + 1;
+        note($sformatf("%0s step %0d at %0s ns: FAIL %0s", test, step, where, text));
+        fail($sformatf("%0s step %0d at %0s ns: %0s", test, step, where, text));
+      end
+    end
+  endtask
+
+  // Interlock across the swap decision
+  // A burst runs on the active set, the other set waits in the shadow registers and SWAP is pending when
+  // ilock_n falls at the step's offset from a clk edge. After FAULT_CLEAR, STATUS and the next burst must agree:
+  // SWAP_PENDING clear and the burst on the new set, or SWAP_PENDING set and the burst on the old set with the
+  // swap after it. Every channel differs between the sets, so each of the four sides shows its own swap.
+  localparam integer SWEEP_PERIODS = 30;
+  localparam real ILOCK_LOW = 50.0;
+
+  // Check that every channel's pulses tell the two sets apart within a burst
+  task check_sets_differ(input integer length);
+    integer c;
+    integer n;
+    integer differ;
+    begin
+      for (c = 0; c < 64; c = c + 1) begin
+        differ = 0;
+        for (n = 0; n < length && !differ; n = n + 1)
+          differ = pulse(n, phase_a[c], duty_a[c]) != pulse(n, phase_b[c], duty_b[c]);
+        if (!differ)
+          fail($sformatf("channel %0d pulses alike in both sets, so the sweep cannot see its swap", c));
+      end
+    end
+  endtask
+
+  // Compare one channel with one set at one latency, over the burst and two low cycles on either side
+  task channel_follows(input integer offset, input integer c, input use_b, input integer length,
+                       input integer first, input integer last, output follows);
+    integer n;
+    reg expected;
+    begin
+      follows = 1'b1;
+      for (n = -2; n < length + 2 && follows; n = n + 1) begin
+        expected = (n >= 0 && n < length) ? pulse(n, use_b ? phase_b[c] : phase_a[c], use_b ? duty_b[c] : duty_a[c])
+                                          : 1'b0;
+        if (offset + n < first || offset + n >= last || samples[offset + n][c] !== expected)
+          follows = 1'b0;
+      end
+    end
+  endtask
+
+  // Find the latency at which every channel follows one of the sets, and name the set of each channel
+  task classify_burst(input integer first, input integer last, input integer length, output found,
+                      output [63:0] follows_b);
+    integer start;
+    integer offset;
+    integer c;
+    reg all;
+    reg match_a;
+    reg match_b;
+    begin
+      found = 1'b0;
+      follows_b = 64'd0;
+      start = first;
+      while (start < last && burst_samples[start] !== 1'b1)
+        start = start + 1;
+      for (offset = start - 6; offset <= start + 6 && !found; offset = offset + 1) begin
+        all = 1'b1;
+        for (c = 0; c < 64 && all; c = c + 1) begin
+          channel_follows(offset, c, 1'b0, length, first, last, match_a);
+          match_b = 1'b0;
+          if (!match_a)
+            channel_follows(offset, c, 1'b1, length, first, last, match_b);
+          all = match_a | match_b;
+          follows_b[c] = match_b;
+        end
+        found = all;
+      end
+    end
+  endtask
+
+  // Name the set of each side: old, new or mixed
+  function string side_name(input integer side);
+    begin
+      side_name = side == 0 ? "west" : side == 1 ? "north" : side == 2 ? "east" : "south";
+    end
+  endfunction
+
+  function string side_text(input [63:0] follows_b, input new_b);
+    integer side;
+    integer c;
+    integer count;
+    integer size;
+    string text;
+    string state;
+    begin
+      text = "";
+      for (side = 0; side < 4; side = side + 1) begin
+        count = 0;
+        size = 0;
+        for (c = 0; c < 64; c = c + 1)
+          if ((c < 7 ? 0 : c < 26 ? 1 : c < 45 ? 2 : 3) == side) begin
+            size = size + 1;
+            count = count + (follows_b[c] == new_b);
+          end
+        if (count == size)
+          state = "new";
+        else if (count == 0)
+          state = "old";
+        else
+          state = $sformatf("mixed (%0d of %0d new)", count, size);
+        text = $sformatf("%0s%0s%0s %0s", text, side == 0 ? "" : ", ", side_name(side), state);
+      end
+      side_text = text;
+    end
+  endfunction
+
+  // Run a burst and name the set of every channel
+  task run_check_burst(output found, output [63:0] follows_b);
+    integer first;
+    integer length;
+    begin
+      length = burst_cycles(SWEEP_PERIODS);
+      sampling = 1'b1;
+      first = sample_count;
+      write_reg(ADDR_CTRL, CMD_BURST);
+      fork
+        wait (stat_burst === 1'b1);
+        #1000.0;
+      join_any
+      fork
+        wait (stat_burst === 1'b0);
+        #(2 * length * CLK_PERIOD);
+      join_any
+      #200.0;
+      sampling = 1'b0;
+      classify_burst(first, sample_count, length, found, follows_b);
+      sample_count = 0;
+    end
+  endtask
+
+  reg active_b = 1'b0;
+
+  // Make set A active while no burst runs
+  task make_a_active;
+    begin
+      write_channels(1'b0);
+      write_reg(ADDR_CTRL, CMD_SWAP);
+      expect_status(ST_SWAP_PENDING | ST_BURST, 32'd0, "after the swap to set A, no burst running");
+      active_b = 1'b0;
+    end
+  endtask
+
+  task ilock_step(input integer step, input integer offset, input dry);
+    reg new_b;
+    reg [31:0] status;
+    reg found;
+    reg [63:0] follows_b;
+    reg pending;
+    reg burst_before;
+    real edge_time;
+    integer newer;
+    string where;
+    string text;
+    integer passed;
+    begin
+      new_b = ~active_b;
+      passed = 1;
+      text = "";
+      where = offset_text(offset);
+
+      // Load the other set and request the swap during a burst
+      write_channels(new_b);
+      write_reg(ADDR_CTRL, CMD_BURST);
+      fork
+        wait (stat_burst === 1'b1);
+        #1000.0;
+      join_any
+      write_reg(ADDR_CTRL, CMD_SWAP);
+      read_reg(ADDR_STATUS, status);
+      if ((status & (ST_SWAP_PENDING | ST_BURST | ST_FAULT)) !== (ST_SWAP_PENDING | ST_BURST)) begin
+        passed = 0;
+        text = $sformatf("not done: STATUS 0x%08h before the trip, expected SWAP_PENDING and BURST", status);
+      end
+
+      // Trip at the offset from the next clk edge
+      @(posedge clk);
+      edge_time = $realtime + CLK_PERIOD;
+      #(edge_time + offset / 1000.0 - $realtime);
+      burst_before = stat_burst;
+      if (dry)
+        arm_probes(GROUP_ILOCK);
+      ilock_n = 1'b0;
+      fork
+        begin
+          #ILOCK_LOW;
+          ilock_n = 1'b1;
+        end
+`ifdef SWEEP_SWAP_NET
+        if (sweep_fault == "lost") begin
+          force `SWEEP_SWAP_NET = 1'b0;
+          #300.0;
+          release `SWEEP_SWAP_NET ;
+        end
+`endif
+`ifdef SWEEP_SIDE_SWAP_NET
+        if (sweep_fault == "split") begin
+          force `SWEEP_SIDE_SWAP_NET = 1'b0;
+          #300.0;
+          release `SWEEP_SIDE_SWAP_NET ;
+        end
+`endif
+      join
+      #300.0;
+      if (dry) begin
+        note($sformatf("dry: ilock_n fell %0.3f ns before a clk edge, with a burst running and SWAP pending",
+                       -offset / 1000.0));
+        report_probes(GROUP_ILOCK);
+      end
+      if (passed && burst_before !== 1'b1) begin
+        passed = 0;
+        text = "not done: the burst had ended before ilock_n fell";
+      end
+
+      // Clear the fault and read the swap state
+      write_reg(ADDR_CTRL, CMD_FAULT_CLEAR);
+      read_reg(ADDR_STATUS, status);
+      pending = status[5];
+      if (passed && (status & (ST_FAULT | ST_BURST)) !== 32'd0) begin
+        passed = 0;
+        text = $sformatf("not done: STATUS 0x%08h after FAULT_CLEAR, expected FAULT and BURST clear", status);
+      end
+
+      // Judge the next burst
+      if (passed) begin
+        run_check_burst(found, follows_b);
+        newer = 0;
+        if (found)
+          newer = $countones(follows_b ^ {64{~new_b}});
+        if (!found) begin
+          passed = 0;
+          text = $sformatf("SWAP_PENDING %0d, the next burst follows neither set at some channel", pending);
+        end else if (newer == 64 && !pending) begin
+          text = "SWAP_PENDING 0, next burst on the new set at all 64 channels";
+          active_b = new_b;
+        end else if (newer == 0 && pending) begin
+
+          // The swap waited for this burst, so it must land after it
+          read_reg(ADDR_STATUS, status);
+          run_check_burst(found, follows_b);
+          if (status[5] === 1'b0 && found && follows_b === {64{new_b}}) begin
+            text = "SWAP_PENDING 1, next burst on the old set, the swap after it";
+            active_b = new_b;
+          end else begin
+            passed = 0;
+            text = $sformatf("SWAP_PENDING 1 and the next burst on the old set, but the swap did not land after it (STATUS 0x%08h)", status);
+          end
+        end else if (newer == 0) begin
+          passed = 0;
+          text = "lost swap: SWAP_PENDING 0 and the next burst on the old set at all 64 channels";
+        end else if (newer == 64) begin
+          passed = 0;
+          text = "SWAP_PENDING 1 but the next burst on the new set";
+          active_b = new_b;
+        end else begin
+          passed = 0;
+          text = $sformatf("split swap: SWAP_PENDING %0d, next burst %0s", pending, side_text(follows_b, new_b));
+        end
+        if (found && passed)
+          text = $sformatf("%0s (%0s)", text, side_text(follows_b, new_b));
+      end
+      step_result("ilock-swap-sweep", step, where, passed, text);
+
+      // Start the next step from a known active set
+      if (!passed)
+        make_a_active;
+    end
+  endtask
+
+  task test_ilock_swap_sweep;
+    integer k;
+    reg dry;
+    begin
+      dry = $test$plusargs("dry");
+      for (k = 0; k < 64; k = k + 1) begin
+        phase_a[k] = (k * 37) % 1024;
+        duty_a[k] = 60 + (k * 3) % 150;
+        phase_b[k] = (phase_a[k] + 512 + k * 5) % 1024;
+        duty_b[k] = 250 - k;
+      end
+      check_sets_differ(burst_cycles(SWEEP_PERIODS));
+      if (dry) begin
+        sweep_count = 1;
+        sweep_offsets[0] = DRY_OFFSET;
+      end
+      if (sweep_count == 0)
+        fail("no steps given");
+      note($sformatf("ilock-swap-sweep: %0d step(s), bursts of %0d cycles, ilock_n low for %0.1f ns, fault '%0s'",
+                     sweep_count, burst_cycles(SWEEP_PERIODS), ILOCK_LOW, sweep_fault));
+      reset_chip;
+
+      // Write CFG, CARRIER and BURST_LEN in one frame
+      spi_frame(8'h02, ADDR_CFG, 3, {{32 * 61{1'b0}}, CFG_RESET, 8'd0, CARRIER, SWEEP_PERIODS});
+      make_a_active;
+      for (k = 0; k < sweep_count && failures < 20; k = k + 1)
+        ilock_step(k, sweep_offsets[k], dry);
+      note($sformatf("ilock-swap-sweep: %0d steps done, %0d passed, %0d failed", steps_passed + steps_failed,
+                     steps_passed, steps_failed));
+    end
+  endtask
+
+  // Core reset across a matrix write
+  // A frame loads eight words of point 36 (elements 16 to 23, bank 2), and rst_n falls at the step's offset from
+  // clk edge E1, which loads the access registers for element 21; the macro samples them at the next edge, E2.
+  // Every word that clearing bits of that write's macro address and half can reach is read back: points 0, 4,
+  // 32 and 36, elements 16 to 23.
+  localparam integer LOAD_POINT = 36;
+  localparam integer LOAD_FIRST = 16;
+  localparam integer LOAD_WORDS = 8;
+  localparam integer LOAD_TARGET = 5;
+  localparam [9:0] LOAD_MACRO_ADDRESS = {8'd36, 2'b10};
+  localparam integer CHECK_POINTS = 4;
+  localparam real RESET_LOW = 100.0;
+
+  reg [31:0] matrix_now [0:CHECK_POINTS*LOAD_WORDS-1];
+  reg [31:0] matrix_new [0:LOAD_WORDS-1];
+  reg [31:0] block [0:15];
+  integer load_edge = 0;
+  real load_start = 0.0;
+  reg write_watch = 1'b0;
+  reg write_seen = 1'b0;
+  real write_clock = 0.0;
+  real write_pad = 0.0;
+
+  function integer check_point(input integer index);
+    begin
+      check_point = index == 0 ? 0 : index == 1 ? 4 : index == 2 ? 32 : 36;
+    end
+  endfunction
+
+  // Read consecutive words in one frame
+  task read_block(input [15:0] address, input integer words);
+    integer bits;
+    integer bit_index;
+    integer position;
+    reg [23:0] header;
+    begin
+      bits = 32 + 32 * words;
+      header = {8'h03, address};
+      spi_cs_n = 1'b0;
+      spi_mosi = header[23];
+      #(SCK_PERIOD / 2.0);
+      for (bit_index = 1; bit_index <= bits; bit_index = bit_index + 1) begin
+        #(SCK_PERIOD / 2.0 - 1.0);
+        if (bit_index > 32) begin
+          position = bit_index - 33;
+          block[position / 32] = {block[position / 32][30:0], spi_miso};
+        end
+        #1.0;
+        spi_sck = 1'b1;
+        #5.0;
+        if (bit_index < bits)
+          spi_mosi = bit_index < 24 ? header[23 - bit_index] : 1'b0;
+        #(SCK_PERIOD / 2.0 - 5.0);
+        spi_sck = 1'b0;
+      end
+      #(SCK_PERIOD / 2.0);
+      spi_cs_n = 1'b1;
+      spi_mosi = 1'b0;
+      #100.0;
+    end
+  endtask
+
+  task write_block(input [15:0] address, input integer index);
+    reg [32*64-1:0] data;
+    integer i;
+    begin
+      data = {32 * 64{1'b0}};
+      for (i = 0; i < LOAD_WORDS; i = i + 1)
+        data[32 * (LOAD_WORDS - 1 - i) +: 32] = matrix_now[index * LOAD_WORDS + i];
+      spi_frame(8'h02, address, LOAD_WORDS, data);
+    end
+  endtask
+
+  // Macro input window
+  // The cell models have no timing checks, so the bench watches the inputs of the loaded bank's macro itself:
+  // an input that changes inside its setup or hold window around an enabled clock edge is reported. The runner
+  // passes each window in ps from the macro's Liberty at the corner, and none on the RTL.
+  integer window_setup [0:5];
+  integer window_hold [0:5];
+  real window_changed [0:5];
+  reg window_watch = 1'b0;
+  integer window_hits = 0;
+  string window_text = "";
+
+  function string window_pin(input integer pin);
+    begin
+      window_pin = pin == 0 ? "A_MEN" : pin == 1 ? "A_WEN" : pin == 2 ? "A_REN" : pin == 3 ? "A_ADDR"
+                   : pin == 4 ? "A_DIN" : "A_BM";
+    end
+  endfunction
+
+  task read_windows;
+    integer pin;
+    integer value;
+    begin
+      for (pin = 0; pin < 6; pin = pin + 1) begin
+        window_setup[pin] = 0;
+        window_hold[pin] = 0;
+        window_changed[pin] = -1.0e9;
+        if ($value$plusargs($sformatf("setup_%0s=%%d", window_pin(pin)), value))
+          window_setup[pin] = value;
+        if ($value$plusargs($sformatf("hold_%0s=%%d", window_pin(pin)), value))
+          window_hold[pin] = value;
+      end
+    end
+  endtask
+
+  task automatic window_hit(input string text);
+    begin
+      if (window_hits == 0)
+        window_text = text;
+      window_hits = window_hits + 1;
+    end
+  endtask
+
+`ifdef SWEEP_MACRO
+  // Watch the macro's inputs
+  // These blocks also serve the runner's probes on the macro's nets.
+  always @(`SWEEP_MACRO .A_MEN) begin
+    window_changed[0] = $realtime;
+`ifdef SWEEP_PROBE_A_MEN
+    probe_change(`SWEEP_PROBE_A_MEN);
+`endif
+  end
+
+  always @(`SWEEP_MACRO .A_WEN) begin
+    window_changed[1] = $realtime;
+`ifdef SWEEP_PROBE_A_WEN
+    probe_change(`SWEEP_PROBE_A_WEN);
+`endif
+  end
+
+  always @(`SWEEP_MACRO .A_REN) begin
+    window_changed[2] = $realtime;
+`ifdef SWEEP_PROBE_A_REN
+    probe_change(`SWEEP_PROBE_A_REN);
+`endif
+  end
+
+  always @(`SWEEP_MACRO .A_ADDR) begin
+    window_changed[3] = $realtime;
+`ifdef SWEEP_PROBE_A_ADDR
+    probe_change(`SWEEP_PROBE_A_ADDR);
+`endif
+  end
+
+  always @(`SWEEP_MACRO .A_DIN) begin
+    window_changed[4] = $realtime;
+`ifdef SWEEP_PROBE_A_DIN
+    probe_change(`SWEEP_PROBE_A_DIN);
+`endif
+  end
+
+  always @(`SWEEP_MACRO .A_BM) begin
+    window_changed[5] = $realtime;
+`ifdef SWEEP_PROBE_A_BM
+    probe_change(`SWEEP_PROBE_A_BM);
+`endif
+  end
+
+  // Check the setup and hold windows of every edge at which the macro is or may be enabled
+  real window_edge = 0.0;
+  real window_before [0:5];
+  reg window_enabled = 1'b0;
+  reg window_writing = 1'b0;
+  integer window_longest = 0;
+  integer window_index = 0;
+
+  always @(posedge `SWEEP_MACRO .A_CLK) begin
+`ifdef SWEEP_MACRO_TICKS
+    `SWEEP_MACRO_TICKS
+`endif
+
+    // Find the macro edge that writes the watched word
+    if (write_watch && !write_seen && `SWEEP_MACRO .A_MEN === 1'b1 && `SWEEP_MACRO .A_WEN === 1'b1
+        && `SWEEP_MACRO .A_ADDR === LOAD_MACRO_ADDRESS && `SWEEP_MACRO .A_BM[63] === 1'b1) begin
+      write_seen = 1'b1;
+      write_clock = $realtime;
+      write_pad = load_start + $floor(($realtime - load_start + 0.0005) / CLK_PERIOD) * CLK_PERIOD;
+    end
+    if (window_watch) begin
+      window_edge = $realtime;
+      window_longest = 0;
+      for (window_index = 0; window_index < 6; window_index = window_index + 1) begin
+        window_before[window_index] = window_changed[window_index];
+        if (window_hold[window_index] > window_longest)
+          window_longest = window_hold[window_index];
+      end
+      window_enabled = `SWEEP_MACRO .A_MEN !== 1'b0 || window_edge - window_before[0] < window_setup[0] / 1000.0;
+      window_writing = window_enabled
+                       && (`SWEEP_MACRO .A_WEN !== 1'b0 || window_edge - window_before[1] < window_setup[1] / 1000.0);
+      for (window_index = 0; window_index < 6; window_index = window_index + 1)
+        if ((window_index < 4 ? window_enabled : window_writing) && window_before[window_index] < window_edge
+            && window_edge - window_before[window_index] < window_setup[window_index] / 1000.0)
+          window_hit($sformatf("%0s changed %0.3f ns before the macro clock edge at %0.3f ns (setup %0.3f ns)",
+                               window_pin(window_index), window_edge - window_before[window_index], window_edge,
+                               window_setup[window_index] / 1000.0));
+      #(window_longest / 1000.0);
+      window_enabled = window_enabled || window_changed[0] > window_edge;
+      for (window_index = 0; window_index < 6; window_index = window_index + 1)
+        if ((window_index < 4 ? window_enabled : window_writing) && window_changed[window_index] > window_edge
+            && window_changed[window_index] - window_edge <= window_hold[window_index] / 1000.0)
+          window_hit($sformatf("%0s changed %0.3f ns after the macro clock edge at %0.3f ns (hold %0.3f ns)",
+                               window_pin(window_index), window_changed[window_index] - window_edge, window_edge,
+                               window_hold[window_index] / 1000.0));
+    end
+  end
+`endif
+
+  // Write the frame, with rst_n falling at the offset from E1 unless the step finds the write
+  task load_frame(input integer step, input integer offset, input find, input dry);
+    reg [32*64-1:0] data;
+    integer i;
+    begin
+      data = {32 * 64{1'b0}};
+      for (i = 0; i < LOAD_WORDS; i = i + 1)
+        data[32 * (LOAD_WORDS - 1 - i) +: 32] = matrix_new[i];
+      @(posedge clk);
+      load_start = $realtime;
+      #3.0;
+      write_seen = 1'b0;
+      write_watch = find;
+      window_hits = 0;
+      window_text = "";
+      window_watch = 1'b1;
+      fork
+        spi_frame(8'h02, LOAD_POINT * 64 + LOAD_FIRST, LOAD_WORDS, data);
+        if (!find) begin
+          #(load_start + load_edge * CLK_PERIOD + offset / 1000.0 - $realtime);
+          if (dry)
+            arm_probes(GROUP_RESET);
+          rst_n = 1'b0;
+          #RESET_LOW;
+          rst_n = 1'b1;
+        end
+
+        // Clear one address bit or one data bit at the macro through the write cycle
+`ifdef SWEEP_MACRO
+        if (!find && (sweep_fault == "address" || sweep_fault == "data")) begin
+          #(load_start + load_edge * CLK_PERIOD + 1.0 - $realtime);
+          if (sweep_fault == "address")
+            force `SWEEP_MACRO .A_ADDR[7] = 1'b0;
+          else
+            force `SWEEP_MACRO .A_DIN[62] = 1'b0;
+          #(CLK_PERIOD + 3.0);
+          if (sweep_fault == "address")
+            release `SWEEP_MACRO .A_ADDR[7];
+          else
+            release `SWEEP_MACRO .A_DIN[62];
+        end
+`endif
+      join
+      window_watch = 1'b0;
+      write_watch = 1'b0;
+      #200.0;
+    end
+  endtask
+
+  // Read every checked word and compare it with the old and the new value
+  task judge_load(input complete, output integer passed, output string text);
+    integer j;
+    integer i;
+    integer index;
+    integer wrong;
+    reg [31:0] got;
+    reg [31:0] old;
+    string what;
+    begin
+      wrong = 0;
+      text = "";
+      what = "";
+      for (j = 0; j < CHECK_POINTS; j = j + 1) begin
+        read_block(check_point(j) * 64 + LOAD_FIRST, LOAD_WORDS);
+        for (i = 0; i < LOAD_WORDS; i = i + 1) begin
+          index = j * LOAD_WORDS + i;
+          got = block[i];
+          old = matrix_now[index];
+          if (j == CHECK_POINTS - 1 && i == LOAD_TARGET) begin
+            if (got === matrix_new[i])
+              what = "new";
+            else if (got === old)
+              what = "old";
+            else begin
+              wrong = wrong + 1;
+              what = "neither";
+              text = $sformatf("%0s; point %0d element %0d reads 0x%08h, neither old 0x%08h nor new 0x%08h", text,
+                               check_point(j), LOAD_FIRST + i, got, old, matrix_new[i]);
+            end
+          end else if (j == CHECK_POINTS - 1 && (i < LOAD_TARGET || complete) && got !== matrix_new[i]) begin
+            wrong = wrong + 1;
+            text = $sformatf("%0s; point %0d element %0d reads 0x%08h, written before the reset as 0x%08h", text,
+                             check_point(j), LOAD_FIRST + i, got, matrix_new[i]);
+          end else if ((j < CHECK_POINTS - 1 || i > LOAD_TARGET && !complete) && got !== old) begin
+            wrong = wrong + 1;
+            text = $sformatf("%0s; point %0d element %0d changed from 0x%08h to 0x%08h", text, check_point(j),
+                             LOAD_FIRST + i, old, got);
+          end
+          matrix_now[index] = got;
+        end
+      end
+      passed = wrong == 0 && window_hits == 0;
+      text = $sformatf("element 21 %0s, %0d word(s) wrong, %0d macro window hit(s)%0s", what, wrong,
+                       window_hits, text);
+      if (window_hits > 0)
+        text = $sformatf("%0s; %0s", text, window_text);
+    end
+  endtask
+
+  // Set new values that differ from the old ones in every word
+  task next_values(input integer step);
+    integer i;
+    begin
+      for (i = 0; i < LOAD_WORDS; i = i + 1) begin
+        matrix_new[i] = {8'(8'h5A ^ step), 8'(LOAD_FIRST + i), 8'hC3, 8'(~step)};
+        if (matrix_new[i] === matrix_now[(CHECK_POINTS - 1) * LOAD_WORDS + i])
+          matrix_new[i] = ~matrix_new[i];
+      end
+
+      // Keep bit 30 of the watched word set, which the failing case with a data fault clears at the macro
+      matrix_new[LOAD_TARGET][30] = 1'b1;
+      if (matrix_new[LOAD_TARGET] === matrix_now[(CHECK_POINTS - 1) * LOAD_WORDS + LOAD_TARGET])
+        matrix_new[LOAD_TARGET][0] = ~matrix_new[LOAD_TARGET][0];
+    end
+  endtask
+
+  task reset_step(input integer step, input integer offset, input dry);
+    integer passed;
+    string text;
+    string where;
+    begin
+      next_values(step);
+      load_frame(step, offset, 1'b0, dry);
+      if (dry) begin
+        note($sformatf("dry: rst_n fell %0.3f ns after E1", offset / 1000.0));
+        report_probes(GROUP_RESET);
+      end
+      judge_load(1'b0, passed, text);
+      if (offset < 5000)
+        where = $sformatf("E1 %0s", offset_text(offset));
+      else
+        where = $sformatf("E2 %0s", offset_text(offset - 10000));
+      step_result("reset-load-sweep", step, where, passed, text);
+    end
+  endtask
+
+  task test_reset_load_sweep;
+    integer j;
+    integer i;
+    integer k;
+    integer value;
+    integer passed;
+    string text;
+    reg dry;
+    begin
+      dry = $test$plusargs("dry");
+      read_windows;
+      if (!$value$plusargs("load_edge=%d", load_edge) && !dry)
+        fail("no load_edge given");
+      if (dry) begin
+        sweep_count = 1;
+        sweep_offsets[0] = -DRY_OFFSET;
+      end
+      if (sweep_count == 0)
+        fail("no steps given");
+`ifndef SWEEP_MACRO
+      fail("no macro named for the reset sweep");
+`endif
+      note($sformatf("reset-load-sweep: %0d step(s), rst_n low for %0.1f ns, macro setup and hold %0d and %0d ps on A_ADDR, fault '%0s'",
+                     sweep_count, RESET_LOW, window_setup[3], window_hold[3], sweep_fault));
+      reset_chip;
+
+      // Load the old values and read them back
+      for (j = 0; j < CHECK_POINTS; j = j + 1) begin
+        for (i = 0; i < LOAD_WORDS; i = i + 1)
+          matrix_now[j * LOAD_WORDS + i] = {8'(check_point(j)), 8'(LOAD_FIRST + i), 16'h0F0F ^ 16'(j * 257)};
+        write_block(check_point(j) * 64 + LOAD_FIRST, j);
+      end
+      for (i = 0; i < LOAD_WORDS; i = i + 1)
+        matrix_new[i] = matrix_now[(CHECK_POINTS - 1) * LOAD_WORDS + i];
+      judge_load(1'b1, passed, text);
+      if (!passed)
+        fail($sformatf("the matrix does not read back as loaded: %0s", text));
+
+      // Find the write of element 21 on the macro's pins
+      if (dry) begin
+        next_values(STEPS_MAX);
+        load_frame(0, 0, 1'b1, 1'b0);
+        if (!write_seen)
+          fail("no macro edge wrote element 21 of point 36 with A_MEN and A_WEN high");
+        else begin
+          load_edge = $rtoi((write_pad - load_start) / CLK_PERIOD + 0.5) - 1;
+          note($sformatf("dry: load_edge %0d, the macro wrote element 21 at its clock edge %0.3f ns after clk edge E2, %0d cycles after the frame's start edge",
+                         load_edge, write_clock - write_pad, load_edge + 1));
+          if (window_hits > 0)
+            fail($sformatf("the macro's window was hit by a write without reset: %0s", window_text));
+        end
+        judge_load(1'b1, passed, text);
+        if (!passed)
+          fail($sformatf("the load without reset does not read back: %0s", text));
+      end
+      for (k = 0; k < sweep_count && failures < 20; k = k + 1)
+        reset_step(k, sweep_offsets[k], dry);
+      note($sformatf("reset-load-sweep: %0d steps done, %0d passed, %0d failed", steps_passed + steps_failed,
+                     steps_passed, steps_failed));
+    end
+  endtask
+
   // Run one test under a watchdog
   string test_name;
+
+  real watchdog = 2.0e6;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "bist";
     note($sformatf("test %0s", test_name));
+
+    // Allow each sweep step 400 us, about four times the longest
+    read_sweep_offsets;
+    watchdog = 2.0e6 + 4.0e5 * sweep_count;
     fork
       begin
         if (test_name == "bist")
@@ -949,12 +1819,16 @@ module final_sim_tb;
           test_trig_missed;
         else if (test_name == "burst-meet")
           test_burst_meet;
+        else if (test_name == "ilock-swap-sweep")
+          test_ilock_swap_sweep;
+        else if (test_name == "reset-load-sweep")
+          test_reset_load_sweep;
         else
           fail($sformatf("unknown test %0s", test_name));
       end
       begin
-        #2.0e6;
-        fail("watchdog: the test did not finish within 2 ms");
+        #(watchdog);
+        fail($sformatf("watchdog: the test did not finish within %0.1f ms", watchdog / 1.0e6));
       end
     join_any
     finish;
