@@ -331,8 +331,8 @@ def verdict(log, code):
 
 
 # Sweeps across a clock edge
-# A sweep first runs a dry run that trips once in mid-cycle and measures, through probes on the netlist, when the
-# trip reaches each register and macro input that decides the outcome. Each input has a critical offset, the
+# A sweep first runs a dry run that holds clk low, trips once and measures, through probes on the netlist, when
+# the trip reaches each register and macro input that decides the outcome. Each input has a critical offset, the
 # trip time from the pad's clk edge at which its change meets its own clock edge. The steps cover the spread of
 # those offsets with SWEEP_STEP, add SWEEP_SIDE steps on either side and two far steps, and are spread over up to
 # --jobs simulations.
@@ -343,8 +343,12 @@ SWEEP_FAR = (500, 1000)
 SWEEP_BANK = 2
 SWEEP_MACRO = f"u_core.g_bank[{SWEEP_BANK}].u_bank.u_sram.u_macro"
 MACRO_INPUTS = ("A_MEN", "A_WEN", "A_REN", "A_ADDR", "A_DIN", "A_BM")
+
+# Slew up to which the macro's setup and hold tables are read, in ns, above any slew at its pins
+WINDOW_SLEW = 0.2
+TABLE = re.compile(r'index_1\s*\(\s*"([^"]*)"\s*\)\s*;\s*index_2\s*\(\s*"([^"]*)"\s*\)\s*;\s*values\s*\((.*?)\)\s*;', re.S)
 TRACED_INPUTS = MACRO_INPUTS + ("A_BIST_EN", "A_BIST_MEN", "A_BIST_WEN", "A_BIST_REN", "A_BIST_ADDR", "A_BIST_DIN")
-DRY_OFFSETS = {"ilock-swap-sweep": -5000, "reset-load-sweep": 5000}
+DRY_SETTLE = 40.0
 
 
 class SweepError(Exception):
@@ -542,29 +546,33 @@ def write_probes(include, probes, swap_net, side_net, macro, source):
 
 
 def macro_windows(kit, corner):
-    """Take the largest setup and hold of each macro input from the macro's Liberty at the corner, in ps."""
+    """Take the largest setup and hold of each macro input from the macro's Liberty at the corner, in ps, over the
+    table entries whose clock and input slews are at most WINDOW_SLEW."""
     names = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m55C"}
     path = kit / "sg13g2_sram" / "lib" / f"{SRAM}_{names[corner]}.lib"
     if not path.exists():
         fail(f"no macro Liberty {path}")
     text = path.read_text()
+
+    # Take each pin's text up to the next pin, since its timing groups may follow its closing brace
+    starts = [(found.start(), found.group(1)) for found in re.finditer(r"\bpin\s*\(\s*(\w+)", text)]
     windows = []
     for pin in MACRO_INPUTS:
-        start = re.search(rf"\bpin\s*\(\s*{pin}(\[[^]]*\])?\s*\)\s*\{{", text)
-        if start is None:
-            fail(f"no pin {pin} in {path}")
-        depth = 0
-        end = start.end() - 1
-        for end in range(start.end() - 1, len(text)):
-            depth += {"{": 1, "}": -1}.get(text[end], 0)
-            if depth == 0:
-                break
-        body = text[start.end():end]
+        bodies = [text[begin:(starts[index + 1][0] if index + 1 < len(starts) else len(text))]
+                  for index, (begin, name) in enumerate(starts) if name == pin]
         for kind in ("setup", "hold"):
             values = []
-            for arc in re.finditer(rf"timing_type\s*:\s*{kind}_rising\s*;(.*?)(?=timing_type|\Z)", body, re.S):
-                for table in re.findall(r"values\s*\((.*?)\)\s*;", arc.group(1), re.S):
-                    values += [float(value) for value in re.findall(r"-?\d+\.?\d*(?:[eE]-?\d+)?", table)]
+            for body in bodies:
+                for arc in re.finditer(rf"timing_type\s*:\s*{kind}_rising\s*;(.*?)(?=timing_type|\Z)", body, re.S):
+                    for table in TABLE.finditer(arc.group(1)):
+                        rows = [float(value) for value in table.group(1).split(",")]
+                        columns = [float(value) for value in table.group(2).split(",")]
+                        numbers = [float(value) for value in re.findall(r"-?\d+\.?\d*(?:[eE]-?\d+)?", table.group(3))]
+                        if len(numbers) != len(rows) * len(columns):
+                            fail(f"a {kind} table of {pin} in {path} does not match its indices")
+                        values += [numbers[row * len(columns) + column] for row in range(len(rows))
+                                   for column in range(len(columns))
+                                   if rows[row] <= WINDOW_SLEW and columns[column] <= WINDOW_SLEW]
             if not values:
                 fail(f"no {kind} arc of {pin} in {path}")
             windows.append(f"+{kind}_{pin}={max(0, round(max(values) * 1000))}")
@@ -574,7 +582,7 @@ def macro_windows(kit, corner):
 def parse_probes(lines):
     probes = []
     pattern = re.compile(r"probe (\d+) (decides|shows) clock (\S+) changes (\d+)(?: first (\S+) last (\S+))? "
-                         r"closed (\d) (\S+)")
+                         r"(\S+)$")
     for line in lines:
         found = pattern.search(line)
         if found:
@@ -582,23 +590,18 @@ def parse_probes(lines):
                            "changes": int(found.group(4)),
                            "first": float(found.group(5)) if found.group(5) else None,
                            "last": float(found.group(6)) if found.group(6) else None,
-                           "closed": found.group(7) == "1", "name": found.group(8)})
+                           "name": found.group(7)})
     return probes
 
 
-def sweep_windows(test, probes, dry_offset):
+def sweep_windows(test, probes):
     """Return the windows of critical offsets in ps from the edge under test, and each input's offsets."""
     spans = []
     for probe in probes:
         if not probe["decides"] or probe["changes"] == 0:
             continue
-        # A change that comes within 0.3 ns of the input's next clock edge may belong to that edge. One at the
-        # edge itself comes from it, as in the RTL, where registers have no delay.
-        margin = abs(dry_offset) / 1000.0 + probe["clock"]
-        if abs(margin - probe["first"]) < 0.001:
-            continue
-        if margin - probe["last"] < 0.3 or not probe["closed"]:
-            raise SweepError(f"{test}: the dry run's trip reached {probe['name']} too close to its clock edge to measure")
+        if probe["last"] > DRY_SETTLE - 1.0:
+            raise SweepError(f"{test}: {probe['name']} still changed {probe['last']:.3f} ns after the dry run's trip")
         early = round((probe["clock"] - probe["last"]) * 1000)
         late = round((probe["clock"] - probe["first"]) * 1000)
         spans.append((probe["name"], early, late))
@@ -608,10 +611,13 @@ def sweep_windows(test, probes, dry_offset):
     if test == "ilock-swap-sweep":
         windows.append(("the swap decision edge", min(s[1] for s in spans), max(s[2] for s in spans)))
     else:
+        # Registers load at E1. The macro samples at E2, from inputs that change between edges where the reset
+        # clears their registers directly, and from its registers' next state otherwise.
         registers = [s for s in spans if not s[0].startswith(SWEEP_MACRO + "/")]
+        inputs = [s for s in spans if s[0].startswith(SWEEP_MACRO + "/")] or registers
         if registers:
             windows.append(("E1", min(s[1] for s in registers), max(s[2] for s in registers)))
-        windows.append(("E2", min(s[1] for s in spans) + 10000, max(s[2] for s in spans) + 10000))
+        windows.append(("E2", min(s[1] for s in inputs) + 10000, max(s[2] for s in inputs) + 10000))
     return windows, spans
 
 
@@ -631,7 +637,7 @@ def sweep_steps(test, windows, spans):
             if 4 < right - left <= SWEEP_STEP:
                 steps.add((left + right) // 2)
         steps |= {point + side for point in points for side in (-2, 2)}
-    return sorted(step for step in steps if step > -9500)
+    return sorted(steps)
 
 
 def step_lines(test, log):
@@ -644,7 +650,7 @@ def run_sweep(name, binary, test, work, options, extra):
     """Run one sweep on one build: the dry run, then the steps. Return True when every step passed."""
     start = time.monotonic()
     dry_log = work / f"{name}_{test}_dry.log"
-    say(f"{name} {test}: dry run, one trip {abs(DRY_OFFSETS[test]) / 1000:.3f} ns from a clk edge")
+    say(f"{name} {test}: dry run, one trip with clk held low")
     code, seconds = simulate(binary, [f"+test={test}", "+dry"] + extra, dry_log, options.limit)
     passed, failures, notes = verdict(dry_log, code)
     for note in notes:
@@ -663,7 +669,7 @@ def run_sweep(name, binary, test, work, options, extra):
             raise SweepError(f"{name} {test}: the dry run found no write cycle")
         plusargs.append(f"+load_edge={found.group(1)}")
     probes = parse_probes(lines)
-    windows, spans = sweep_windows(test, probes, DRY_OFFSETS[test])
+    windows, spans = sweep_windows(test, probes)
     timing = {probe["name"]: probe for probe in probes}
     changed = sorted(spans, key=lambda span: span[1])
     for probe_name, early, late in changed[:6] + (changed[-3:] if len(changed) > 9 else changed[6:]):

@@ -421,6 +421,18 @@ reports no failure. A missing file, a compile error, a crash or a run of more th
      - ``stat_burst`` rises and falls in the cycles that each offset gives, every burst lasts 34 cycles, and
        ``STATUS`` shows ``TRIG_MISSED`` alone at ``F - 4``, nothing at ``F - 3``, ``REJECT`` alone at ``F - 2``
        and nothing at ``E + 1``, where a second burst starts in ``E + 4``
+   * - ``ilock-swap-sweep``
+     - A burst on the active set, the other set in all 64 shadow registers and ``SWAP`` pending, then ``ilock_n``
+       low for 50 ns from a step's offset to a ``clk`` edge, ``FAULT_CLEAR``, a ``STATUS`` read and a burst of 30
+       carrier periods, at each step of "Sweeps across a clock edge"
+     - At every step, either ``SWAP_PENDING`` is clear and every channel follows the new set, or it is set,
+       every channel follows the old set and the swap lands after that burst
+   * - ``reset-load-sweep``
+     - Eight matrix words of point 36 (elements 16 to 23, bank 2) in one frame, with ``rst_n`` low for 100 ns
+       from a step's offset to the edges that load and write element 21, then a read of points 0, 4, 32 and 36,
+       elements 16 to 23
+     - At every step, element 21 reads its old or its new value, the elements before it read new, every other
+       word is unchanged, and no input of bank 2's macro changes inside its setup or hold window
 
 The ``burst-meet`` frames start 3 ns after a ``clk`` edge, so the last SCK edge of a write keeps that phase, and
 the trig pin rises 3 ns after an edge. The offset ``k`` of a write from the first cycle ``F`` then sets the trig
@@ -500,6 +512,63 @@ arrives, and the register loads the bus instead of its reset value. The netlist 
 
 The targets build nothing of the flow, so run them once the final stage has written its database and netlist.
 
+Sweeps across a clock edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two runs move the fall of an asynchronous clear across a ``clk`` edge in small steps. ``ilock-swap-sweep``
+checks the row "Interlock during a swap" of the conflicts table in the interface description, and
+``reset-load-sweep`` checks that ``rst_n`` leaves the matrix memories, as its "Resets" table gives. Each step
+drives only the pins, so the same bench runs on every release's netlist. ``make final-sim`` runs both, and
+``make final-sim-sweeps`` runs them alone.
+
+The steps are set from the netlist's own delays. Before the steps, the runner places probes on the annotated
+netlist and starts a dry run that holds ``clk`` low for a cycle and then trips once, so that every change it
+records comes from the trip:
+
+- For the interlock, the probes are the data inputs of the sequencer's ``swap``, ``swap_pending`` and, where the
+  netlist has it, ``burst_hold`` registers, and of the four side registers of the swap in the channel unit. The
+  outputs of the registers that the interlock clears ahead of them are shown too.
+- For the reset, the probes are the data and reset inputs of every register that drives bank 2's macro, which the
+  runner traces back from the macro's pins through the logic, and the macro's functional inputs.
+
+The dry run records, for each probe, when the trip reached it within 40 ns and when its own clock edge arrives
+after the ``clk`` pad's edge. An input decides at the trip offset equal to its clock arrival less its delay from
+the trip. The window of a sweep is the spread of those offsets. The steps cover it 25 ps apart, with four steps
+beyond each end and two more at 0.5 ns and 1 ns. The interlock sweep also steps 2 ps to either side of each
+register's offset and into every gap of 4 ps to 25 ps between them, so that each order in which the registers
+can see the clear is run. The reset sweep covers the register offsets at edge E1, which loads the access
+registers, and at E2, where the macro samples them, the offsets of the macro's inputs where the reset changes
+them between edges, or else those of the registers again. The runner spreads the steps over ``FINAL_SIM_JOBS``
+simulations, prints one line for each step as its run ends and a table at the end, and keeps the table in
+``sweep_<build>_<test>.txt``. A sweep fails when its dry run fails, when a probe still changes in the last
+nanosecond of the dry run, when no probe changes, or when any step fails or is not done.
+
+The interlock sweep loads the set that is not active into the shadow registers before each step. Every
+channel has its own phase and duty in each set, so every channel shows which set a burst runs on. A lost swap
+(``SWAP_PENDING`` clear and the old set) and a split one (some sides on each set) fail, and so does
+``SWAP_PENDING`` set with a burst on the new set. After a failing step the bench makes set A active again while no
+burst runs.
+
+In the reset sweep the bench finds the write of element 21 in the dry run, as the first edge of bank 2's
+``A_CLK`` with ``A_MEN``, ``A_WEN``, the word's address and the upper half's mask, and every step drops
+``rst_n`` at an offset from that write's E1. The words read back hold every address and half that clearing bits
+of the write's address and half can reach, since a reset only clears. The cell models have no timing checks, so
+the bench also watches bank 2's macro inputs. An input that changes within its setup or hold window around an
+edge at which the macro is or may be enabled fails the step. Each window is the largest setup and hold value of
+that input in the macro's Liberty at the corner, for clock and input slews up to 0.2 ns (for ``A_ADDR`` at the
+slow corner, 0 ps setup and 1,017 ps hold). The writes without reset in the dry run must hit none.
+
+To run the sweeps on a build without a sign-off run, such as an earlier release, extract its parasitics first.
+``make final-sim-parasitics`` extracts the final database at each corner in its own OpenROAD run, with the kit's
+rules scaled as the hand-off views scale them, and writes the SPEF into ``$(FINAL_SIM_OUT)/parasitics``. It writes
+nothing into ``FLOW_OUT``.
+
+.. code-block:: sh
+
+   make final-sim-parasitics FLOW_OUT=/path/to/release/flow FINAL_SIM_OUT=build/release_sim
+   make final-sim-sweeps FLOW_OUT=/path/to/release/flow FINAL_SIM_OUT=build/release_sim \
+     CHECK_SPEF_DIR=build/release_sim/parasitics FINAL_SIM_CORNERS=slow FINAL_SIM_JOBS=4
+
 Results
 ~~~~~~~
 
@@ -563,6 +632,14 @@ slow corner or on the RTL, and passes only when the bench reports the failure ex
      - ``burst-meet`` on revision 2.1's patched RTL (``build/rtl_2_1/rtl`` from ``make rtl-2-1``), which drops a
        ``BURST`` in ``F - 2`` without ``REJECT``
      - ``STATUS 0x00000000 after a BURST in F - 2: bits 0x00000000, expected 0x00000100``
+   * - ``final-sim-sweeps-negative``, ``ilock-swap-sweep``
+     - On the RTL, one step with the sequencer's ``swap`` output held low for 300 ns from the trip, and one with
+       the east side's swap register held low
+     - a lost swap, and a split one with the east side on the old set
+   * - ``final-sim-sweeps-negative``, ``reset-load-sweep``
+     - On the RTL, one step each with bank 2's ``A_ADDR[7]`` held low through the write cycle, with
+       ``A_DIN[62]`` held low, and with the setup window of ``A_MEN`` widened to 10.5 ns
+     - point 4 element 21 changed, element 21 neither old nor new, and ``A_MEN`` inside its setup window
 
 The runner keeps the bad inputs of two earlier failing cases, which need an older netlist in ``FLOW_OUT``. With
 ``--negative testmode-interlock`` it expects the four scan-output pads of a 1.0 netlist to follow the chains while

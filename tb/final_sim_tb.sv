@@ -930,13 +930,14 @@ module final_sim_tb;
 
   // Sweeps across a clock edge
   // The runner passes the steps in whole picoseconds from the clk edge under test (+sweep_offsets=-250,-225).
-  // A dry run (+dry) trips once in mid-cycle and prints, for every probe that the runner placed, when the trip
-  // reached it and when its clock arrives, so that the runner can set the steps from the delays.
+  // A dry run (+dry) holds clk low, trips once and prints, for every probe that the runner placed, when the trip
+  // reached it and when its clock arrives after the pad's edge, so that the runner can set the steps from the
+  // delays. With clk held, every change that the dry run records comes from the trip.
   localparam integer STEPS_MAX = 512;
   localparam integer PROBES_MAX = 1024;
   localparam integer GROUP_ILOCK = 1;
   localparam integer GROUP_RESET = 2;
-  localparam integer DRY_OFFSET = -5000;
+  localparam real DRY_SETTLE = 40.0;
 
   integer sweep_offsets [0:STEPS_MAX-1];
   integer sweep_count = 0;
@@ -989,7 +990,6 @@ module final_sim_tb;
   real probe_first [0:PROBES_MAX-1];
   real probe_last [0:PROBES_MAX-1];
   integer probe_changes [0:PROBES_MAX-1];
-  reg probe_open [0:PROBES_MAX-1];
   integer probe_total = 0;
   integer probe_armed = 0;
   real probe_start = 0.0;
@@ -1001,7 +1001,7 @@ module final_sim_tb;
   // Icarus shares a static task's arguments between callers that meet there.
   task automatic probe_change(input integer index);
     begin
-      if (probe_armed == probe_group[index] && probe_open[index] && $realtime >= probe_start) begin
+      if (probe_armed == probe_group[index] && $realtime >= probe_start) begin
         if (probe_changes[index] == 0)
           probe_first[index] = $realtime - probe_start;
         probe_last[index] = $realtime - probe_start;
@@ -1010,7 +1010,7 @@ module final_sim_tb;
     end
   endtask
 
-  // Keep each probe's clock arrival from the pad edge, and close it at the first edge after the trip
+  // Record a clock arrival
   task automatic probe_tick(input integer index);
     real arrival;
     begin
@@ -1018,24 +1018,22 @@ module final_sim_tb;
       if (arrival >= CLK_PERIOD - 0.0005)
         arrival = arrival - CLK_PERIOD;
       probe_clock[index] = arrival;
-      if (probe_armed == probe_group[index] && $realtime > probe_start)
-        probe_open[index] = 1'b0;
+      if (probe_armed == probe_group[index])
+        fail($sformatf("a clock edge reached probe %0d during the dry run's trip", index));
     end
   endtask
 
   task arm_probes(input integer group);
     integer i;
     begin
-      for (i = 0; i < probe_total; i = i + 1) begin
+      for (i = 0; i < probe_total; i = i + 1)
         probe_changes[i] = 0;
-        probe_open[i] = 1'b1;
-      end
       probe_start = $realtime;
       probe_armed = group;
     end
   endtask
 
-  // Print every probe of a group, for the runner
+  // Print a group's probes
   task report_probes(input integer group);
     integer i;
     integer count;
@@ -1046,17 +1044,34 @@ module final_sim_tb;
         if (probe_group[i] == group) begin
           count = count + 1;
           if (probe_changes[i] > 0)
-            note($sformatf("probe %0d %0s clock %0.4f changes %0d first %0.4f last %0.4f closed %0d %0s", i,
+            note($sformatf("probe %0d %0s clock %0.4f changes %0d first %0.4f last %0.4f %0s", i,
                            probe_decides[i] ? "decides" : "shows", probe_clock[i], probe_changes[i],
-                           probe_first[i], probe_last[i], !probe_open[i], probe_name[i]));
+                           probe_first[i], probe_last[i], probe_name[i]));
           else
-            note($sformatf("probe %0d %0s clock %0.4f changes 0 closed %0d %0s", i,
-                           probe_decides[i] ? "decides" : "shows", probe_clock[i], !probe_open[i],
-                           probe_name[i]));
+            note($sformatf("probe %0d %0s clock %0.4f changes 0 %0s", i,
+                           probe_decides[i] ? "decides" : "shows", probe_clock[i], probe_name[i]));
         end
       end
       if (count == 0)
         fail("the dry run has no probes on the netlist");
+    end
+  endtask
+
+  // Hold clk low from its next falling edge
+  // The task returns a cycle later, once the logic has settled from the last edges.
+  task hold_clock_low;
+    begin
+      @(negedge clk);
+      clk_enable = 1'b0;
+      #(CLK_PERIOD);
+    end
+  endtask
+
+  // Let clk run again, rising on its own grid
+  task resume_clock;
+    begin
+      #(($floor($realtime / CLK_PERIOD) + 1) * CLK_PERIOD + 0.5 - $realtime);
+      clk_enable = 1'b1;
     end
   endtask
 
@@ -1093,7 +1108,7 @@ module final_sim_tb;
   localparam integer SWEEP_PERIODS = 30;
   localparam real ILOCK_LOW = 50.0;
 
-  // Check that every channel's pulses tell the two sets apart within a burst
+  // Check the sets differ
   task check_sets_differ(input integer length);
     integer c;
     integer n;
@@ -1109,7 +1124,8 @@ module final_sim_tb;
     end
   endtask
 
-  // Compare one channel with one set at one latency, over the burst and two low cycles on either side
+  // Compare one channel with a set
+  // The burst and two low cycles on either side must match at the given latency.
   task channel_follows(input integer offset, input integer c, input use_b, input integer length,
                        input integer first, input integer last, output follows);
     integer n;
@@ -1125,7 +1141,7 @@ module final_sim_tb;
     end
   endtask
 
-  // Find the latency at which every channel follows one of the sets, and name the set of each channel
+  // Classify a burst by channel
   task classify_burst(input integer first, input integer last, input integer length, output found,
                       output [63:0] follows_b);
     integer start;
@@ -1155,7 +1171,7 @@ module final_sim_tb;
     end
   endtask
 
-  // Name the set of each side: old, new or mixed
+  // Name each side's set
   function string side_name(input integer side);
     begin
       side_name = side == 0 ? "west" : side == 1 ? "north" : side == 2 ? "east" : "south";
@@ -1191,7 +1207,7 @@ module final_sim_tb;
     end
   endfunction
 
-  // Run a burst and name the set of every channel
+  // Run a check burst
   task run_check_burst(output found, output [63:0] follows_b);
     integer first;
     integer length;
@@ -1217,7 +1233,7 @@ module final_sim_tb;
 
   reg active_b = 1'b0;
 
-  // Make set A active while no burst runs
+  // Activate set A
   task make_a_active;
     begin
       write_channels(1'b0);
@@ -1245,7 +1261,7 @@ module final_sim_tb;
       text = "";
       where = offset_text(offset);
 
-      // Load the other set and request the swap during a burst
+      // Request a swap during a burst
       write_channels(new_b);
       write_reg(ADDR_CTRL, CMD_BURST);
       fork
@@ -1259,13 +1275,25 @@ module final_sim_tb;
         text = $sformatf("not done: STATUS 0x%08h before the trip, expected SWAP_PENDING and BURST", status);
       end
 
-      // Trip at the offset from the next clk edge
+      // Trip at the offset, or with clk held low in the dry run
       @(posedge clk);
       edge_time = $realtime + CLK_PERIOD;
-      #(edge_time + offset / 1000.0 - $realtime);
-      burst_before = stat_burst;
+      while (edge_time + offset / 1000.0 <= $realtime)
+        edge_time = edge_time + CLK_PERIOD;
       if (dry)
+        hold_clock_low;
+      else
+        #(edge_time + offset / 1000.0 - $realtime);
+      burst_before = stat_burst;
+      if (dry) begin
         arm_probes(GROUP_ILOCK);
+        ilock_n = 1'b0;
+        #(DRY_SETTLE);
+        note($sformatf("dry: ilock_n fell with clk held low, a burst running and SWAP pending, changes recorded for %0.1f ns",
+                       DRY_SETTLE));
+        report_probes(GROUP_ILOCK);
+        resume_clock;
+      end
       ilock_n = 1'b0;
       fork
         begin
@@ -1288,17 +1316,12 @@ module final_sim_tb;
 `endif
       join
       #300.0;
-      if (dry) begin
-        note($sformatf("dry: ilock_n fell %0.3f ns before a clk edge, with a burst running and SWAP pending",
-                       -offset / 1000.0));
-        report_probes(GROUP_ILOCK);
-      end
       if (passed && burst_before !== 1'b1) begin
         passed = 0;
         text = "not done: the burst had ended before ilock_n fell";
       end
 
-      // Clear the fault and read the swap state
+      // Clear the fault
       write_reg(ADDR_CTRL, CMD_FAULT_CLEAR);
       read_reg(ADDR_STATUS, status);
       pending = status[5];
@@ -1347,7 +1370,7 @@ module final_sim_tb;
       end
       step_result("ilock-swap-sweep", step, where, passed, text);
 
-      // Start the next step from a known active set
+      // Recover a known active set
       if (!passed)
         make_a_active;
     end
@@ -1367,7 +1390,7 @@ module final_sim_tb;
       check_sets_differ(burst_cycles(SWEEP_PERIODS));
       if (dry) begin
         sweep_count = 1;
-        sweep_offsets[0] = DRY_OFFSET;
+        sweep_offsets[0] = 0;
       end
       if (sweep_count == 0)
         fail("no steps given");
@@ -1375,7 +1398,7 @@ module final_sim_tb;
                      sweep_count, burst_cycles(SWEEP_PERIODS), ILOCK_LOW, sweep_fault));
       reset_chip;
 
-      // Write CFG, CARRIER and BURST_LEN in one frame
+      // Write the burst settings
       spi_frame(8'h02, ADDR_CFG, 3, {{32 * 61{1'b0}}, CFG_RESET, 8'd0, CARRIER, SWEEP_PERIODS});
       make_a_active;
       for (k = 0; k < sweep_count && failures < 20; k = k + 1)
@@ -1414,7 +1437,7 @@ module final_sim_tb;
     end
   endfunction
 
-  // Read consecutive words in one frame
+  // Read a block of words
   task read_block(input [15:0] address, input integer words);
     integer bits;
     integer bit_index;
@@ -1545,7 +1568,7 @@ module final_sim_tb;
 `endif
   end
 
-  // Check the setup and hold windows of every edge at which the macro is or may be enabled
+  // Check the macro windows
   real window_edge = 0.0;
   real window_before [0:5];
   reg window_enabled = 1'b0;
@@ -1558,7 +1581,7 @@ module final_sim_tb;
     `SWEEP_MACRO_TICKS
 `endif
 
-    // Find the macro edge that writes the watched word
+    // Find the watched write
     if (write_watch && !write_seen && `SWEEP_MACRO .A_MEN === 1'b1 && `SWEEP_MACRO .A_WEN === 1'b1
         && `SWEEP_MACRO .A_ADDR === LOAD_MACRO_ADDRESS && `SWEEP_MACRO .A_BM[63] === 1'b1) begin
       write_seen = 1'b1;
@@ -1594,7 +1617,8 @@ module final_sim_tb;
   end
 `endif
 
-  // Write the frame, with rst_n falling at the offset from E1 unless the step finds the write
+  // Load with a reset
+  // The reset falls at the offset from E1, except in the pass that finds the write.
   task load_frame(input integer step, input integer offset, input find, input dry);
     reg [32*64-1:0] data;
     integer i;
@@ -1612,16 +1636,28 @@ module final_sim_tb;
       window_watch = 1'b1;
       fork
         spi_frame(8'h02, LOAD_POINT * 64 + LOAD_FIRST, LOAD_WORDS, data);
-        if (!find) begin
+        if (!find && !dry) begin
           #(load_start + load_edge * CLK_PERIOD + offset / 1000.0 - $realtime);
-          if (dry)
-            arm_probes(GROUP_RESET);
           rst_n = 1'b0;
           #RESET_LOW;
           rst_n = 1'b1;
         end
 
-        // Clear one address bit or one data bit at the macro through the write cycle
+        // Hold clk low after E1 in the dry run, so that the access registers hold the write, and then trip
+        if (!find && dry) begin
+          #(load_start + load_edge * CLK_PERIOD + 1.0 - $realtime);
+          hold_clock_low;
+          arm_probes(GROUP_RESET);
+          rst_n = 1'b0;
+          #(DRY_SETTLE);
+          note($sformatf("dry: rst_n fell with clk held low after E1, changes recorded for %0.1f ns", DRY_SETTLE));
+          report_probes(GROUP_RESET);
+          resume_clock;
+          #RESET_LOW;
+          rst_n = 1'b1;
+        end
+
+        // Inject a failing case's fault
 `ifdef SWEEP_MACRO
         if (!find && (sweep_fault == "address" || sweep_fault == "data")) begin
           #(load_start + load_edge * CLK_PERIOD + 1.0 - $realtime);
@@ -1643,7 +1679,7 @@ module final_sim_tb;
     end
   endtask
 
-  // Read every checked word and compare it with the old and the new value
+  // Judge the words read back
   task judge_load(input complete, output integer passed, output string text);
     integer j;
     integer i;
@@ -1693,7 +1729,7 @@ module final_sim_tb;
     end
   endtask
 
-  // Set new values that differ from the old ones in every word
+  // Choose new values
   task next_values(input integer step);
     integer i;
     begin
@@ -1717,10 +1753,6 @@ module final_sim_tb;
     begin
       next_values(step);
       load_frame(step, offset, 1'b0, dry);
-      if (dry) begin
-        note($sformatf("dry: rst_n fell %0.3f ns after E1", offset / 1000.0));
-        report_probes(GROUP_RESET);
-      end
       judge_load(1'b0, passed, text);
       if (offset < 5000)
         where = $sformatf("E1 %0s", offset_text(offset));
@@ -1745,7 +1777,7 @@ module final_sim_tb;
         fail("no load_edge given");
       if (dry) begin
         sweep_count = 1;
-        sweep_offsets[0] = -DRY_OFFSET;
+        sweep_offsets[0] = 5000;
       end
       if (sweep_count == 0)
         fail("no steps given");
@@ -1756,7 +1788,7 @@ module final_sim_tb;
                      sweep_count, RESET_LOW, window_setup[3], window_hold[3], sweep_fault));
       reset_chip;
 
-      // Load the old values and read them back
+      // Load and check the old values
       for (j = 0; j < CHECK_POINTS; j = j + 1) begin
         for (i = 0; i < LOAD_WORDS; i = i + 1)
           matrix_now[j * LOAD_WORDS + i] = {8'(check_point(j)), 8'(LOAD_FIRST + i), 16'h0F0F ^ 16'(j * 257)};
@@ -1768,7 +1800,7 @@ module final_sim_tb;
       if (!passed)
         fail($sformatf("the matrix does not read back as loaded: %0s", text));
 
-      // Find the write of element 21 on the macro's pins
+      // Find the write cycle
       if (dry) begin
         next_values(STEPS_MAX);
         load_frame(0, 0, 1'b1, 1'b0);
