@@ -683,7 +683,7 @@ def run_sweep(name, binary, test, work, options, extra):
         if not probe["decides"] and probe["changes"]:
             say(f"{name} {test}: {probe['name']} changed {probe['first']:.3f} ns after the trip")
         if probe["decides"] and not probe["changes"]:
-            say(f"{name} {test}: {probe['name']} did not change before its next clock edge")
+            say(f"{name} {test}: {probe['name']} did not change in the dry run")
     for label, low, high in windows:
         say(f"{name} {test}: window at {label}: {low / 1000:+.3f} to {high / 1000:+.3f} ns, spread {high - low} ps")
     steps = sweep_steps(test, windows, spans)
