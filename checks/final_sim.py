@@ -690,10 +690,16 @@ def run_sweep(name, binary, test, work, options, extra):
     if not steps:
         raise SweepError(f"{name} {test}: no steps")
 
-    # Spread the steps so that every run ends well inside the time limit
+    # Spread the steps so that every run ends well inside the time limit, in whole rounds of --jobs runs
+    # A step's time is the dry run's time in the share of its simulated time that its one step took.
+    text = "\n".join(lines)
+    step_time = re.search(rf"{test} step 0 took (\S+) us", text)
+    ended = re.search(rf"{test}: \d+ steps done, .* at (\S+) us", text)
     estimate = seconds / 2.0
+    if step_time and ended:
+        estimate = seconds * float(step_time.group(1)) / max(float(ended.group(1)), 1.0)
     runs = max(min(options.jobs, len(steps)), -(-len(steps) * estimate // (0.7 * options.limit)))
-    runs = int(min(runs, len(steps)))
+    runs = int(min(-(-runs // options.jobs) * options.jobs, len(steps)))
     say(f"{name} {test}: {len(steps)} steps from {steps[0] / 1000:+.3f} to {steps[-1] / 1000:+.3f} ns, "
         f"{SWEEP_STEP} ps apart across each window, in {runs} runs, {min(runs, options.jobs)} at a time "
         f"(about {estimate:.0f} s a step)")

@@ -1086,9 +1086,13 @@ module final_sim_tb;
     end
   endfunction
 
+  real step_start = 0.0;
+
   task step_result(input string test, input integer step, input string where, input integer passed,
                    input string text);
     begin
+      note($sformatf("%0s step %0d took %0.1f us", test, step, ($realtime - step_start) / 1000.0));
+      step_start = $realtime;
       if (passed) begin
         steps_passed = steps_passed + 1;
         note($sformatf("%0s step %0d at %0s ns: PASS %0s", test, step, where, text));
@@ -1401,10 +1405,11 @@ module final_sim_tb;
       // Write the burst settings
       spi_frame(8'h02, ADDR_CFG, 3, {{32 * 61{1'b0}}, CFG_RESET, 8'd0, CARRIER, SWEEP_PERIODS});
       make_a_active;
+      step_start = $realtime;
       for (k = 0; k < sweep_count && failures < 20; k = k + 1)
         ilock_step(k, sweep_offsets[k], dry);
-      note($sformatf("ilock-swap-sweep: %0d steps done, %0d passed, %0d failed", steps_passed + steps_failed,
-                     steps_passed, steps_failed));
+      note($sformatf("ilock-swap-sweep: %0d steps done, %0d passed, %0d failed, at %0.1f us", steps_passed + steps_failed,
+                     steps_passed, steps_failed, $realtime / 1000.0));
     end
   endtask
 
@@ -1817,10 +1822,11 @@ module final_sim_tb;
         if (!passed)
           fail($sformatf("the load without reset does not read back: %0s", text));
       end
+      step_start = $realtime;
       for (k = 0; k < sweep_count && failures < 20; k = k + 1)
         reset_step(k, sweep_offsets[k], dry);
-      note($sformatf("reset-load-sweep: %0d steps done, %0d passed, %0d failed", steps_passed + steps_failed,
-                     steps_passed, steps_failed));
+      note($sformatf("reset-load-sweep: %0d steps done, %0d passed, %0d failed, at %0.1f us", steps_passed + steps_failed,
+                     steps_passed, steps_failed, $realtime / 1000.0));
     end
   endtask
 
