@@ -728,16 +728,18 @@ def run_sweep(name, binary, test, work, options, extra):
                 say(f"FAIL {name} {test}: run {part + 1} did not finish its steps, see {log}")
 
     # Print the table
-    table = [f"{test} on {name}: {len(steps)} steps, offsets in ns from the pad's clk edge under test"]
+    edge = "E1, the edge that loads the access registers" if test == "reset-load-sweep" else "the decision edge"
+    table = [f"{test} on {name}: {len(steps)} steps, offsets of the trip in ns from the pad's clk edge {edge}"]
     for label, low, high in windows:
         table.append(f"  window at {label}: {low / 1000:+.3f} to {high / 1000:+.3f} ns")
     edges = test == "reset-load-sweep"
-    table.append(f"  {'offset':>8}  " + (f"{'edge':<14} " if edges else "") + "result seen")
+    table.append(f"  {'offset':>8}  " + (f"{'window':<6} " if edges else "") + "result seen")
     failed = 0
     for step in steps:
         where, result, text = results.get(step, ("", "FAIL", "not done"))
         failed += result != "PASS"
-        table.append(f"  {step / 1000:+8.3f}  " + (f"{where:<14} " if edges else "") + f"{result:<6} {text}")
+        nearest = min(windows, key=lambda window: max(window[1] - step, step - window[2], 0))[0]
+        table.append(f"  {step / 1000:+8.3f}  " + (f"{nearest:<6} " if edges else "") + f"{result:<6} {text}")
     table.append(f"  {len(steps) - failed} of {len(steps)} steps passed, {failed} failed, "
                  f"in {time.monotonic() - start:.0f} s")
     (work / f"sweep_{name}_{test}.txt").write_text("\n".join(table) + "\n")

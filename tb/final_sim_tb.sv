@@ -1759,10 +1759,7 @@ module final_sim_tb;
       next_values(step);
       load_frame(step, offset, 1'b0, dry);
       judge_load(1'b0, passed, text);
-      if (offset < 5000)
-        where = $sformatf("E1 %0s", offset_text(offset));
-      else
-        where = $sformatf("E2 %0s", offset_text(offset - 10000));
+      where = $sformatf("%0s from E1", offset_text(offset));
       step_result("reset-load-sweep", step, where, passed, text);
     end
   endtask
