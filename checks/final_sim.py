@@ -594,16 +594,18 @@ def parse_probes(lines):
     return probes
 
 
-def sweep_windows(test, probes):
-    """Return the windows of critical offsets in ps from the edge under test, and each input's offsets."""
+def sweep_windows(test, probes, margins):
+    """Return the windows of critical offsets in ps from the edge under test, and each input's offsets.
+    A macro input's offsets widen by its setup window before and its hold window after, from margins."""
     spans = []
     for probe in probes:
         if not probe["decides"] or probe["changes"] == 0:
             continue
         if probe["last"] > DRY_SETTLE - 1.0:
             raise SweepError(f"{test}: {probe['name']} still changed {probe['last']:.3f} ns after the dry run's trip")
-        early = round((probe["clock"] - probe["last"]) * 1000)
-        late = round((probe["clock"] - probe["first"]) * 1000)
+        pin = probe["name"].split("/")[-1] if probe["name"].startswith(SWEEP_MACRO + "/") else None
+        early = round((probe["clock"] - probe["last"]) * 1000) - margins.get(f"setup_{pin}", 0)
+        late = round((probe["clock"] - probe["first"]) * 1000) + margins.get(f"hold_{pin}", 0)
         spans.append((probe["name"], early, late))
     if not spans:
         raise SweepError(f"{test}: the dry run's trip reached no register or macro input that decides")
@@ -669,14 +671,21 @@ def run_sweep(name, binary, test, work, options, extra):
             raise SweepError(f"{name} {test}: the dry run found no write cycle")
         plusargs.append(f"+load_edge={found.group(1)}")
     probes = parse_probes(lines)
-    windows, spans = sweep_windows(test, probes)
+    margins = {}
+    for argument in extra:
+        found = re.fullmatch(r"\+((?:setup|hold)_\w+)=(\d+)", argument)
+        if found:
+            margins[found.group(1)] = int(found.group(2))
+    windows, spans = sweep_windows(test, probes, margins)
     timing = {probe["name"]: probe for probe in probes}
     changed = sorted(spans, key=lambda span: span[1])
     for probe_name, early, late in changed[:6] + (changed[-3:] if len(changed) > 9 else changed[6:]):
         probe = timing[probe_name]
         say(f"{name} {test}: {probe_name} changed {probe['first']:.3f} to {probe['last']:.3f} ns after the trip, "
             f"its clock arrives {probe['clock']:.3f} ns after the pad edge, so it decides at trip offsets "
-            f"{early / 1000:+.3f} to {late / 1000:+.3f} ns")
+            f"{early / 1000:+.3f} to {late / 1000:+.3f} ns" + (", with its setup and hold windows"
+                                                               if probe_name.startswith(SWEEP_MACRO + "/") and margins
+                                                               else ""))
     if len(changed) > 9:
         say(f"{name} {test}: {len(changed) - 9} more inputs between those")
     for probe in probes:
