@@ -581,16 +581,15 @@ def macro_windows(kit, corner):
 
 def parse_probes(lines):
     probes = []
-    pattern = re.compile(r"probe (\d+) (decides|shows) clock (\S+) changes (\d+)(?: first (\S+) last (\S+))? "
+    pattern = re.compile(r"probe (\S+) (\d+) (decides|shows) clock (\S+) changes (\d+)(?: first (\S+) last (\S+))? "
                          r"(\S+)$")
     for line in lines:
         found = pattern.search(line)
         if found:
-            probes.append({"decides": found.group(2) == "decides", "clock": float(found.group(3)),
-                           "changes": int(found.group(4)),
-                           "first": float(found.group(5)) if found.group(5) else None,
-                           "last": float(found.group(6)) if found.group(6) else None,
-                           "name": found.group(7)})
+            probes.append({"trip": found.group(1), "decides": found.group(3) == "decides",
+                           "clock": float(found.group(4)), "changes": int(found.group(5)),
+                           "first": float(found.group(6)) if found.group(6) else None,
+                           "last": float(found.group(7)) if found.group(7) else None, "name": found.group(8)})
     return probes
 
 
@@ -606,19 +605,23 @@ def sweep_windows(test, probes, margins):
         pin = probe["name"].split("/")[-1] if probe["name"].startswith(SWEEP_MACRO + "/") else None
         early = round((probe["clock"] - probe["last"]) * 1000) - margins.get(f"setup_{pin}", 0)
         late = round((probe["clock"] - probe["first"]) * 1000) + margins.get(f"hold_{pin}", 0)
-        spans.append((probe["name"], early, late))
+        spans.append((probe["name"], early, late, probe["trip"]))
     if not spans:
         raise SweepError(f"{test}: the dry run's trip reached no register or macro input that decides")
     windows = []
     if test == "ilock-swap-sweep":
         windows.append(("the swap decision edge", min(s[1] for s in spans), max(s[2] for s in spans)))
     else:
-        # Registers load at E1. The macro samples at E2, from inputs that change between edges where the reset
-        # clears their registers directly, and from its registers' next state otherwise.
-        registers = [s for s in spans if not s[0].startswith(SWEEP_MACRO + "/")]
-        inputs = [s for s in spans if s[0].startswith(SWEEP_MACRO + "/")] or registers
-        if registers:
-            windows.append(("E1", min(s[1] for s in registers), max(s[2] for s in registers)))
+        # Registers load at E1, from inputs that the trip before E1 measures. The macro samples at E2, from
+        # inputs that change between edges where the reset clears their registers directly, and from its
+        # registers' next state otherwise, which the trip after E1 measures.
+        before = [s for s in spans if s[3] == "before-E1" and not s[0].startswith(SWEEP_MACRO + "/")]
+        after = [s for s in spans if s[3] == "after-E1"]
+        inputs = [s for s in after if s[0].startswith(SWEEP_MACRO + "/")]
+        inputs = inputs or [s for s in after if not s[0].startswith(SWEEP_MACRO + "/")]
+        if not before or not inputs:
+            raise SweepError(f"{test}: the dry run's trips before and after E1 did not both reach a register")
+        windows.append(("E1", min(s[1] for s in before), max(s[2] for s in before)))
         windows.append(("E2", min(s[1] for s in inputs) + 10000, max(s[2] for s in inputs) + 10000))
     return windows, spans
 
@@ -634,7 +637,7 @@ def sweep_steps(test, windows, spans):
     # Step to either side of every decision register's offsets, and into every gap between them that the grid
     # may step over. A trip at an offset itself meets the clock edge in the same picosecond.
     if test == "ilock-swap-sweep":
-        points = sorted({value for span in spans for value in span[1:]})
+        points = sorted({value for span in spans for value in span[1:3]})
         for left, right in zip(points, points[1:]):
             if 4 < right - left <= SWEEP_STEP:
                 steps.add((left + right) // 2)
@@ -652,7 +655,7 @@ def run_sweep(name, binary, test, work, options, extra):
     """Run one sweep on one build: the dry run, then the steps. Return True when every step passed."""
     start = time.monotonic()
     dry_log = work / f"{name}_{test}_dry.log"
-    say(f"{name} {test}: dry run, one trip with clk held low")
+    say(f"{name} {test}: dry run, trips with clk held low")
     code, seconds = simulate(binary, [f"+test={test}", "+dry"] + extra, dry_log, options.limit)
     passed, failures, notes = verdict(dry_log, code)
     for note in notes:
@@ -677,11 +680,12 @@ def run_sweep(name, binary, test, work, options, extra):
         if found:
             margins[found.group(1)] = int(found.group(2))
     windows, spans = sweep_windows(test, probes, margins)
-    timing = {probe["name"]: probe for probe in probes}
+    timing = {(probe["trip"], probe["name"]): probe for probe in probes}
     changed = sorted(spans, key=lambda span: span[1])
-    for probe_name, early, late in changed[:6] + (changed[-3:] if len(changed) > 9 else changed[6:]):
-        probe = timing[probe_name]
-        say(f"{name} {test}: {probe_name} changed {probe['first']:.3f} to {probe['last']:.3f} ns after the trip, "
+    for probe_name, early, late, trip in changed[:6] + (changed[-3:] if len(changed) > 9 else changed[6:]):
+        probe = timing[(trip, probe_name)]
+        say(f"{name} {test}: {probe_name} changed {probe['first']:.3f} to {probe['last']:.3f} ns after the trip "
+            f"({trip}), "
             f"its clock arrives {probe['clock']:.3f} ns after the pad edge, so it decides at trip offsets "
             f"{early / 1000:+.3f} to {late / 1000:+.3f} ns" + (", with its setup and hold windows"
                                                                if probe_name.startswith(SWEEP_MACRO + "/") and margins
@@ -690,9 +694,11 @@ def run_sweep(name, binary, test, work, options, extra):
         say(f"{name} {test}: {len(changed) - 9} more inputs between those")
     for probe in probes:
         if not probe["decides"] and probe["changes"]:
-            say(f"{name} {test}: {probe['name']} changed {probe['first']:.3f} ns after the trip")
-        if probe["decides"] and not probe["changes"]:
-            say(f"{name} {test}: {probe['name']} did not change in the dry run")
+            say(f"{name} {test}: {probe['name']} changed {probe['first']:.3f} ns after the trip ({probe['trip']})")
+    changed_names = {probe["name"] for probe in probes if probe["changes"]}
+    unchanged = sorted({probe["name"] for probe in probes if probe["decides"]} - changed_names)
+    if unchanged:
+        say(f"{name} {test}: {len(unchanged)} inputs did not change in a trip, among them {', '.join(unchanged[:4])}")
     for label, low, high in windows:
         say(f"{name} {test}: window at {label}: {low / 1000:+.3f} to {high / 1000:+.3f} ns, spread {high - low} ps")
     steps = sweep_steps(test, windows, spans)
@@ -737,7 +743,7 @@ def run_sweep(name, binary, test, work, options, extra):
                 say(f"FAIL {name} {test}: run {part + 1} did not finish its steps, see {log}")
 
     # Print the table
-    edge = "E1, the edge that loads the access registers" if test == "reset-load-sweep" else "the decision edge"
+    edge = "E1, which loads the access registers" if test == "reset-load-sweep" else "of the swap decision"
     table = [f"{test} on {name}: {len(steps)} steps, offsets of the trip in ns from the pad's clk edge {edge}"]
     for label, low, high in windows:
         table.append(f"  window at {label}: {low / 1000:+.3f} to {high / 1000:+.3f} ns")

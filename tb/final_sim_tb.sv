@@ -1033,8 +1033,8 @@ module final_sim_tb;
     end
   endtask
 
-  // Print a group's probes
-  task report_probes(input integer group);
+  // Print a group's probes, with the trip's name
+  task report_probes(input integer group, input string trip);
     integer i;
     integer count;
     begin
@@ -1044,11 +1044,11 @@ module final_sim_tb;
         if (probe_group[i] == group) begin
           count = count + 1;
           if (probe_changes[i] > 0)
-            note($sformatf("probe %0d %0s clock %0.4f changes %0d first %0.4f last %0.4f %0s", i,
+            note($sformatf("probe %0s %0d %0s clock %0.4f changes %0d first %0.4f last %0.4f %0s", trip, i,
                            probe_decides[i] ? "decides" : "shows", probe_clock[i], probe_changes[i],
                            probe_first[i], probe_last[i], probe_name[i]));
           else
-            note($sformatf("probe %0d %0s clock %0.4f changes 0 %0s", i,
+            note($sformatf("probe %0s %0d %0s clock %0.4f changes 0 %0s", trip, i,
                            probe_decides[i] ? "decides" : "shows", probe_clock[i], probe_name[i]));
         end
       end
@@ -1295,7 +1295,7 @@ module final_sim_tb;
         #(DRY_SETTLE);
         note($sformatf("dry: ilock_n fell with clk held low, a burst running and SWAP pending, changes recorded for %0.1f ns",
                        DRY_SETTLE));
-        report_probes(GROUP_ILOCK);
+        report_probes(GROUP_ILOCK, "clear");
         resume_clock;
       end
       ilock_n = 1'b0;
@@ -1648,15 +1648,18 @@ module final_sim_tb;
           rst_n = 1'b1;
         end
 
-        // Hold clk low after E1 in the dry run, so that the access registers hold the write, and then trip
+        // Hold clk low in the dry run and trip
+        // A trip before E1 finds the paths to the access registers' inputs while they carry the write, and
+        // one after E1 finds the paths to the macro's inputs while it holds the write.
         if (!find && dry) begin
-          #(load_start + load_edge * CLK_PERIOD + 1.0 - $realtime);
+          #(load_start + load_edge * CLK_PERIOD + offset / 1000.0 + 1.0 - $realtime);
           hold_clock_low;
           arm_probes(GROUP_RESET);
           rst_n = 1'b0;
           #(DRY_SETTLE);
-          note($sformatf("dry: rst_n fell with clk held low after E1, changes recorded for %0.1f ns", DRY_SETTLE));
-          report_probes(GROUP_RESET);
+          note($sformatf("dry: rst_n fell with clk held low %0s E1, changes recorded for %0.1f ns",
+                         offset < 0 ? "before" : "after", DRY_SETTLE));
+          report_probes(GROUP_RESET, offset < 0 ? "before-E1" : "after-E1");
           resume_clock;
           #RESET_LOW;
           rst_n = 1'b1;
@@ -1778,8 +1781,9 @@ module final_sim_tb;
       if (!$value$plusargs("load_edge=%d", load_edge) && !dry)
         fail("no load_edge given");
       if (dry) begin
-        sweep_count = 1;
-        sweep_offsets[0] = 5000;
+        sweep_count = 2;
+        sweep_offsets[0] = -10000;
+        sweep_offsets[1] = 0;
       end
       if (sweep_count == 0)
         fail("no steps given");
