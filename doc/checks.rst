@@ -522,23 +522,26 @@ drives only the pins, so the same bench runs on every release's netlist. ``make 
 ``make final-sim-sweeps`` runs them alone.
 
 The steps are set from the netlist's own delays. Before the steps, the runner places probes on the annotated
-netlist and starts a dry run that holds ``clk`` low for a cycle and then trips once, so that every change it
-records comes from the trip:
+netlist and starts a dry run that holds ``clk`` low for a cycle before each trip, so that every change it records
+comes from the trip:
 
 - For the interlock, the probes are the data inputs of the sequencer's ``swap``, ``swap_pending`` and, where the
   netlist has it, ``burst_hold`` registers, and of the four side registers of the swap in the channel unit. The
   outputs of the registers that the interlock clears ahead of them are shown too.
 - For the reset, the probes are the data and reset inputs of every register that drives bank 2's macro, which the
-  runner traces back from the macro's pins through the logic, and the macro's functional inputs.
+  runner traces back from the macro's pins through the logic, and the macro's functional inputs. The reset trips
+  twice, once with ``clk`` held before edge E1, while the access registers' inputs carry the write, and once
+  after E1, while the macro's inputs hold it.
 
 The dry run records, for each probe, when the trip reached it within 40 ns and when its own clock edge arrives
 after the ``clk`` pad's edge. An input decides at the trip offset equal to its clock arrival less its delay from
-the trip. The window of a sweep is the spread of those offsets. The steps cover it 25 ps apart, with four steps
-beyond each end and two more at 0.5 ns and 1 ns. The interlock sweep also steps 2 ps to either side of each
-register's offset and into every gap of 4 ps to 25 ps between them, so that each order in which the registers
-can see the clear is run. The reset sweep covers the register offsets at edge E1, which loads the access
-registers, and at E2, where the macro samples them, the offsets of the macro's inputs where the reset changes
-them between edges, or else those of the registers again. The runner spreads the steps over ``FINAL_SIM_JOBS``
+the trip, and a macro input also at the offsets within its setup and hold windows around that one. The window of
+a sweep is the spread of those offsets. The steps cover it 25 ps apart, with four steps beyond each end and two
+more at 0.5 ns and 1 ns. The interlock sweep also steps 2 ps to either side of each register's offset and into
+every gap of 4 ps to 25 ps between them, so that each order in which the registers can see the clear is run.
+The reset sweep covers the register offsets of the trip before E1 at E1, which loads the access registers. At
+E2, where the macro samples them, it covers the offsets of the macro's inputs where the trip after E1 changes
+them between edges, or else those of the registers. The runner spreads the steps over ``FINAL_SIM_JOBS``
 simulations, prints one line for each step as its run ends and a table at the end, and keeps the table in
 ``sweep_<build>_<test>.txt``. A sweep fails when its dry run fails, when a probe still changes in the last
 nanosecond of the dry run, when no probe changes, or when any step fails or is not done.
