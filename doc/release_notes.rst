@@ -1,11 +1,143 @@
 Release notes
 =============
 
-Bhangradrum-HFC has had five releases, each on its own tag: release 1.0 (``v1.0``), revision 1.1 (``v1.1``),
+Bhangradrum-HFC has had six releases, each on its own tag: release 1.0 (``v1.0``), revision 1.1 (``v1.1``),
 an engineering change on the routed database of 1.0, release 2.0 (``v2.0``), revision 2.1 (``v2.1``), a
-metal-only change on the routed database of 2.0, and release 3.0 (``v3.0``, commit ``743087a``), a full mask set.
-Main builds release 3.0. Each earlier release builds from its tag, as "Building earlier releases" below
-describes.
+metal-only change on the routed database of 2.0, release 3.0 (``v3.0``, commit ``743087a``), a full mask set, and
+revision 3.1 (``v3.1``), a new layout of 3.0 with four repairs. Main builds revision 3.1. Each earlier release
+builds from its tag, as "Building earlier releases" below describes.
+
+Revision 3.1
+------------
+
+Revision 3.1 is a new layout of release 3.0, pin for pin the same chip, with four repairs. Three change the RTL,
+so the layout is a new run from synthesis and not a change on 3.0's database. The `interface <interface.rst>`_
+states the behaviour, and the run record "Revision 3.1: a burst's carrier held, clears taken at clock edges, the
+frame end timed" gives the causes.
+
+- A burst keeps the ``CARRIER`` and ``BURST_LEN`` with which it started. On 3.0 a ``CARRIER`` of 0 written during
+  a burst left it running for good, and any other write, also in the cycle of a ``trig`` edge, changed its
+  length and pattern.
+- The swap decision sees the burst state through one register, so an interlock that falls in mid-cycle can no
+  longer clear ``SWAP_PENDING`` without the swap, or swap some sides and not others. A swap that waits for a
+  burst's end lands a cycle later than on 3.0. A refused ``BURST`` or ``FAULT_CLEAR`` sets ``REJECT`` a cycle
+  after the write, from its command register.
+- The registers that drive the macro pins take the core reset only at a clock edge, and the macro enables are
+  gated with it.
+- The path from the rise of ``spi_cs_n`` to the request registers of the frame's last word is timed with the
+  clear arcs on (``make check-frame-end``), at the new minimum of 20 ns from the last rising edge of ``spi_sck``.
+
+``ID`` still reads ``0x42480004``, so software cannot tell 3.1 from 3.0 by the register.
+
+Revision 3.1 is SIGNOFF OPEN with only the 'tool:' routing row open, as every earlier release, and every own
+check passes, the stricter antenna reading of the stream included. Its figures come from one
+``make signoff SIGNOFF_FLAGS=--record`` of a clean checkout into an empty folder, in one call of 238 min. The flow ran at
+commit ``53a35d8``, and the checkout moved to ``8a934df``, which changes no stage input, before the sign-off and
+the own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Target
+     - 3.1
+     - 3.0, release build
+   * - Setup, ``func`` and ``bist`` (ns)
+     - +0.123 slow, +2.399 typical, +3.612 fast
+     - +0.140, +2.641, +3.757
+   * - Setup, ``shift`` (ns)
+     - +11.089, +14.485, +16.139
+     - +11.030, +14.453, +16.145
+   * - Hold, ``func`` and ``bist`` (ns)
+     - +0.317, +0.195, +0.090
+     - +0.330, +0.185, +0.091
+   * - Hold, ``shift`` (ns)
+     - +0.095, +0.072, +0.052
+     - +0.157, +0.100, +0.032
+   * - Electrical
+     - 28 of 28 items, no pin over
+     - 28 of 28
+   * - Clock slew; port skew
+     - 137 ps; 0.174 ns in ``func``, 0.258 ns in ``shift``
+     - 65 ps; 0.171 ns, 0.392 ns
+   * - Channel outputs (slow corner)
+     - latest 8.647 ns, spread 0.474 ns
+     - latest 8.624 ns, spread 0.540 ns
+   * - Interlock, routed timing
+     - latest channel 12.652 ns
+     - 13.101 ns
+   * - Frame end, hold slack at 20 ns
+     - +21.511 ns at the fast corner; no path in ``shift``
+     - not checked
+   * - Power on the peak window (goal 74.32 mW)
+     - 72.40 mW
+     - 72.26 mW
+   * - Static IR drop on the peak window
+     - VDD 0.240% (2.88 mV), VSS 0.163% (1.95 mV)
+     - VDD 0.241% (2.90 mV), VSS 0.202% (2.42 mV)
+   * - Own IR and current density at 1.25 times the peak window
+     - VDD 0.30%, VSS 0.21%; worst 33.2%
+     - 0.30% and 0.26%; 31.8%
+   * - Stricter antenna reading
+     - no marker in 31 rule categories
+     - no marker
+   * - Final netlist runs; scan capture with delays
+     - 14 of 14 at both corners; 31,004 bits and 1,368 gate outputs equal at each corner
+     - 14 of 14; 30,888 bits and 1,368 gate outputs
+   * - DRC, LVS, sign-off antenna
+     - clean; clean with 264,194 instances, 60,101 nets and 82 ports; clean
+     - clean; 263,598 instances, 59,811 nets, 82 ports; clean
+   * - Utilization (own check)
+     - 53.11%
+     - 53.11%
+   * - Scan chains
+     - 1,936, 1,940, 1,938 and 1,937 flip-flops; 1 lockup; 280,454 um of links, longest 640.4 um from a latch and
+       765.8 um from a scan-input pad; pad registers' links at most 34.8 um
+     - 1,933, 1,933, 1,931 and 1,925; 1 lockup; 283,094 um, 887.1 um and 976.8 um; 31.0 um
+   * - Bench; mutants; coverage
+     - 16 of 16 items in 12 runs; 96.7% and control 80.0% (75.0% by the own bench alone); lines 99.69%,
+       branches 99.03%
+     - 16 of 16; 96.7% and 85.0% (80.0%); 99.68%, 99.02%
+   * - Equivalence
+     - final netlist to RTL: 7,751 of 7,751 registers; RTL comparison 7,797 of 7,843 proved, the rest on 20,000
+       random cycles
+     - 7,722 of 7,722; 7,763 of 7,814
+
+The clock slew is the one figure that moved far. Its worst pin hangs on a buffer of the tree stage for stray
+registers, which drives three side-stage registers 840 um apart. Shift hold at the slow corner is 62 ps lower, on
+a scan link between two channel slices. The control mutants drop to 75.0% by the own bench because the new draw
+picked ``bist_write_pin`` of bank 6 inverted, which the fault-free BIST of the bench cannot see. The extra bench ``bist_fault_tb``, added after the build, gives
+the macro model a coupling fault and catches it and mutant 100. A mutant check with it (``signoff run
+signoff/bhangradrum.toml --only lock,design,bench,mutants`` at commit ``5757365``) gave control 90% (18 of 20),
+and still 75.0% by the own bench alone, which is what a release counts.
+
+Open at revision 3.1
+~~~~~~~~~~~~~~~~~~~~
+
+- The core reset reaches the access registers' data inputs through the SPI capture registers' clears about as
+  early as it reaches ``macro_run``. The timer gives, at the slow corner, 1.30 ns from the reset tree's root to
+  ``access_data[12]`` through ``wdata_q[12]``'s clear against 1.46 ns to ``macro_run``, with the access registers
+  clocked 0.3 ns later. A reset that falls in that window at the edge that loads a host write can still let a
+  partly cleared word through. The gate-level reset sweep found no failing step in 160 steps, 25 ps apart, at the slow corner, but no
+  timing check bounds the race. A later layout can take ``macro_run`` from the reset synchronizer
+  ahead of the reset tree and time the race with the clear arcs on.
+- ``ID`` reads ``0x42480004`` as on 3.0, because no change of it was asked for, so software cannot tell the two
+  layouts apart.
+- The flow ran at ``53a35d8`` and the sign-off and own checks at ``8a934df``. The bench, mutant and coverage
+  figures of the run therefore predate the BIST fault bench (``5757365``) and the gate-level sweeps, which ran
+  after it on the same final database.
+- The clock slew rose from 65 ps to 137 ps against 150 ps, on a stray-register buffer of the tree stage that
+  drives three registers 840 um apart.
+- The own proof of 3.0's RTL against 2.1 (``make rtl-equiv``) holds for commit ``743087a`` and runs there. It left
+  CI, because 3.1 changes the proved modules.
+- Unchanged from 3.0: the 'tool:' routing row, the stricter antenna reading after the stream, the gating of review
+  row F9, the ``BURST`` at cycle ``E`` and the in-cycle ``ilock_n`` races of a command on the RTL alone, the
+  capture reference that shares synthesis and the stitch, ``make final-sim-rtl`` in Icarus, ``make check-power``
+  before the sign-off, the failing cases that need builds of 1.0, 2.0 or 2.1, the mutant survivors 11, 93 and
+  101 without a test, and the model's long run.
+- The duplicates tool reports 98 pairs on the whole tree. Against 3.0 (``duplicates --change --base v3.0``) the
+  new pairs are register blocks of the RTL and the carrier tests' trial steps in the bench, which write out each
+  trial's checks so that a failing line names its trial.
 
 Release 3.0
 -----------
