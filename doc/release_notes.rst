@@ -135,9 +135,12 @@ Open at revision 3.1
   capture reference that shares synthesis and the stitch, ``make final-sim-rtl`` in Icarus, ``make check-power``
   before the sign-off, the failing cases that need builds of 1.0, 2.0 or 2.1, the mutant survivors 11, 93 and
   101 without a test, and the model's long run.
-- The duplicates tool reports 98 pairs on the whole tree. Against 3.0 (``duplicates --change --base v3.0``) the
-  new pairs are register blocks of the RTL and the carrier tests' trial steps in the bench, which write out each
-  trial's checks so that a failing line names its trial.
+- The duplicates tool reports 104 pairs on the whole tree (``duplicates --most 200 --seconds 300`` at commit
+  ``68ff8a4``). Against 3.0 (``duplicates --change --base v3.0``) it pairs 19 places with a new side: register
+  blocks and port lists of the RTL and the benches, which the tool marks as shape alone, the carrier tests' trial
+  steps, which write out each trial's checks so that a failing line names its trial, the sweep bench's watchers
+  of the six macro inputs, one block a pin with its own probe define, and the patch generators of 2.1's and
+  3.0's RTL.
 
 Release 3.0
 -----------
