@@ -367,10 +367,10 @@ chain lengths and the lockup latches differ from 2.1, and the patterns of 2.0 an
 
 The missed-trigger flag, the register file's ``u_core.u_regs.trig_missed_q`` (flip-flop
 ``u_core.u_regs.trig_missed_q_reg`` of the netlist), is an ordinary scan flip-flop and is now in a chain, so
-patterns load and observe it like any other register. As in 2.1, ``rst_n`` clears it. On the release build
-(run record "Release 3.0: the release build", commit ``743087a``, tag ``v3.0``), the chains hold 1,933, 1,933,
-1,931 and 1,925 flip-flops (chains 0 to 3), and the flag stands at place 527 of chain 0, counted from the scan
-input, with 1 for the first flip-flop after the scan-input pin.
+patterns load and observe it like any other register. As in 2.1, ``rst_n`` clears it. On revision 3.1's build
+(run record "Revision 3.1: a burst's carrier held, clears taken at clock edges, the frame end timed"), the chains
+hold 1,936, 1,940, 1,938 and 1,937 flip-flops (chains 0 to 3), and the flag stands at place 561 of chain 0,
+counted from the scan input, with 1 for the first flip-flop after the scan-input pin.
 
 Counted so, a flip-flop at place ``P`` in a chain of ``L`` flip-flops takes bit ``L - P + 1`` of the ``L`` bits
 that you shift in, and its captured value is bit ``L - P + 1`` to leave the chain when you shift out.

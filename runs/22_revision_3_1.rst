@@ -54,7 +54,10 @@ Synthesis gave 46,897 logic cells against 3.0's 46,492 (``burst_carrier``, ``bur
 register file's three command registers and the synchronous resets). The floorplan, grid, spare cells and
 constraints are those of 3.0. The stitch gave four chains of 1,936, 1,940, 1,938 and 1,937 flip-flops (spread
 0.21%) with one lockup. Global routing had no overflow (Metal2 28.34%, Metal3 23.55% of resources used). The
-stages to the filled stream took 116 min of stage time.
+stages to the filled stream took 116 min of stage time. The flag ``u_core.u_regs.trig_missed_q_reg`` stands at
+place 561 of chain 0, counted with the floorplan check's chain tracer from 1 for the first flip-flop after the
+scan-input pin. The same count on the rebuild of 3.0 gives 528, where 3.0's record gives 527; the cause of that
+difference was not examined. ``make pinout`` wrote the pinout page's chain table from this build.
 
 .. image:: images/revision_3_1_scan_chains.png
    :width: 600
