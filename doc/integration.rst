@@ -362,8 +362,9 @@ Scan chains
 
 The four chains keep their scan-input pins and scan-output pads, and the scan test runs as described in "Scan"
 above. The chains are stitched again along the placement, so the order of the flip-flops in every chain, the
-chain lengths and the lockup latches differ from 2.1, and the patterns of 2.0 and 2.1 do not fit 3.0. Generate
-3.0's patterns from its own hand-off netlist. The chain table of "Scan" gives the lengths from the final database.
+chain lengths and the lockup latches differ from 2.1, and the patterns of 2.0 and 2.1 do not fit 3.0. Revision
+3.1's new registers change its chains again, so 3.0's patterns do not fit 3.1. Generate each layout's patterns from
+its own hand-off netlist. The chain table of "Scan" gives the lengths from the final database.
 
 The missed-trigger flag, the register file's ``u_core.u_regs.trig_missed_q`` (flip-flop
 ``u_core.u_regs.trig_missed_q_reg`` of the netlist), is an ordinary scan flip-flop and is now in a chain, so

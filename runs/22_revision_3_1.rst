@@ -190,6 +190,8 @@ Every own check of ``make signoff`` passed, in the same call:
   each capture.
 - Stricter antenna reading of the stream: no marker in 31 rule categories (4,744 s).
 
+``make handoff`` on the build gave ``handoff: PASS 15 files`` (109 s). The views are not committed.
+
 The frame end
 -------------
 
