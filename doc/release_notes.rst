@@ -29,11 +29,11 @@ frame end timed" gives the causes.
 
 ``ID`` still reads ``0x42480004``, so software cannot tell 3.1 from 3.0 by the register.
 
-Revision 3.1 is SIGNOFF OPEN with only the 'tool:' routing row open, as every earlier release, and every own
-check passes, the stricter antenna reading of the stream included. Its figures come from one
-``make signoff SIGNOFF_FLAGS=--record`` of a clean checkout into an empty folder, in one call of 238 min. The flow ran at
-commit ``53a35d8``, and the checkout moved to ``8a934df``, which changes no stage input, before the sign-off and
-the own checks.
+Revision 3.1 is SIGNOFF OPEN with only the 'tool:' routing row open, as every earlier release, and every own check
+passes, the stricter antenna reading of the stream included. Its figures come from one ``make signoff
+SIGNOFF_FLAGS=--record`` of a clean checkout into an empty folder, in one call of 238 min. The flow ran at commit
+``53a35d8``, and the checkout moved to ``8a934df``, which changes no stage input, before the sign-off and the own
+checks.
 
 .. list-table::
    :header-rows: 1
@@ -104,23 +104,23 @@ the own checks.
      - 7,722 of 7,722; 7,763 of 7,814
 
 The clock slew is the one figure that moved far. Its worst pin hangs on a buffer of the tree stage for stray
-registers, which drives three side-stage registers 840 um apart. Shift hold at the slow corner is 62 ps lower, on
-a scan link between two channel slices. The control mutants drop to 75.0% by the own bench because the new draw
-picked ``bist_write_pin`` of bank 6 inverted, which the fault-free BIST of the bench cannot see. The extra bench ``bist_fault_tb``, added after the build, gives
-the macro model a coupling fault and catches it and mutant 100. A mutant check with it (``signoff run
-signoff/bhangradrum.toml --only lock,design,bench,mutants`` at commit ``5757365``) gave control 90% (18 of 20),
-and still 75.0% by the own bench alone, which is what a release counts.
+registers, which drives three side-stage registers 840 um apart. Shift hold at the slow corner is 62 ps lower, on a
+scan link between two channel slices. The control mutants drop to 75.0% by the own bench because the new draw
+picked ``bist_write_pin`` of bank 6 inverted, which the fault-free BIST of the bench cannot see. The extra bench
+``bist_fault_tb``, added after the build, gives the macro model a coupling fault and catches it and mutant 100. A
+mutant check with it (``signoff run signoff/bhangradrum.toml --only lock,design,bench,mutants`` at commit
+``5757365``) gave control 90% (18 of 20), and still 75.0% by the own bench alone, which is what a release counts.
 
 Open at revision 3.1
 ~~~~~~~~~~~~~~~~~~~~
 
-- The core reset reaches the access registers' data inputs through the SPI capture registers' clears about as
-  early as it reaches ``macro_run``. The timer gives, at the slow corner, 1.30 ns from the reset tree's root to
+- The core reset reaches the access registers' data inputs through the SPI capture registers' clears about as early
+  as it reaches ``macro_run``. The timer gives, at the slow corner, 1.30 ns from the reset tree's root to
   ``access_data[12]`` through ``wdata_q[12]``'s clear against 1.46 ns to ``macro_run``, with the access registers
   clocked 0.3 ns later. A reset that falls in that window at the edge that loads a host write can still let a
-  partly cleared word through. The gate-level reset sweep found no failing step in 160 steps, 25 ps apart, at the slow corner, but no
-  timing check bounds the race. A later layout can take ``macro_run`` from the reset synchronizer
-  ahead of the reset tree and time the race with the clear arcs on.
+  partly cleared word through. The gate-level reset sweep found no failing step in 160 steps, 25 ps apart, at the
+  slow corner, but no timing check bounds the race. A later layout can take ``macro_run`` from the reset
+  synchronizer ahead of the reset tree and time the race with the clear arcs on.
 - ``ID`` reads ``0x42480004`` as on 3.0, because no change of it was asked for, so software cannot tell the two
   layouts apart.
 - The flow ran at ``53a35d8`` and the sign-off and own checks at ``8a934df``. The bench, mutant and coverage
