@@ -610,6 +610,64 @@ adds the 5% variation. On the build of commit ``4ea3b15`` (not run again), ``fin
 high 40 ns after ``ilock_n`` fell (62 s), and ``final-sim-swap-negative`` failed at cycle 8,546 of the first
 burst, the first cycle after the ``SWAP`` command at which sets A and B differ (317 s).
 
+Sweep results
+~~~~~~~~~~~~~
+
+The sweeps ran with ``make final-sim-sweeps`` and four runs at a time on two builds: release 3.0's final netlist
+(tag ``v3.0``, commit ``743087a``) with parasitics from ``make final-sim-parasitics``, and main's final netlist
+(commit ``5a1a0db``) with its sign-off run's SPEF. Offsets are those of the pin's fall from the ``clk`` pad's edge
+under test. The step tables are kept in ``sweep_<build>_<test>.txt`` of each run's folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 8 30 8 26
+
+   * - Sweep
+     - Build
+     - Corner
+     - Window (ns)
+     - Steps
+     - Failed, time
+   * - ``ilock-swap-sweep``
+     - 3.0
+     - slow
+     - -6.169 to -6.040
+     - 23
+     - 7, lost swaps from -6.167 to -6.042 ns, 1,231 s
+   * - ``ilock-swap-sweep``
+     - main
+     - slow
+     - -5.565
+     - 16
+     - none, 692 s
+   * - ``reset-load-sweep``
+     - 3.0
+     - slow
+     - E1: -9.271 to -5.752, E2: -0.608 to +3.084
+     - 316
+     - 99 from +0.625 to +3.075 ns, 3,248 s
+   * - ``reset-load-sweep``
+     - main
+     - slow
+     - E1: -9.516 to -6.202, E2: +3.781
+     - 160
+     - none, 1,990 s
+
+On 3.0 the interlock clear reaches ``swap_pending``'s input 8.539 ns after the pin and ``swap``'s input 8.669 ns
+after it at the slow corner, through ``burst_active`` and the same gates up to one ``nor3``, after which
+``swap_pending`` takes one gate of 127 ps and ``swap`` one of 263 ps in the sign-off timer's path. Both registers'
+clocks arrive 2.50 ns after the pad's edge, so a fall in the 130 ps between -6.169 ns and -6.040 ns clears
+``SWAP_PENDING`` without a swap, and the next burst runs on the old values. Every step there failed, and the steps
+2 ps outside it passed. On main only ``burst_hold`` takes the clear, and every step passed.
+
+On 3.0 the reset clears the access registers 8.3 ns after the pin, and bank 2's macro inputs change 9.3 ns to
+11.9 ns after it, so falls from 0.6 ns to 3.1 ns after E1 change them inside their windows around E2. A fall
+1.225 ns after E1 wrote element 21's word with part of its data cleared into point 4, and falls from 1.250 ns to
+1.375 ns wrote it so into element 21 itself (``0x471543a2`` for ``0x4715c3e2`` in one step). The other failing
+steps read back correctly but changed a macro input inside its setup or hold window. No step failed around E1. On main the macro's inputs did not change
+between edges, element 21 kept its old value for falls up to 6.225 ns before E1 and took its new value from
+6.200 ns before, on either side of ``macro_run``'s offset of -6.219 ns.
+
 Failing cases
 ~~~~~~~~~~~~~
 
