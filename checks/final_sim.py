@@ -610,7 +610,8 @@ def sweep_windows(test, probes, margins):
         raise SweepError(f"{test}: the dry run's trip reached no register or macro input that decides")
     windows = []
     if test == "ilock-swap-sweep":
-        windows.append(("the swap decision edge", min(s[1] for s in spans), max(s[2] for s in spans)))
+        windows.append(("the swap decision edge", min(s[1] for s in spans), max(s[2] for s in spans),
+                        {value for span in spans for value in span[1:3]}))
     else:
         # Registers load at E1, from inputs that the trip before E1 measures. The macro samples at E2, from
         # inputs that change between edges where the reset clears their registers directly, and from its
@@ -621,27 +622,31 @@ def sweep_windows(test, probes, margins):
         inputs = inputs or [s for s in after if not s[0].startswith(SWEEP_MACRO + "/")]
         if not before or not inputs:
             raise SweepError(f"{test}: the dry run's trips before and after E1 did not both reach a register")
-        windows.append(("E1", min(s[1] for s in before), max(s[2] for s in before)))
-        windows.append(("E2", min(s[1] for s in inputs) + 10000, max(s[2] for s in inputs) + 10000))
+        windows.append(("E1", min(s[1] for s in before), max(s[2] for s in before),
+                        {value for span in before for value in span[1:3]}))
+        windows.append(("E2", min(s[1] for s in inputs) + 10000, max(s[2] for s in inputs) + 10000,
+                        {value + 10000 for span in inputs for value in span[1:3]}))
     return windows, spans
 
 
 def sweep_steps(test, windows, spans):
     steps = set()
-    for _, low, high in windows:
+    for _, low, high, _ in windows:
         first = (low // SWEEP_STEP - SWEEP_SIDE) * SWEEP_STEP
         last = (-(-high // SWEEP_STEP) + SWEEP_SIDE) * SWEEP_STEP
         steps |= set(range(first, last + 1, SWEEP_STEP))
         steps |= {low - far for far in SWEEP_FAR} | {high + far for far in SWEEP_FAR}
 
-    # Step to either side of every decision register's offsets, and into every gap between them that the grid
-    # may step over. A trip at an offset itself meets the clock edge in the same picosecond.
-    if test == "ilock-swap-sweep":
-        points = sorted({value for span in spans for value in span[1:3]})
-        for left, right in zip(points, points[1:]):
-            if 4 < right - left <= SWEEP_STEP:
+    # Step into every gap of 4 ps or more between two inputs' offsets that the grid steps over, so that each order
+    # in which the inputs can see the trip is run. A trip at an offset itself meets the clock edge in the same
+    # picosecond. The interlock sweep also steps 2 ps to either side of each of its few registers' offsets.
+    for _, _, _, points in windows:
+        ordered = sorted(points)
+        for left, right in zip(ordered, ordered[1:]):
+            if right - left >= 4 and not any(left < step < right for step in steps):
                 steps.add((left + right) // 2)
-        steps |= {point + side for point in points for side in (-2, 2)}
+        if test == "ilock-swap-sweep":
+            steps |= {point + side for point in ordered for side in (-2, 2)}
     return sorted(steps)
 
 
@@ -699,7 +704,7 @@ def run_sweep(name, binary, test, work, options, extra):
     unchanged = sorted({probe["name"] for probe in probes if probe["decides"]} - changed_names)
     if unchanged:
         say(f"{name} {test}: {len(unchanged)} inputs did not change in a trip, among them {', '.join(unchanged[:4])}")
-    for label, low, high in windows:
+    for label, low, high, _ in windows:
         say(f"{name} {test}: window at {label}: {low / 1000:+.3f} to {high / 1000:+.3f} ns, spread {high - low} ps")
     steps = sweep_steps(test, windows, spans)
     if not steps:
@@ -745,7 +750,7 @@ def run_sweep(name, binary, test, work, options, extra):
     # Print the table
     edge = "E1, which loads the access registers" if test == "reset-load-sweep" else "of the swap decision"
     table = [f"{test} on {name}: {len(steps)} steps, offsets of the trip in ns from the pad's clk edge {edge}"]
-    for label, low, high in windows:
+    for label, low, high, _ in windows:
         table.append(f"  window at {label}: {low / 1000:+.3f} to {high / 1000:+.3f} ns")
     edges = test == "reset-load-sweep"
     table.append(f"  {'offset':>8}  " + (f"{'window':<6} " if edges else "") + "result seen")
