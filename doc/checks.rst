@@ -613,14 +613,15 @@ burst, the first cycle after the ``SWAP`` command at which sets A and B differ (
 Sweep results
 ~~~~~~~~~~~~~
 
-The sweeps ran with ``make final-sim-sweeps`` and four runs at a time on two builds: release 3.0's final netlist
-(tag ``v3.0``, commit ``743087a``) with parasitics from ``make final-sim-parasitics``, and main's final netlist
-(commit ``5a1a0db``) with its sign-off run's SPEF. Offsets are those of the pin's fall from the ``clk`` pad's edge
-under test. The step tables are kept in ``sweep_<build>_<test>.txt`` of each run's folder.
+The sweeps ran with four runs at a time on two builds: release 3.0's final netlist (tag ``v3.0``, commit
+``743087a``) with parasitics from ``make final-sim-parasitics``, and main's final netlist (commit ``5a1a0db``) with
+its sign-off run's SPEF. Offsets are those of the pin's fall from the ``clk`` pad's edge under test. The step
+tables are kept in ``sweep_<build>_<test>.txt`` of each run's folder. These runs set the reset sweep's steps on
+the 25 ps grid alone. The gap steps that the runner now adds were run afterwards on main, as the last row gives.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 8 30 8 26
+   :widths: 16 10 8 30 8 28
 
    * - Sweep
      - Build
@@ -635,11 +636,23 @@ under test. The step tables are kept in ``sweep_<build>_<test>.txt`` of each run
      - 23
      - 7, lost swaps from -6.167 to -6.042 ns, 1,231 s
    * - ``ilock-swap-sweep``
+     - 3.0
+     - fast
+     - -2.244 to -2.196
+     - 20
+     - 4, lost swaps from -2.242 to -2.198 ns, 758 s
+   * - ``ilock-swap-sweep``
      - main
      - slow
      - -5.565
      - 16
      - none, 692 s
+   * - ``ilock-swap-sweep``
+     - main
+     - fast
+     - -2.037
+     - 16
+     - none, 552 s
    * - ``reset-load-sweep``
      - 3.0
      - slow
@@ -647,26 +660,54 @@ under test. The step tables are kept in ``sweep_<build>_<test>.txt`` of each run
      - 316
      - 99 from +0.625 to +3.075 ns, 3,248 s
    * - ``reset-load-sweep``
+     - 3.0
+     - fast
+     - E1: -3.631 to -2.284, E2: +5.645 to +7.123
+     - 141
+     - 39 from +6.150 to +7.100 ns, 1,446 s
+   * - ``reset-load-sweep``
      - main
      - slow
      - E1: -9.516 to -6.202, E2: +3.781
      - 160
      - none, 1,990 s
+   * - ``reset-load-sweep``
+     - main
+     - fast
+     - E1: -3.477 to -2.384, E2: +7.517
+     - 72
+     - 3 from -2.475 to -2.425 ns, 898 s
+   * - ``reset-load-sweep``, gap steps
+     - main
+     - slow, fast
+     - as above
+     - {GAPSTEPS}
+     - {GAPRESULT}
 
 On 3.0 the interlock clear reaches ``swap_pending``'s input 8.539 ns after the pin and ``swap``'s input 8.669 ns
 after it at the slow corner, through ``burst_active`` and the same gates up to one ``nor3``, after which
 ``swap_pending`` takes one gate of 127 ps and ``swap`` one of 263 ps in the sign-off timer's path. Both registers'
 clocks arrive 2.50 ns after the pad's edge, so a fall in the 130 ps between -6.169 ns and -6.040 ns clears
 ``SWAP_PENDING`` without a swap, and the next burst runs on the old values. Every step there failed, and the steps
-2 ps outside it passed. On main only ``burst_hold`` takes the clear, and every step passed.
+2 ps outside it passed. The fast corner shows the same in 48 ps. On main only ``burst_hold`` takes the clear, and
+every step passed.
 
-On 3.0 the reset clears the access registers 8.3 ns after the pin, and bank 2's macro inputs change 9.3 ns to
-11.9 ns after it, so falls from 0.6 ns to 3.1 ns after E1 change them inside their windows around E2. A fall
-1.225 ns after E1 wrote element 21's word with part of its data cleared into point 4, and falls from 1.250 ns to
-1.375 ns wrote it so into element 21 itself (``0x471543a2`` for ``0x4715c3e2`` in one step). The other failing
-steps read back correctly but changed a macro input inside its setup or hold window. No step failed around E1. On main the macro's inputs did not change
-between edges, element 21 kept its old value for falls up to 6.225 ns before E1 and took its new value from
-6.200 ns before, on either side of ``macro_run``'s offset of -6.219 ns.
+On 3.0 the reset clears the access registers 8.3 ns after the pin at the slow corner, and bank 2's macro inputs
+change 9.3 ns to 11.9 ns after it, so falls from 0.6 ns to 3.1 ns after E1 change them inside their windows around
+E2. A fall 1.225 ns after E1 wrote element 21's word with part of its data cleared into point 4, and falls from
+1.250 ns to 1.375 ns wrote it so into element 21 itself (``0x471543a2`` for ``0x4715c3e2`` in one step). The other
+failing steps read back correctly but changed a macro input inside its setup or hold window. No step failed around
+E1.
+
+On main the macro's inputs did not change between edges, and no step failed around E2. Around E1 the access
+registers still load values that the reset changes between edges: their data inputs come from the host request
+and its write data, which the reset clears at once. The dry run at the fast corner found ``access_data[10]`` to
+``[13]`` and ``access_address[7]`` reached up to 99 ps earlier, against their clocks, than ``macro_run``, which
+decides at -2.483 ns. A fall in between leaves ``macro_run`` set through E1 while those registers load cleared
+bits, and the macro writes them at E2. The steps at -2.475 ns (element 21's word with cleared bits written into
+point 4) and at -2.450 ns and -2.425 ns (element 21 written as ``0x561503f3`` for ``0x5615c3f3``) failed. At the
+slow corner the same race leaves 17 ps, from ``macro_run`` at -6.219 ns to ``access_data[12]`` at -6.202 ns,
+which the 25 ps grid stepped over. {GAPSLOW}
 
 Failing cases
 ~~~~~~~~~~~~~

@@ -1747,10 +1747,12 @@ module final_sim_tb;
           matrix_new[i] = ~matrix_new[i];
       end
 
-      // Keep bit 30 of the watched word set, which the failing case with a data fault clears at the macro
-      matrix_new[LOAD_TARGET][30] = 1'b1;
+      // Set every bit of the watched word but one, so that a reset that clears any of them shows
+      // The bit that stays clear moves with the step and is never bit 30, which the failing case with a data
+      // fault clears at the macro.
+      matrix_new[LOAD_TARGET] = ~(32'd1 << (step % 30));
       if (matrix_new[LOAD_TARGET] === matrix_now[(CHECK_POINTS - 1) * LOAD_WORDS + LOAD_TARGET])
-        matrix_new[LOAD_TARGET][0] = ~matrix_new[LOAD_TARGET][0];
+        matrix_new[LOAD_TARGET] = ~(32'd1 << ((step + 1) % 30));
     end
   endtask
 
