@@ -554,8 +554,9 @@ burst runs.
 
 In the reset sweep the bench finds the write of element 21 in the dry run, as the first edge of bank 2's
 ``A_CLK`` with ``A_MEN``, ``A_WEN``, the word's address and the upper half's mask, and every step drops
-``rst_n`` at an offset from that write's E1. The words read back hold every address and half that clearing bits
-of the write's address and half can reach, since a reset only clears. The cell models have no timing checks, so
+``rst_n`` at an offset from that write's E1. Element 21's new value has every bit set but one, so that a cleared
+bit shows. The words read back hold every address and half that clearing bits of the write's address and half can
+reach, since a reset only clears. The cell models have no timing checks, so
 the bench also watches bank 2's macro inputs. An input that changes within its setup or hold window around an
 edge at which the macro is or may be enabled fails the step. Each window is the largest setup and hold value of
 that input in the macro's Liberty at the corner, for clock and input slews up to 0.2 ns (for ``A_ADDR`` at the
@@ -617,7 +618,9 @@ The sweeps ran with four runs at a time on two builds: release 3.0's final netli
 ``743087a``) with parasitics from ``make final-sim-parasitics``, and main's final netlist (commit ``5a1a0db``) with
 its sign-off run's SPEF. Offsets are those of the pin's fall from the ``clk`` pad's edge under test. The step
 tables are kept in ``sweep_<build>_<test>.txt`` of each run's folder. These runs set the reset sweep's steps on
-the 25 ps grid alone. The gap steps that the runner now adds were run afterwards on main, as the last row gives.
+the 25 ps grid alone, and wrote element 21 with a value of about half ones, so a cleared bit that was already 0
+did not show. The gap steps that the runner now adds, and steps with every bit of element 21 but one set, as the
+bench now writes it, were run afterwards on main, as the last rows give.
 
 .. list-table::
    :header-rows: 1
@@ -681,8 +684,20 @@ the 25 ps grid alone. The gap steps that the runner now adds were run afterwards
      - main
      - slow, fast
      - as above
-     - {GAPSTEPS}
-     - {GAPRESULT}
+     - 11, 12
+     - none
+   * - ``reset-load-sweep``, element 21 all ones
+     - main
+     - slow
+     - -6.225 to -6.200
+     - 8
+     - 6, torn element 21 from -6.217 to -6.203 ns
+   * - ``reset-load-sweep``, element 21 all ones
+     - main
+     - fast
+     - -2.500 to -2.386
+     - 8
+     - 7 from -2.481 to -2.386 ns, two of them writing into point 4
 
 On 3.0 the interlock clear reaches ``swap_pending``'s input 8.539 ns after the pin and ``swap``'s input 8.669 ns
 after it at the slow corner, through ``burst_active`` and the same gates up to one ``nor3``, after which
@@ -707,7 +722,10 @@ decides at -2.483 ns. A fall in between leaves ``macro_run`` set through E1 whil
 bits, and the macro writes them at E2. The steps at -2.475 ns (element 21's word with cleared bits written into
 point 4) and at -2.450 ns and -2.425 ns (element 21 written as ``0x561503f3`` for ``0x5615c3f3``) failed. At the
 slow corner the same race leaves 17 ps, from ``macro_run`` at -6.219 ns to ``access_data[12]`` at -6.202 ns,
-which the 25 ps grid stepped over. {GAPSLOW}
+which the 25 ps grid stepped over. With every bit of element 21 set, every step inside it failed (element 21 read
+``0xffffaffe`` for ``0xfffffffe`` at -6.217 ns), and the steps at -6.225 ns and -6.200 ns passed. The reset
+sweep therefore fails on main at both corners. The access registers take the reset only at a clock edge, but the
+values that they load at that edge can already be partly cleared.
 
 Failing cases
 ~~~~~~~~~~~~~
