@@ -615,12 +615,13 @@ Sweep results
 ~~~~~~~~~~~~~
 
 The sweeps ran with four runs at a time on two builds: release 3.0's final netlist (tag ``v3.0``, commit
-``743087a``) with parasitics from ``make final-sim-parasitics``, and main's final netlist (commit ``5a1a0db``) with
-its sign-off run's SPEF. Offsets are those of the pin's fall from the ``clk`` pad's edge under test. The step
+``743087a``) with parasitics from ``make final-sim-parasitics``, and revision 3.1's final netlist (run record
+"Revision 3.1: a burst's carrier held, clears taken at clock edges, the frame end timed") with its sign-off run's
+SPEF. Offsets are those of the pin's fall from the ``clk`` pad's edge under test. The step
 tables are kept in ``sweep_<build>_<test>.txt`` of each run's folder. These runs set the reset sweep's steps on
 the 25 ps grid alone, and wrote element 21 with a value of about half ones, so a cleared bit that was already 0
 did not show. The gap steps that the runner now adds, and steps with every bit of element 21 but one set, as the
-bench now writes it, were run afterwards on main, as the last rows give.
+bench now writes it, were run afterwards on 3.1, as the last rows give.
 
 .. list-table::
    :header-rows: 1
@@ -645,13 +646,13 @@ bench now writes it, were run afterwards on main, as the last rows give.
      - 20
      - 4, lost swaps from -2.242 to -2.198 ns, 758 s
    * - ``ilock-swap-sweep``
-     - main
+     - 3.1
      - slow
      - -5.565
      - 16
      - none, 692 s
    * - ``ilock-swap-sweep``
-     - main
+     - 3.1
      - fast
      - -2.037
      - 16
@@ -667,33 +668,34 @@ bench now writes it, were run afterwards on main, as the last rows give.
      - fast
      - E1: -3.631 to -2.284, E2: +5.645 to +7.123
      - 141
-     - 39 from +6.150 to +7.100 ns, 1,446 s
+     - 39 from +6.150 to +7.100 ns, each a macro input inside its window with every word read back right,
+       1,446 s
    * - ``reset-load-sweep``
-     - main
+     - 3.1
      - slow
      - E1: -9.516 to -6.202, E2: +3.781
      - 160
      - none, 1,990 s
    * - ``reset-load-sweep``
-     - main
+     - 3.1
      - fast
      - E1: -3.477 to -2.384, E2: +7.517
      - 72
      - 3 from -2.475 to -2.425 ns, 898 s
    * - ``reset-load-sweep``, gap steps
-     - main
+     - 3.1
      - slow, fast
      - as above
      - 11, 12
      - none
    * - ``reset-load-sweep``, element 21 all ones
-     - main
+     - 3.1
      - slow
      - -6.225 to -6.200
      - 8
      - 6, torn element 21 from -6.217 to -6.203 ns
    * - ``reset-load-sweep``, element 21 all ones
-     - main
+     - 3.1
      - fast
      - -2.500 to -2.386
      - 8
@@ -704,7 +706,7 @@ after it at the slow corner, through ``burst_active`` and the same gates up to o
 ``swap_pending`` takes one gate of 127 ps and ``swap`` one of 263 ps in the sign-off timer's path. Both registers'
 clocks arrive 2.50 ns after the pad's edge, so a fall in the 130 ps between -6.169 ns and -6.040 ns clears
 ``SWAP_PENDING`` without a swap, and the next burst runs on the old values. Every step there failed, and the steps
-2 ps outside it passed. The fast corner shows the same in 48 ps. On main only ``burst_hold`` takes the clear, and
+2 ps outside it passed. The fast corner shows the same in 48 ps. On 3.1 only ``burst_hold`` takes the clear, and
 every step passed.
 
 On 3.0 the reset clears the access registers 8.3 ns after the pin at the slow corner, and bank 2's macro inputs
@@ -714,7 +716,7 @@ E2. A fall 1.225 ns after E1 wrote element 21's word with part of its data clear
 failing steps read back correctly but changed a macro input inside its setup or hold window. No step failed around
 E1.
 
-On main the macro's inputs did not change between edges, and no step failed around E2. Around E1 the access
+On 3.1 the macro's inputs did not change between edges, and no step failed around E2. Around E1 the access
 registers still load values that the reset changes between edges: their data inputs come from the host request
 and its write data, which the reset clears at once. The dry run at the fast corner found ``access_data[10]`` to
 ``[13]`` and ``access_address[7]`` reached up to 99 ps earlier, against their clocks, than ``macro_run``, which
@@ -724,7 +726,7 @@ point 4) and at -2.450 ns and -2.425 ns (element 21 written as ``0x561503f3`` fo
 slow corner the same race leaves 17 ps, from ``macro_run`` at -6.219 ns to ``access_data[12]`` at -6.202 ns,
 which the 25 ps grid stepped over. With every bit of element 21 set, every step inside it failed (element 21 read
 ``0xffffaffe`` for ``0xfffffffe`` at -6.217 ns), and the steps at -6.225 ns and -6.200 ns passed. The reset
-sweep therefore fails on main at both corners. The access registers take the reset only at a clock edge, but the
+sweep therefore fails on 3.1 at both corners. The access registers take the reset only at a clock edge, but the
 values that they load at that edge can already be partly cleared.
 
 Failing cases
