@@ -700,6 +700,12 @@ bench now writes it, were run afterwards on 3.1, as the last rows give.
      - -2.500 to -2.386
      - 8
      - 7 from -2.481 to -2.386 ns, two of them writing into point 4
+   * - ``reset-load-sweep``, as the bench and runner now stand
+     - 3.1
+     - fast
+     - E1: -3.477 to -2.384, E2: +7.517
+     - 88
+     - 7 from -2.475 to -2.391 ns, one of them writing into point 4, 768 s
 
 On 3.0 the interlock clear reaches ``swap_pending``'s input 8.539 ns after the pin and ``swap``'s input 8.669 ns
 after it at the slow corner, through ``burst_active`` and the same gates up to one ``nor3``, after which
