@@ -23,14 +23,15 @@ frame end timed" gives the causes.
   burst's end lands a cycle later than on 3.0. A refused ``BURST`` or ``FAULT_CLEAR`` sets ``REJECT`` a cycle
   after the write, from its command register.
 - The registers that drive the macro pins take the core reset only at a clock edge, and the macro enables are
-  gated with it.
+  gated with it. A macro input no longer changes within a cycle, but a reset at the edge that loads a host write
+  can still write a partly cleared word, which the reset sweep shows (see "Open at revision 3.1").
 - The path from the rise of ``spi_cs_n`` to the request registers of the frame's last word is timed with the
   clear arcs on (``make check-frame-end``), at the new minimum of 20 ns from the last rising edge of ``spi_sck``.
 
 ``ID`` still reads ``0x42480004``, so software cannot tell 3.1 from 3.0 by the register.
 
 Revision 3.1 is SIGNOFF OPEN with only the 'tool:' routing row open, as every earlier release, and every own check
-passes, the stricter antenna reading of the stream included. Its figures come from one ``make signoff
+of the run passed, the stricter antenna reading of the stream included. The reset sweep, run after it, fails. Its figures come from one ``make signoff
 SIGNOFF_FLAGS=--record`` of a clean checkout into an empty folder, in one call of 238 min. The flow ran at commit
 ``53a35d8``, and the checkout moved to ``8a934df``, which changes no stage input, before the sign-off and the own
 checks.
@@ -114,13 +115,16 @@ mutant check with it (``signoff run signoff/bhangradrum.toml --only lock,design,
 Open at revision 3.1
 ~~~~~~~~~~~~~~~~~~~~
 
-- The core reset reaches the access registers' data inputs through the SPI capture registers' clears about as early
-  as it reaches ``macro_run``. The timer gives, at the slow corner, 1.30 ns from the reset tree's root to
-  ``access_data[12]`` through ``wdata_q[12]``'s clear against 1.46 ns to ``macro_run``, with the access registers
-  clocked 0.3 ns later. A reset that falls in that window at the edge that loads a host write can still let a
-  partly cleared word through. The gate-level reset sweep found no failing step in 160 steps, 25 ps apart, at the
-  slow corner, but no timing check bounds the race. A later layout can take ``macro_run`` from the reset
-  synchronizer ahead of the reset tree and time the race with the clear arcs on.
+- The reset sweep fails on 3.1, so the third repair is incomplete. At the edge that loads a host write, the access
+  registers' data and address inputs still come from registers that the core reset clears at once
+  (``u_spi.wdata_q``, the host request). ``access_data[10]`` to ``[13]`` and ``access_address[7]`` see the reset up
+  to 99 ps (fast corner) or 17 ps (slow corner) before ``macro_run``, which then stays 1 through that edge while
+  they load cleared bits, and the macro writes them at the next edge. The sweep wrote partly cleared words at 7 of
+  88 steps at the fast corner and at 6 of 8 targeted steps in a 17 ps window at the slow corner, where the first
+  run on a 25 ps grid (160 steps) had stepped over the window. The timer agrees: 1.30 ns from the reset tree's
+  root to ``access_data[12]`` through ``wdata_q[12]``'s clear against 1.46 ns to ``macro_run`` at the slow corner.
+  A later layout must take ``macro_run`` from the reset synchronizer ahead of the reset tree, or clear the access
+  registers' data sources only at a clock edge as well, and time the race with the clear arcs on.
 - ``ID`` reads ``0x42480004`` as on 3.0, because no change of it was asked for, so software cannot tell the two
   layouts apart.
 - The flow ran at ``53a35d8`` and the sign-off and own checks at ``8a934df``. The bench, mutant and coverage

@@ -240,29 +240,33 @@ deciding registers' inputs, and steps across it 25 ps apart, with steps either s
    * - ``reset-load-sweep``, steps
      - 239, of which 55 fail: a word that is neither old nor new (point 36, element 21 reads 0x4e1543ab against
        0x24150c0c and 0x4e15c3eb), or ``A_MEN``, ``A_ADDR`` or ``A_DIN`` changing in the macro's hold window
-     - 160, all pass: 0 words wrong, 0 macro window hits
+     - 160 on the 25 ps grid, all pass. A targeted run with element 21 written as all ones: 6 of 8 steps from
+       -6.217 to -6.203 ns fail, partly cleared words written. Fast corner, final bench: 7 of 88 fail, from
+       -2.475 to -2.391 ns
 
 On 3.0 the interlock clear reaches ``swap_pending``'s input 129 ps before ``swap``'s, through ``burst_active``
 and ``burst_start``, and a fall of ``ilock_n`` between the two loses the swap. On 3.1 only ``burst_hold`` sees the
 clear, and both swap registers decide from it. 3.1's reset window at E1 comes from a dry run that trips the reset
 while the access registers carry the write, so it includes the inputs that the SPI capture registers' clears
-reach. A second run of 3.0's reset sweep with that wider window (316 steps) was still running when this record
-was written and is not counted here.
+reach. The grid run passed only because the failing window at the slow corner is 17 ps wide and lay between two
+steps, and the old data pattern hid bits that were already 0. With every bit but one of the watched word set and
+a step into every gap of the grid, the sweep fails on 3.1 at both corners: at E1 the access registers' data and
+address inputs come from ``u_spi.wdata_q`` and the host request, which the reset clears at once, and
+``access_data[10]`` to ``[13]`` and ``access_address[7]`` see it up to 99 ps (fast) or 17 ps (slow) before
+``macro_run`` does. The completed rerun of 3.0's reset sweep with the wider window failed 99 of 316 steps at the
+slow corner, and 39 of 141 at the fast corner (macro window hits only). 3.0's interlock sweep at the fast corner
+lost the swap at 4 of 20 steps, and 3.1's passed 16 of 16. The full tables are on the checks page, "Sweeps across
+a clock edge".
 
 What failed or went unchecked
 -----------------------------
 
-- The reset race at the macro ports is narrowed, not closed. With the clear arcs on, the timer gives 1.30 ns
-  (early, slow corner) from the reset tree's root (``u_rst_sync.u_test_mux/X``, after ``fanout_tree_56_3_0``)
-  through ``u_spi.wdata_q[12]``'s clear to ``u_seq.access_data[12]/D``, against 1.46 ns (late) to
-  ``u_seq.macro_run/D``. The access register's clock arrives 0.31 ns after ``macro_run``'s (3.03 against 2.72 ns).
-  At the fast corner the figures are 0.52 and 0.72 ns, with the clocks 0.11 ns apart. A reset that reaches the data
-  input before the edge that loads a host write, while ``macro_run`` misses it at that edge, lets the write go out
-  with a partly cleared word, within a window of a few hundred picoseconds. The gate-level reset sweep at the slow
-  corner stepped 25 ps apart across that window and found no failing step in 160, so the order in which the
-  request's and the data's clears reach the access registers held there, but no timing check bounds it. The cure
-  for a later layout is to take ``macro_run`` from the reset synchronizer ahead of the reset tree, and to check the
-  race with the clear arcs on.
+- **The third repair is incomplete.** The reset sweep writes partly cleared words on 3.1 at both corners (see
+  above). The timer shows the same race: 1.30 ns (early, slow corner) from the reset tree's root through
+  ``u_spi.wdata_q[12]``'s clear to ``u_seq.access_data[12]/D``, against 1.46 ns (late) to ``u_seq.macro_run/D``,
+  with the access register clocked 0.31 ns later. The cure needs a new layout: take ``macro_run`` from the reset
+  synchronizer ahead of the reset tree, or clear the access registers' data sources only at a clock edge as well,
+  and check the race with the clear arcs on.
 - The build is not one commit: the flow ran at ``53a35d8`` and the sign-off and own checks at ``8a934df``, which
   changes no stage input. The bench, mutant and coverage figures predate the BIST fault bench (``5757365``), and
   the sweeps ran after the call on the same final database.
@@ -271,5 +275,6 @@ What failed or went unchecked
   BIST fault bench.
 - The clock slew rose to 137 ps (limit 150 ps) on a stray-register buffer, and was left.
 - Not run: the frame-end check at the host's 0 ns with extracted parasitics (the 1.519 ns above uses placement
-  parasitics), the sweeps at the fast corner, and a second build from an empty folder at the landing commit.
+  parasitics), 3.1's full slow-corner reset sweep with the final bench, the typical corner, and a second build from
+  an empty folder at the landing commit.
 
