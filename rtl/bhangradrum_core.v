@@ -25,6 +25,7 @@ module bhangradrum_core #(
 
   // Clocks and resets
   wire core_rst_n;
+  wire core_rst_early_n;
   wire chan_clear_n;
   wire spi_clock;
   wire trig_synced;
@@ -162,7 +163,8 @@ module bhangradrum_core #(
     .rst_n(rst_n),
     .test_mode(test_mode),
     .test_rst_n(rst_n),
-    .rst_out_n(core_rst_n)
+    .rst_out_n(core_rst_n),
+    .rst_early_n(core_rst_early_n)
   );
 
   // Clear the channels on the interlock
@@ -171,7 +173,8 @@ module bhangradrum_core #(
     .rst_n(ilock_n),
     .test_mode(test_mode),
     .test_rst_n(ilock_n),
-    .rst_out_n(chan_clear_n)
+    .rst_out_n(chan_clear_n),
+    .rst_early_n()
   );
 
   // Synchronize the trigger and the interlock state
@@ -279,6 +282,7 @@ module bhangradrum_core #(
   ) u_seq (
     .clk(clk),
     .rst_n(core_rst_n),
+    .rst_early_n(core_rst_early_n),
     .chan_clear_n(chan_clear_n),
     .cmd_solve(cmd_solve),
     .cmd_init(cmd_init),

@@ -5,7 +5,8 @@ module reset_sync (
   input  rst_n,
   input  test_mode,
   input  test_rst_n,
-  output rst_out_n
+  output rst_out_n,
+  output rst_early_n
 );
 
   reg stage1;
@@ -21,6 +22,9 @@ module reset_sync (
       stage2 <= stage1;
     end
   end
+
+  // The synchronizer's own output, ahead of the test mux and of the tree that buffers rst_out_n
+  assign rst_early_n = stage2;
 
   // Bypass in test mode
   sg13g2_mux2_1 u_test_mux (

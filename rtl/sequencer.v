@@ -5,6 +5,7 @@ module sequencer #(
 ) (
   input clk,
   input rst_n,
+  input rst_early_n,
   input chan_clear_n,
   input cmd_solve,
   input cmd_init,
@@ -511,9 +512,12 @@ module sequencer #(
   // Take the core reset for the macro ports at a clock edge
   // The core reset asserts at any point of a cycle. The registers that drive the macros' pins take it only
   // through this register, so their pins change at clock edges alone, and the enables are gated with it in the
-  // banks. A reset then lets a macro access finish whole or drops it whole.
+  // banks. The register samples the reset synchronizer's output ahead of the reset tree, so it sees a falling
+  // reset before any register that the tree clears can change the access registers' inputs. At the last edge
+  // where it still reads 1, those inputs hold the values from before the reset. A reset then lets a macro access
+  // finish whole or drops it whole.
   always @(posedge clk) begin
-    macro_run <= rst_n;
+    macro_run <= rst_early_n;
   end
 
   assign macro_enable = macro_run;
