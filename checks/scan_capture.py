@@ -19,12 +19,13 @@ SCAN_OUTPUT_PADS = [0, 7, 26, 45]
 MAX_LENGTH = 4096
 CAPTURES = ["none", "test", "functional", "test_reset", "functional_reset"]
 
-# Nets held high in every pattern
+# Registers held high in every pattern
 # Functional mode takes the core reset and the channel clear from the synchronizers' second stages, and the
 # first stages reach them at the capture edge. The SPI frame stays open in functional mode only while the armed
-# flag is set.
-HELD_HIGH = ["u_core.u_rst_sync.stage1", "u_core.u_rst_sync.stage2", "u_core.u_ilock_rs.stage1",
-             "u_core.u_ilock_rs.stage2", "u_core.u_spi.armed"]
+# flag is set. The list names the registers, since their output nets take the names of the ports they drive.
+HELD_HIGH = [("u_core.u_rst_sync.stage1_reg", "Q"), ("u_core.u_rst_sync.stage2_reg", "Q"),
+             ("u_core.u_ilock_rs.stage1_reg", "Q"), ("u_core.u_ilock_rs.stage2_reg", "Q"),
+             ("u_core.u_spi.u_armed", "Q_N")]
 
 
 def register_write(address):
@@ -222,7 +223,11 @@ def main():
     patterns = []
     for title, units, nets in PATTERNS:
         held = {}
-        wanted = [(net, 1) for net in HELD_HIGH] + [(net, units) for net in unit_enables] + list(nets.items())
+        for register, pin in HELD_HIGH:
+            if register not in cells or pin not in cells[register][1]:
+                fail(f"no register {register} with a {pin} output in the netlist")
+        wanted = [(cells[register][1][pin], 1) for register, pin in HELD_HIGH]
+        wanted += [(net, units) for net in unit_enables] + list(nets.items())
         for net, value in wanted:
             flop, high = resolve(net, cells, driver)
             if flop not in gate_of:
