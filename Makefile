@@ -206,7 +206,7 @@ early: $(FLOW_OUT)/3_1_global.odb
 # The layout negatives here need no more than the global-placement database.
 CI_STEPS := model mutants ci-flow early check-spare-cells-global check-spare-cells-negative ci-scan four-state \
   four-state-negative check-utilization-negative check-keep-out-negative check-channel-spread-negative check-frame-end-negative \
-  check-power-sources check-power-sources-negative check-electrical-count check-routed-checks \
+  check-reset-race-negative check-power-sources check-power-sources-negative check-electrical-count check-routed-checks \
   antenna-strict-negative gds-compare-cases gds-compare-negative power-groups-negative \
   enable-activity-units-negative enable-activity-cases enable-activity-negative bench-negative bench-2-1-negative \
   bench-3-0-negative final-sim-sweeps-negative

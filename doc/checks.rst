@@ -35,17 +35,22 @@ the database, a library, a report or a path that it needs is missing.
        flip-flops' clears, with ``spi_cs_n`` rising 20 ns after the last rising edge of ``spi_sck``, in every mode
        at the slow, typical and fast corners
      - slack of at least 0 in every mode and corner
+   * - ``check-reset-race``
+     - Margin between the latest point at which ``macro_run`` can still sample 1 after a fall of ``rst_n`` and
+       the earliest change at the data input of any register that drives a macro pin, in ``func`` and ``bist``
+       at the slow, typical and fast corners
+     - margin of at least 0 in every mode and corner
 
-``make check-layout`` runs all five and counts the failures. The database is ``CHECK_DB``, by default
+``make check-layout`` runs all six and counts the failures. The database is ``CHECK_DB``, by default
 ``build/flow/6_final.odb``, and the logs go to ``build/flow/checks``.
 
 Timing checks
 -------------
 
 The timing checks open one OpenROAD session for each corner, because the clock latencies of several corners
-in one session are mixed. The frame-end check opens one for each mode and corner, the three modes of a corner side
-by side. Each session reads the corner's standard cell, pad and SRAM views and the ``func``
-constraints. Clocks are propagated once a clock tree drives the registers, which the script takes to be so when
+in one session are mixed. The frame-end and reset-race checks open one for each mode and corner, the modes of a
+corner side by side. Each session reads the corner's standard cell, pad and SRAM views and the constraints of
+its mode, ``func`` unless the check runs other modes. Clocks are propagated once a clock tree drives the registers, which the script takes to be so when
 the ``clk`` pad drives at most 64 pins. Before the tree, arrivals leave out the clock pad and the tree, so the
 spread is an estimate.
 
@@ -60,6 +65,29 @@ the constraints' 5% derate. A common shift of all 64 edges is no phase error, wh
 channels is. The interlock is measured from the pin, so the 4 ns input delay of the constraints is left out.
 The timer does not follow a clear to a register's output by default, so the script turns this on, and it
 rejects a path that reaches a channel pad without passing a register clear.
+
+The core reset asserts in mid-cycle, and the registers that it clears feed the data inputs of the registers
+that drive the macro pins (the sequencer's access registers and the banks' BIST port registers). Those
+registers take the reset only through ``macro_run`` at a clock edge. At the last edge where ``macro_run`` still
+samples 1, each of them must still load its value from before the reset, or a macro write is cut in half. The
+reset-race check finds these registers from the netlist, as every register whose output reaches a pin of one of
+the eight macros through combinational cells alone, clocks aside. It fails when it finds none, when it does not
+find ``macro_run``, or when the reset clears one of them directly.
+
+For a fall of ``rst_n`` launched at the ``clk`` edge, the check takes two figures, each counted from the clock
+arrival at its own register:
+
+* the decision, which is the latest arrival at ``macro_run``'s data input plus its setup time
+* the change, which is the earliest arrival at the data input of each macro port register less its hold time
+
+The margin of a register is its change less the decision. The clock paths are timed early for ``macro_run`` and
+late for the other register, as in a setup and a hold check, and their common part is credited back once, as the
+timer does for one check. The shared part of the reset path gets no such credit, so its derate stays in the margin
+as pessimism. The mission constraints bound ``rst_n`` with a maximum delay and drop its hold paths, which would
+hide the early arrivals. The check therefore removes both exceptions in its own sessions and times ordinary
+setup and hold paths from ``rst_n``, with the clear arcs switched on. The constraint files are not changed. The
+figures mean little before the reset tree is buffered, because the one reset net of the global placement alone
+takes about 200 ns at the slow corner.
 
 The rise of ``spi_cs_n`` clears the frame's bit count, command and phase flags, and through their outputs it turns
 off the write, address and load edges at the request registers' inputs, while the last rising edge of
@@ -78,10 +106,13 @@ on the test reset and ``spi_sck`` is no clock, so no path exists there and the c
    * - ``CHECK_CORNERS``
      - Corners to run, by default ``slow typ fast``
    * - ``CHECK_MODES``
-     - Modes of the frame-end check, by default ``func bist shift``
+     - Modes of the frame-end check, by default ``func bist shift``, and of the reset-race check, by default
+       ``func bist``
    * - ``FRAME_END_NS``
      - Time from the last rising edge of ``spi_sck`` to the rise of ``spi_cs_n`` in the frame-end check, by
        default 20 ns
+   * - ``RESET_RACE_MARGIN_NS``
+     - Least margin that the reset-race check accepts, by default 0 ns
    * - ``CHECK_PROPAGATED``
      - 1 or 0 to propagate clocks or keep them ideal, in place of the test on the ``clk`` pad's fanout
    * - ``CHECK_SDC_EXTRA``
@@ -120,6 +151,9 @@ global placement is not yet buffered and misses the budget by itself.
    * - ``check-frame-end-negative``
      - ``spi_cs_n`` rising 5 ns before the last rising edge of ``spi_sck``, ``func`` mode on the global placement
      - a negative hold slack (-2.878 ns at the slow corner in CI)
+   * - ``check-reset-race-negative``
+     - A margin of 1000 ns asked for, ``func`` mode on the global placement
+     - a margin short of 1000 ns (200.7 ns at the slow corner on the global placement of commit ``36c9e68``)
 
 Power grid checks
 -----------------

@@ -4,14 +4,14 @@ CHECK_DB ?= $(FLOW_OUT)/6_final.odb
 CHECK_OUT ?= $(FLOW_OUT)/checks
 NEGATIVE_DB ?= $(FLOW_OUT)/3_1_global.odb
 NEGATIVE_PLACED_DB ?= $(FLOW_OUT)/3_place.odb
-LAYOUT_CHECKS := utilization keep-out channel-spread interlock frame-end
+LAYOUT_CHECKS := utilization keep-out channel-spread interlock frame-end reset-race
 OPENROAD_BANNER := ^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components
 
 .PHONY: check-layout check-layout-negative $(addprefix check-,$(LAYOUT_CHECKS)) \
   $(addsuffix -negative,$(addprefix check-,$(LAYOUT_CHECKS)))
 
 # Run one check on CHECK_DB
-check-utilization check-keep-out check-channel-spread check-interlock check-frame-end:
+check-utilization check-keep-out check-channel-spread check-interlock check-frame-end check-reset-race:
 	@mkdir -p $(CHECK_OUT)
 	@set -o pipefail; CHECK_DB=$(CHECK_DB) CHECK_OUT=$(CHECK_OUT) \
 	  $(OPENROAD) checks/$(subst -,_,$(@:check-%=%)).tcl 2>&1 \
@@ -64,5 +64,12 @@ check-interlock-negative: $(NEGATIVE_PLACED_DB)
 FRAME_END_NEGATIVE := CHECK_CORNERS=slow CHECK_MODES=func FRAME_END_NS=-5.0
 check-frame-end-negative: $(NEGATIVE_DB)
 	$(call layout_negative,frame-end,$(NEGATIVE_DB),$(FRAME_END_NEGATIVE),frame-end: worst)
+
+# Ask for a margin of 1000 ns in func mode at the slow corner only
+# The global placement has no reset tree yet, and its unbuffered reset net alone puts about 200 ns of margin
+# ahead of macro_run, so a figure that a layout cannot give has to be far larger than a clock period.
+RESET_RACE_NEGATIVE := CHECK_CORNERS=slow CHECK_MODES=func RESET_RACE_MARGIN_NS=1000.0
+check-reset-race-negative: $(NEGATIVE_DB)
+	$(call layout_negative,reset-race,$(NEGATIVE_DB),$(RESET_RACE_NEGATIVE),reset-race: worst)
 
 check-layout-negative: $(addsuffix -negative,$(addprefix check-,$(LAYOUT_CHECKS)))
