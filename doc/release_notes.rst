@@ -1,11 +1,28 @@
 Release notes
 =============
 
-Bhangradrum-HFC has had six releases, each on its own tag: release 1.0 (``v1.0``), revision 1.1 (``v1.1``),
+Bhangradrum-HFC has had seven releases, each on its own tag: release 1.0 (``v1.0``), revision 1.1 (``v1.1``),
 an engineering change on the routed database of 1.0, release 2.0 (``v2.0``), revision 2.1 (``v2.1``), a
-metal-only change on the routed database of 2.0, release 3.0 (``v3.0``, commit ``743087a``), a full mask set, and
-revision 3.1 (``v3.1``), a new layout of 3.0 with four repairs. Main builds revision 3.1. Each earlier release
-builds from its tag, as "Building earlier releases" below describes.
+metal-only change on the routed database of 2.0, release 3.0 (``v3.0``, commit ``743087a``), a full mask set,
+revision 3.1 (``v3.1``), a new layout of 3.0 with four repairs, and revision 3.2 (``v3.2``), a new layout that
+completes the third of them. Main builds revision 3.2. Each earlier release builds from its tag, as "Building
+earlier releases" below describes.
+
+Revision 3.2
+------------
+
+Revision 3.2 is a new layout of revision 3.1, pin for pin the same chip, with one change. ``macro_run``, the
+register through which the macro port registers take the core reset, now samples the reset synchronizer's second
+stage directly, ahead of the test mux and the reset tree. On 3.1 it sampled the reset at the end of the tree, so
+the registers that the tree clears could change the access registers' inputs before ``macro_run`` saw the reset,
+and a reset at the edge that loads a host write could write a partly cleared word. Now every macro port register
+loads values from before the reset at the last edge where ``macro_run`` reads 1, so a reset lets a macro write
+finish whole or drops it whole. The run record "Revision 3.2: macro_run ahead of the reset tree" gives the cause
+and the run. ``make check-reset-race`` now times the race with the clear arcs on.
+
+``ID`` still reads ``0x42480004``, so software cannot tell 3.2 from 3.1 or 3.0 by the register.
+
+TODO_RN_FIGURES
 
 Revision 3.1
 ------------
@@ -979,8 +996,13 @@ ancestor of main, so a clone without the tags can check out the commit given bes
    * - ``git checkout v2.1 && make signoff`` (commit ``3f90a24``)
      - Release 2.0, then revision 2.1 on its routed database (the script and patches in that tag's ``eco/``), and
        signs off both, each with its own checks and the stricter antenna reading of its stream
+   * - ``git checkout v3.0 && make signoff`` (commit ``743087a``)
+     - Release 3.0, and signs it off with its own checks and the stricter antenna reading of its stream
+   * - ``git checkout v3.1 && make signoff`` (commit ``f29751d``)
+     - Revision 3.1, and signs it off with its own checks, the gate-level sweeps among them, and the stricter
+       antenna reading of its stream
 
 The records of 1.0 and 1.1 were made with the specification's limits and bench of their time. Today's sign-off
 compares the project with a later lock, whose limits count power on the peak window, so a rebuild of either tag
 fails the sign-off's lock check on ``signoff/bhangradrum.limits.toml``, and its power and IR figures are those of
-the whole workload run. The tags ``v2.0`` and ``v2.1`` hold the same ``signoff/bhangradrum.limits.toml`` as main.
+the whole workload run. The tags ``v2.0`` to ``v3.1`` hold the same ``signoff/bhangradrum.limits.toml`` as main.

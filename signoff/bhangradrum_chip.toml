@@ -90,7 +90,7 @@ reason = "in test mode every asynchronous reset and the channel clear come strai
 
 [[crossing]]
 scheme = "other"
-from = ["u_core.u_rst_sync.stage2"]
+from = ["u_core.u_rst_sync.stage2_reg"]
 to = ["u_core.u_spi.*"]
 modes = ["func", "bist"]
 reason = "the core reset clears the SPI domain at once, and its release finds the frame logic still held clear by the armed flag, which only spi_cs_n high can set, so no spi_sck edge can change a register that it releases"
