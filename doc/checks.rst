@@ -740,6 +740,30 @@ bench now writes it, were run afterwards on 3.1, as the last rows give.
      - E1: -3.477 to -2.384, E2: +7.517
      - 88
      - 7 from -2.475 to -2.391 ns, one of them writing into point 4, 768 s
+   * - ``ilock-swap-sweep``
+     - 3.2
+     - slow
+     - -5.794
+     - 16
+     - none, 548 s
+   * - ``ilock-swap-sweep``
+     - 3.2
+     - fast
+     - -2.118
+     - 16
+     - none, 332 s
+   * - ``reset-load-sweep``
+     - 3.2
+     - slow
+     - E1: -8.895 to -2.754, E2: +7.246
+     - 285
+     - none, 2,000 s
+   * - ``reset-load-sweep``
+     - 3.2
+     - fast
+     - E1: -3.179 to -1.036, E2: +8.964
+     - 130
+     - none, 710 s
 
 On 3.0 the interlock clear reaches ``swap_pending``'s input 8.539 ns after the pin and ``swap``'s input 8.669 ns
 after it at the slow corner, through ``burst_active`` and the same gates up to one ``nor3``, after which
@@ -768,6 +792,15 @@ which the 25 ps grid stepped over. With every bit of element 21 set, every step 
 ``0xffffaffe`` for ``0xfffffffe`` at -6.217 ns), and the steps at -6.225 ns and -6.200 ns passed. The reset
 sweep therefore fails on 3.1 at both corners. The access registers take the reset only at a clock edge, but the
 values that they load at that edge can already be partly cleared.
+
+On 3.2 ``macro_run`` samples the reset synchronizer ahead of the reset tree. The 3.2 rows come from a run of
+``make final-sim-sweeps`` on revision 3.2's final netlist (run record "Revision 3.2: macro_run ahead of the reset
+tree"), with parasitics from ``make final-sim-parasitics``, beside the sign-off run and with the bench and runner
+of 3.1's last rows. ``macro_run`` now decides at -2.754 ns at the slow corner and at -1.036 ns at the fast corner,
+and the latest of the access registers' inputs, ``access_address[7]``, at -5.473 ns and -2.051 ns. A fall between
+the two reaches ``macro_run`` before E1 and the access registers after it, so they load the write whole and the
+closed enable drops it at E2. Every step passed at both corners. Element 21 read its old value at every step
+before ``macro_run``'s offset and its new value from the first step after it (-2.750 ns slow, -1.025 ns fast).
 
 Failing cases
 ~~~~~~~~~~~~~
