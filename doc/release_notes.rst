@@ -22,7 +22,110 @@ and the run. ``make check-reset-race`` now times the race with the clear arcs on
 
 ``ID`` still reads ``0x42480004``, so software cannot tell 3.2 from 3.1 or 3.0 by the register.
 
-TODO_RN_FIGURES
+Revision 3.2 is SIGNOFF OPEN with only the 'tool:' routing row open, as every earlier release, and every own
+check of the run passed, the stricter antenna reading of the stream, the reset-race check and both gate-level
+sweeps included. The stages ran in one ``make signoff SIGNOFF_FLAGS=--record`` of a clean checkout of commit
+``1d0b2d9`` into an empty folder. That call's sign-off failed its crossing check, whose configuration still named the SPI reset
+crossing's source by a net that now carries ``rst_early_n``. After the entry was changed to name the register
+(commit ``8153ebe``, no stage input), a second call in the same folder found every stage up to date and ran the
+sign-off, the own checks and the stricter antenna reading. The figures come from that second call.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Target
+     - 3.2
+     - 3.1
+   * - Setup, ``func`` and ``bist`` (ns)
+     - +0.122 slow, +2.380 typical, +3.630 fast
+     - +0.123, +2.399, +3.612
+   * - Setup, ``shift`` (ns)
+     - +11.476, +14.756, +16.331
+     - +11.089, +14.485, +16.139
+   * - Hold, ``func`` and ``bist`` (ns)
+     - +0.209, +0.131, +0.079
+     - +0.317, +0.195, +0.090
+   * - Hold, ``shift`` (ns)
+     - +0.095, +0.074, +0.050
+     - +0.095, +0.072, +0.052
+   * - Electrical
+     - 28 of 28 items, no pin over
+     - 28 of 28
+   * - Clock slew; port skew
+     - 68 ps; 0.223 ns in ``func``, 0.315 ns in ``shift``
+     - 137 ps; 0.174 ns, 0.258 ns
+   * - Channel outputs (slow corner)
+     - latest 8.788 ns, spread 0.601 ns
+     - latest 8.647 ns, spread 0.474 ns
+   * - Interlock, routed timing
+     - latest channel 12.800 ns
+     - 12.652 ns
+   * - Frame end, hold slack at 20 ns
+     - +21.409 ns at the fast corner; no path in ``shift``
+     - +21.511 ns
+   * - Reset race, margin of ``macro_run`` over the macro port registers
+     - +1.670 ns slow, +0.980 ns typical, +0.606 ns fast
+     - -1.203, -0.809, -0.575 ns (the check run on 3.1's database afterwards)
+   * - Reset sweep
+     - 285 steps slow and 130 fast, all pass
+     - 6 of 8 targeted steps slow and 7 of 88 fast fail
+   * - Power on the peak window (goal 74.32 mW)
+     - 72.31 mW
+     - 72.40 mW
+   * - Static IR drop on the peak window
+     - VDD 0.244% (2.93 mV), VSS 0.171% (2.05 mV)
+     - VDD 0.240% (2.88 mV), VSS 0.163% (1.95 mV)
+   * - DRC, LVS, sign-off antenna
+     - clean; clean with 264,386 instances, 59,979 nets and 82 ports; clean
+     - clean; 264,194 instances, 60,101 nets, 82 ports; clean
+   * - Utilization (own check)
+     - 53.07%
+     - 53.11%
+   * - Scan chains
+     - 1,937, 1,938, 1,940 and 1,936 flip-flops; 1 lockup; 289,340 um of links, longest 1,112.8 um from the
+       ``spi_cs_n`` scan-input pad; pad registers' links at most 30.5 um
+     - 1,936, 1,940, 1,938 and 1,937; 1 lockup; 280,454 um, 765.8 um from a scan-input pad; 34.8 um
+   * - Bench; mutants; coverage
+     - 16 of 16 items in 12 runs; 96.7% and control 90.0% (75.0% by the own bench alone); lines 99.69%,
+       branches 99.03%
+     - 16 of 16; 96.7% and 80.0% (75.0%); 99.69%, 99.03%
+   * - Equivalence
+     - final netlist to RTL: 7,751 of 7,751 registers; RTL comparison 7,793 of 7,843 proved, the rest on 20,000
+       random cycles
+     - 7,751 of 7,751; 7,797 of 7,843
+   * - Own IR and current density at 1.25 times the peak window
+     - VDD 0.30%, VSS 0.22%; worst 22.7%
+     - 0.30% and 0.21%; 33.2%
+   * - Stricter antenna reading
+     - no marker in 31 rule categories
+     - no marker in 31 rule categories
+   * - Final netlist runs; scan capture with delays
+     - 18 of 18 at both corners, the sweeps included; 31,004 bits and 1,368 gate outputs equal at each corner
+     - 14 of 14 in the run, the sweeps afterwards; 31,004 bits and 1,368 gate outputs
+
+Open at revision 3.2
+~~~~~~~~~~~~~~~~~~~~
+
+- ``ID`` reads ``0x42480004`` as on 3.0 and 3.1, because no change of it was asked for, so software cannot tell
+  the three layouts apart.
+- ``macro_run`` samples the asynchronous fall of the reset with one register. The reset-race check and the sweeps
+  time the race at the slow, typical and fast corners, but no figure bounds how long ``macro_run`` may stay
+  undecided when the fall meets its clock edge, and the reset-race margin leaves out clock uncertainty. The
+  margin also takes no credit for the reset path that both sides share, which makes it about 0.3 ns pessimistic.
+- The build is two calls: the sign-off and own checks ran at ``8153ebe`` on the stages of ``1d0b2d9``.
+- The reset-race check's failing case asks for a margin of 1,000 ns on the global placement, where the reset net
+  is not yet buffered. It shows the check failing, not a real race. The check's result on 3.1's database, which
+  fails at every corner, comes from a run outside ``make``.
+- The duplicates tool reports 105 pairs on the whole tree (``duplicates`` at commit ``8153ebe``). Against 3.1
+  (``duplicates --change --base f29751d``) it pairs one place with a new side: the reset-race check repeats the
+  frame-end check's session loop. A shared procedure of the layout checks would serve both, and waits so that
+  the frame-end check stays as the sign-off run used it.
+- The scan-input link of chain 2 from the ``spi_cs_n`` pad is 1,112.8 um long (3.1: 765.8 um at most). The
+  floorplan check sets no limit on it, and shift timing met with +11.476 ns.
+- Of "Open at revision 3.1" below, the reset sweep, the clock slew and the bench figures that predate the BIST
+  fault bench no longer apply. The own proof of 3.0's RTL against 2.1 still runs only at ``743087a``, and the
+  items unchanged from 3.0 stand.
 
 Revision 3.1
 ------------
