@@ -143,6 +143,8 @@ Every own check of the second call passed:
   each capture (805 s).
 - Stricter antenna reading of the stream: no marker in 31 rule categories (4,211 s).
 
+``make handoff`` on the build gave ``handoff: PASS 15 files`` (95 s). The views are not committed.
+
 The reset race and the sweeps
 -----------------------------
 
