@@ -825,14 +825,16 @@ module sequencer #(
 
   // Register the burst state for the swap
   // The interlock clears the burst registers at any point of a cycle, so the swap decision takes their state
-  // through this one register. swap and swap_pending then decide from the same settled value. A starting burst
-  // holds the swap off from the cycle after its decision, and a swap waiting for a burst's end lands a cycle
-  // later than the burst registers would allow.
+  // through this one register. swap and swap_pending then decide from the same settled value. The register
+  // loads the value that burst_busy takes at the same edge, so without an interlock it equals burst_busy: a
+  // starting burst holds the swap off from the cycle after its decision, and a swap waiting for a burst's end
+  // fires in the cycle after the burst's last cycle, also when the next burst's start is decided in that
+  // cycle. After an interlock clear it reads 1 for one more cycle.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       burst_hold <= 1'b0;
     end else begin
-      burst_hold <= burst_go | burst_busy;
+      burst_hold <= burst_go | (burst_busy & ~burst_stop);
     end
   end
 
