@@ -55,7 +55,7 @@
     "plusargs": [
       "+test=workload",
       "+test=spi +seed=1",
-      "+test=burst+carrier_zero+carrier_trig+burst_write +seed=2",
+      "+test=burst+carrier_zero+carrier_trig+burst_write+swap_trig+swap_burst +seed=2",
       "+test=interlock +seed=3",
       "+test=bist +seed=4",
       "+test=solve +seed=5",

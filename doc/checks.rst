@@ -1438,15 +1438,18 @@ for ``trig_missed``. A run can name several tests joined by ``+``. Each test the
        both run exactly as in 2.1.
    * - ``+test=trig_missed+burst_meet+ilock_race +seed=11``
      - 2.1's ``trig_missed``, then the ``BURST`` sweeps and the ``ilock_n`` race below
-   * - ``+test=burst+carrier_zero+carrier_trig+burst_write +seed=2``
-     - 2.0's ``burst``, then the three tests of a burst's carrier below. ``burst`` comes first, so it draws the
-       same random numbers as before.
+   * - ``+test=burst+carrier_zero+carrier_trig+burst_write+swap_trig+swap_burst +seed=2``
+     - 2.0's ``burst``, then the three tests of a burst's carrier and the two tests of a swap at a burst's end
+       below. ``burst`` comes first, so it draws the same random numbers as before.
 
 In two runs of the sign-off's bench check (``signoff run signoff/bhangradrum.toml --only lock,design,bench -j 4``)
 with the carrier tests, the twelve runs took 32.0 s and 33.5 s of processor time, and 32.1 s in one run of the same
 check just before they were added. The machine's load moves each run by up to about half a second. The run with the
 carrier tests took 3.3 s and 3.2 s against 2.0 s for ``burst`` alone, and the longest run (``solve``) 7.7 s and
-8.5 s. Every total is under the 40 s of ``design.json``.
+8.5 s. With the two swap tests added to the burst run, one run of the same check took 30.3 s in all and 3.8 s for
+the burst run, against 35.7 s and 3.7 s in one run just before on the same loaded machine. The swap tests add
+0.61 ms of simulated time, mostly the 64-word frames that write the shadow registers. Every total is under the
+40 s of ``design.json``.
 
 BURST sweeps
 ~~~~~~~~~~~~
@@ -1595,6 +1598,62 @@ On 3.0's RTL the trials in ``T - 1``, the ``BURST_LEN`` trials and the ``CARRIER
 and ``E + 1`` pass. A write in the last two cycles of a burst reaches no output of 3.0 before the burst ends, so
 those trials cannot tell the two apart.
 
+Swap at a burst's end
+~~~~~~~~~~~~~~~~~~~~~
+
+A ``SWAP`` written during a burst waits for the burst's end, and the interface's "Commands" lands it as soon as no
+burst runs. A trig edge taken in ``E + 1`` starts the next burst in ``E + 3``, so the swap must land in ``E + 1``
+or ``E + 2`` to come before that burst. ``swap_trig`` and ``swap_burst`` check this at every channel.
+
+Set 0 stands at phase ``16 c`` and set 1 at phase ``16 c + 512``, both at duty 128. The two give disjoint pulses at
+any carrier, so every channel shows which set a burst runs on. Each trial writes the set that is not active to all
+64 shadow registers, starts a burst at ``CARRIER`` 0x200000 by a trig edge and writes ``SWAP`` in its cycle
+``F + 10``. Each later burst is then started in a fixed cycle after the end of the one before. The trig pin rises
+3 ns after the ``clk`` edge that the measured delay from a trig edge to ``stat_burst`` gives, and a ``BURST`` write
+is timed from the last SCK edge of the ``SWAP`` write, as in the ``BURST`` sweeps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Test
+     - Next start
+     - Expected
+   * - ``swap_trig``
+     - Trig edge in ``E + 1``
+     - A second burst from ``E + 3`` on the new set
+   * - ``swap_trig``
+     - Trig edge in ``E + 2``
+     - A second burst from ``E + 4`` on the new set
+   * - ``swap_trig``
+     - Trig edge in ``E + 1`` of each burst
+     - Three more bursts, each from ``E + 3`` of the one before, all on the new set
+   * - ``swap_burst``
+     - ``BURST`` in ``E + 1``
+     - A second burst from ``E + 4`` on the new set
+
+The bursts of ``swap_trig`` last 384 cycles (``BURST_LEN`` 48). Those of ``swap_burst`` last 768 cycles
+(``BURST_LEN`` 96), because the ``BURST`` write's frame starts 222 cycles before its last SCK edge and must follow
+the ``STATUS`` read of the first burst. Each trial checks the following:
+
+- ``STATUS`` reads exactly ``BURST`` and ``SWAP_PENDING`` during the first burst, exactly ``BURST`` during each
+  later burst, and 0 after the last.
+- ``stat_burst`` rises in the expected cycles and stays high for the burst's length each time. The fall and the
+  next rise give the cycle, counted from ``E``, in which each start was taken, and it must be the trial's.
+- The first burst follows the old set and every later burst the new set, at every channel and in every cycle.
+  The burst checker takes the old set as the other candidate, so that a burst on the old set or on a mix of the
+  two is reported as such.
+
+The burst checker also demands three quiet cycles on either side of a burst. When two bursts are closer, its
+window ends at the next burst's first output and starts after the last output of the burst before.
+
+Revision 3.2's RTL fails both trials with a trig edge in ``E + 1``. The swap waits for the end of the burst that
+the edge starts, so that burst runs on the old set at all 64 channels with ``SWAP_PENDING`` set. In the train of
+three the swap waits through all of them and lands after the last. The trials with a trig edge in ``E + 2`` and
+with a ``BURST`` in ``E + 1`` pass on 3.2. Release 3.0's RTL and revision 2.1's patched RTL pass all four trials,
+as their swap lands in ``E + 1`` or ``E + 2``, and ``make bench-3-0-negative`` and ``make bench-2-1-negative``
+still find their own lines in the run.
+
 Changed expectations
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -1623,7 +1682,8 @@ Failing case
 ``make bench-2-1-negative`` runs the sign-off's bench check on revision 2.1's patched RTL (``build/rtl_2_1/rtl``,
 written by ``make rtl-2-1``) with ``signoff/bhangradrum_bench_2_1.toml``, in its own ``--out``. It passes only
 when the check fails, the runs ``test=trig_missed+burst_meet+ilock_race,seed=11``, ``test=spi,seed=1`` and
-``test=burst+carrier_zero+carrier_trig+burst_write,seed=2`` are listed as failed, and their logs hold these lines:
+``test=burst+carrier_zero+carrier_trig+burst_write+swap_trig+swap_burst,seed=2`` are listed as failed, and their
+logs hold these lines:
 
 .. code-block:: text
 

@@ -10,6 +10,9 @@ BENCH_NEGATIVE_SRAM := $(BENCH_NEGATIVE_PLATFORM)/verilog/RM_IHPSG13_1P_1024x64_
 
 bench-negative: bench-negative-swap-write bench-negative-reset-release bench-negative-bist-fault
 
+# Run of the sign-off's bench with the burst, carrier and swap tests
+BENCH_BURST_RUN := test=burst+carrier_zero+carrier_trig+burst_write+swap_trig+swap_burst,seed=2
+
 # Write the kit cells from Liberty
 # The clock gate comes from the scan shift bench instead, because Liberty gives it no function.
 $(BENCH_NEGATIVE_OUT)/cells.v:
@@ -61,7 +64,7 @@ BENCH_2_1_SRC := build/bench_2_1
 BENCH_2_1_OUT := $(CI_OUT)/bench_2_1_negative
 BENCH_2_1_SWEEP_RUN := test=trig_missed+burst_meet+ilock_race,seed=11
 BENCH_2_1_ACCESS_RUN := test=spi,seed=1
-BENCH_2_1_BURST_RUN := test=burst+carrier_zero+carrier_trig+burst_write,seed=2
+BENCH_2_1_BURST_RUN := $(BENCH_BURST_RUN)
 BENCH_2_1_LINES := \
   "$(BENCH_2_1_BURST_RUN)|CARRIER 0x300000 in T: ch_out has channels high in 16 cycles in 1 run(s), expected 24 cycles in one run" \
   "$(BENCH_2_1_SWEEP_RUN)|ID of release 3.0 reads 0x42480003, expected 0x42480004" \
@@ -139,7 +142,7 @@ rtl-3-0:
 # during a burst leaves it running, and a CARRIER written in the trig edge's cycle T changes its length.
 BENCH_3_0_SRC := build/bench_3_0
 BENCH_3_0_OUT := $(CI_OUT)/bench_3_0_negative
-BENCH_3_0_BURST_RUN := test=burst+carrier_zero+carrier_trig+burst_write,seed=2
+BENCH_3_0_BURST_RUN := $(BENCH_BURST_RUN)
 BENCH_3_0_LINES := \
   "$(BENCH_3_0_BURST_RUN)|CARRIER 0 in mid-burst: stat_burst and every channel are low 24 cycles after the expected end" \
   "$(BENCH_3_0_BURST_RUN)|CARRIER 0x300000 in T: ch_out has channels high in 16 cycles in 1 run(s), expected 24 cycles in one run"

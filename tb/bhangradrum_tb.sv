@@ -355,6 +355,10 @@ module bhangradrum_tb;
   bit burst_seen = 1'b0;
   bit took_other [64];
   int burst_bad_channels = 0;
+  int burst_other_count [SLOTS];
+  int burst_bad_count [SLOTS];
+  longint burst_quiet_from [SLOTS];
+  longint last_burst_end = -1000;
   bit latency_known = 1'b0;
   int latency = 0;
 
@@ -396,6 +400,7 @@ module bhangradrum_tb;
     if (checks_on && stat_burst && !burst_seen) begin
       slot = bursts_started % SLOTS;
       burst_first[slot] = samples;
+      burst_quiet_from[slot] = last_burst_end;
       burst_last[slot] = -1;
       burst_carrier[slot] = model_carrier;
       burst_length[slot] = model_burst_len;
@@ -412,6 +417,7 @@ module bhangradrum_tb;
     if (checks_on && !stat_burst && burst_seen) begin
       slot = (bursts_started - 1) % SLOTS;
       burst_last[slot] = samples;
+      last_burst_end = samples;
       bursts_ended++;
       if (swap_waiting) begin
         for (int c = 0; c < 64 * once; c++) begin
@@ -469,6 +475,7 @@ module bhangradrum_tb;
   function automatic int channel_errors(input int slot, input int c, input bit use_other, input int lat,
                                         input longint cycles, input longint abort_at, input longint stop, input bit report);
     longint first;
+    longint from;
     longint n;
     int index;
     int errors;
@@ -479,10 +486,15 @@ module bhangradrum_tb;
     logic [7:0] duty;
     logic [63:0] product;
     first = burst_first[slot];
+
+    // Start the check after the outputs of a burst that ended less than MARGIN cycles before
+    from = first + lat - MARGIN;
+    if (from < burst_quiet_from[slot] + lat)
+      from = burst_quiet_from[slot] + lat;
     phase = use_other ? burst_phase_other[slot][c] : burst_phase[slot][c];
     duty = use_other ? burst_duty_other[slot][c] : burst_duty[slot][c];
     errors = 0;
-    for (longint s = first + lat - MARGIN; s < stop; s++) begin
+    for (longint s = from; s < stop; s++) begin
       if (s >= samples)
         break;
       if (s < 0)
@@ -550,6 +562,8 @@ module bhangradrum_tb;
         abort_at = s;
         break;
       end
+    burst_other_count[slot] = 0;
+    burst_bad_count[slot] = 64;
     if (samples - first + 64 > TRACE_DEPTH) begin
       fail($sformatf("burst %0d is longer than the trace and goes unchecked", number));
       return;
@@ -589,7 +603,10 @@ module bhangradrum_tb;
     end
 
     // Every channel, every cycle
+    // End it before the outputs of a burst that started less than MARGIN cycles after
     stop = first + latency + cycles + MARGIN;
+    if (bursts_started > number + 1 && burst_first[(number + 1) % SLOTS] + latency < stop)
+      stop = burst_first[(number + 1) % SLOTS] + latency;
     if (abort_at >= 0 && abort_at + 16 < stop)
       stop = abort_at + 16;
     matching = 0;
@@ -610,6 +627,10 @@ module bhangradrum_tb;
           void'(channel_errors(slot, c, 1'b0, latency, cycles, abort_at, stop, 1'b1));
       end
     end
+    burst_bad_count[slot] = burst_bad_channels;
+    for (int c = 0; c < 64 * once; c++)
+      if (took_other[c])
+        burst_other_count[slot]++;
     ending = "";
     if (abort_at >= 0 && abort_at <= last)
       ending = " up to the interlock or reset, then stay low";
@@ -3922,6 +3943,205 @@ module bhangradrum_tb;
     spi_align = 1'b0;
   endtask
 
+  // Swap runs
+  // A SWAP written during a burst must land before the next burst. A trig edge taken in E + 1 starts that burst in
+  // E + 3, so the swap has only E + 1 and E + 2 in which no burst runs. Set 0 stands at phase 16 c and set 1 at
+  // phase 16 c + 512, both at duty 128. Their pulses are disjoint, so every channel shows which set a burst runs on.
+  localparam logic [15:0] SWAP_LENGTH = 16'd48;
+  localparam int SWAP_LEAD = 13;
+  string swap_test = "";
+  int swap_set = 0;
+
+  // Set 0 active, TRIG_EN set, CARRIER 0x200000
+  task automatic swap_setup();
+    note($sformatf("%s: channel c at phase 16 c and duty 128 (set 0), swapped in with no burst running, TRIG_EN set",
+                   swap_test));
+    spi_align = 1'b1;
+    hold_setup();
+    swap_set = 0;
+    expect_status(ST_ALL, 32'h0, "SWAP with no burst leaves nothing pending");
+    calibrate_starts();
+    set_carrier(HOLD_CARRIER);
+  endtask
+
+  // Raise trig 3 ns after the clk edge that begins a given cycle
+  task automatic trig_in_cycle(input longint target);
+    if (cycle >= target)
+      fail($sformatf("a trig edge for cycle %0d is placed too late, in cycle %0d", target, cycle));
+    while (cycle < target) begin
+      @(posedge clk);
+      #(3.0);
+    end
+    trig = 1'b1;
+    trig_cycle = cycle;
+    wait_cycles(3);
+    #(3.0);
+    trig = 1'b0;
+  endtask
+
+  // Swap in a burst, then start the next bursts in a given cycle after the end of the one before
+  // after_end counts from E (1 for E + 1). by_command starts the next burst by a BURST write, else a trig edge does,
+  // and count gives the bursts after the first. Start cycles count as stat_burst shows them.
+  task automatic swap_trial(input int after_end, input bit by_command, input int count, input logic [15:0] periods);
+    string trial;
+    string start_name;
+    longint length;
+    longint edge_cycle;
+    longint write_cycle;
+    longint target;
+    longint expected_rises [$];
+    real reference_time;
+    int started_before;
+    int frame;
+    int number;
+    int slot;
+    int taken;
+    int new_set;
+
+    // Trial name
+    start_name = by_command ? "BURST" : "trig edge";
+    if (count == 1)
+      trial = $sformatf("swap, %s in E + %0d", start_name, after_end);
+    else
+      trial = $sformatf("swap, %s in E + %0d of each of %0d bursts", start_name, after_end, count);
+    new_set = 1 - swap_set;
+    note($sformatf("%s: %s, set %0d active and set %0d in the shadow registers, BURST_LEN %0d", swap_test, trial,
+                   swap_set, new_set, periods));
+
+    // New set in the shadow registers
+    set_burst_len(periods);
+    length = burst_cycles(model_carrier, model_burst_len);
+    for (int c = 0; c < 64 * once; c++) begin
+      shadow_phase[c] = 10'(16 * c + 512 * new_set);
+      shadow_duty[c] = 8'd128;
+    end
+    write_channels();
+
+    // First burst by trig, with SWAP written in F + SWAP_LEAD - 3
+    clear_trial();
+    started_before = bursts_started;
+    command_with_trig(CMD_SWAP, -SWAP_LEAD, edge_cycle);
+    reference_time = spi_last_edge_time;
+
+    // Expected starts, from F = T + 2 for a trig edge and F = W + 3 for a write
+    expected_rises.delete();
+    expected_rises.push_back(edge_cycle + command_latency - SWAP_LEAD);
+    for (int i = 1; i <= count; i++)
+      expected_rises.push_back(expected_rises[i - 1] + length + after_end + (by_command ? 2 : 1));
+    check(rise_cycles.size() == 1 && rise_cycles[0] == expected_rises[0] && s_burst,
+          $sformatf("%s: a trig edge starts burst 1 in cycle %0d, the SWAP write lands in F + %0d", trial,
+                    expected_rises[0], SWAP_LEAD - 3));
+
+    // Old set as the other candidate of the later bursts
+    swap_waiting = 1'b1;
+    for (int c = 0; c < 64 * once; c++) begin
+      other_phase[c] = active_phase[c];
+      other_duty[c] = active_duty[c];
+      other_valid[c] = 1'b1;
+    end
+    expect_status(ST_ALL, ST_BURST | ST_SWAP_PENDING, $sformatf("%s: SWAP_PENDING set during burst 1", trial));
+
+    // Next starts, with STATUS read in each later burst
+    if (by_command) begin
+      write_cycle = expected_rises[1] - command_latency;
+      spi_start_at = reference_time + (write_cycle - edge_cycle) * clk_period - spi_lead - 55.0 * spi_period;
+      spi_align = 1'b0;
+      frame = spi_frames + 1;
+      fork
+        command(CMD_BURST);
+        begin
+          at_edge(frame, 56);
+          target = cycle;
+        end
+      join
+      spi_align = 1'b1;
+      check(target == write_cycle, $sformatf("%s: the BURST write's last SCK edge comes in cycle %0d (expected %0d)", trial,
+                                             target, write_cycle));
+      while (cycle < expected_rises[1] + 2)
+        @(posedge clk);
+      expect_status(ST_ALL, ST_BURST, $sformatf("%s: burst 2 runs with SWAP_PENDING clear", trial));
+    end else
+      fork
+        begin
+          for (int i = 1; i <= count; i++)
+            trig_in_cycle(expected_rises[i] - trig_latency);
+        end
+        begin
+          for (int i = 1; i <= count; i++) begin
+            while (cycle < expected_rises[i] + 2)
+              @(posedge clk);
+            expect_status(ST_ALL, ST_BURST, $sformatf("%s: burst %0d runs with SWAP_PENDING clear", trial, i + 1));
+          end
+        end
+      join
+
+    // Wait for the last burst and its check
+    while (cycle < expected_rises[count] + length + 8)
+      @(posedge clk);
+    wait_bursts_checked(3000);
+    for (int c = 0; c < 64 * once; c++)
+      other_valid[c] = 1'b0;
+    check_burst_pin(trial, expected_rises, length);
+
+    // Cycle in which each start was taken, from the fall and the next rise of stat_burst
+    for (int i = 1; i <= count; i++) begin
+      if (rise_cycles.size() <= i || fall_cycles.size() < i) begin
+        fail($sformatf("%s: burst %0d did not start", trial, i + 1));
+        break;
+      end
+      taken = int'(rise_cycles[i] - fall_cycles[i - 1]) - (by_command ? 2 : 1);
+      check(taken == after_end,
+            $sformatf("%s: stat_burst falls in cycle %0d and rises in cycle %0d, so the %s of burst %0d was taken in E + %0d of burst %0d",
+                      trial, fall_cycles[i - 1], rise_cycles[i], start_name, i + 1, taken, i));
+    end
+
+    // Register set of every burst
+    for (int i = 0; i <= count; i++) begin
+      number = started_before + i;
+      slot = number % SLOTS;
+      if (number >= bursts_checked) begin
+        fail($sformatf("%s: burst %0d was not checked", trial, i + 1));
+        continue;
+      end
+      if (i == 0) begin
+        check(burst_bad_count[slot] == 0,
+              $sformatf("%s: burst 1 runs on set %0d at every channel (%0d channels off)", trial, swap_set,
+                        burst_bad_count[slot]));
+        continue;
+      end
+      check(burst_other_count[slot] == 0 && burst_bad_count[slot] == 0,
+            $sformatf("%s: burst %0d runs on set %0d at every channel (set %0d at %0d, neither at %0d of 64)", trial, i + 1,
+                      new_set, swap_set, burst_other_count[slot], burst_bad_count[slot]));
+      check(burst_other_count[slot] == 0 || burst_other_count[slot] + burst_bad_count[slot] == 64,
+            $sformatf("%s: burst %0d runs on one set, not a mix (set %0d at %0d of 64 channels)", trial, i + 1, swap_set,
+                      burst_other_count[slot]));
+    end
+    expect_status(ST_ALL, 32'h0, $sformatf("%s: no flag after the last burst", trial));
+    swap_set = new_set;
+  endtask
+
+  // Next burst by a trig edge after a swap
+  task automatic test_swap_trig();
+    swap_test = "swap_trig";
+    swap_setup();
+    note("swap_trig: bursts of 384 cycles (CARRIER 0x200000, BURST_LEN 48) started by trig, SWAP written in burst 1");
+    swap_trial(1, 1'b0, 1, SWAP_LENGTH);
+    swap_trial(2, 1'b0, 1, SWAP_LENGTH);
+    swap_trial(1, 1'b0, 3, SWAP_LENGTH);
+    spi_align = 1'b0;
+  endtask
+
+  // Next burst by a BURST write after a swap
+  // Burst 1 is twice as long here, because the BURST write's frame starts 222 cycles before its last SCK edge and
+  // must follow the STATUS read of burst 1.
+  task automatic test_swap_burst();
+    swap_test = "swap_burst";
+    swap_setup();
+    note("swap_burst: bursts of 768 cycles (CARRIER 0x200000, BURST_LEN 96), SWAP written in burst 1");
+    swap_trial(1, 1'b1, 1, 2 * SWAP_LENGTH);
+    spi_align = 1'b0;
+  endtask
+
   // Run selection
 
   initial begin : main
@@ -3984,6 +4204,8 @@ module bhangradrum_tb;
         "carrier_zero": test_carrier_zero();
         "carrier_trig": test_carrier_trig();
         "burst_write": test_burst_write();
+        "swap_trig": test_swap_trig();
+        "swap_burst": test_swap_burst();
         default: fail($sformatf("unknown test %s", tests[t]));
       endcase
     end
