@@ -209,7 +209,7 @@ CI_STEPS := model mutants ci-flow early check-spare-cells-global check-spare-cel
   check-reset-race-negative check-power-sources check-power-sources-negative check-electrical-count check-routed-checks \
   antenna-strict-negative gds-compare-cases gds-compare-negative power-groups-negative \
   enable-activity-units-negative enable-activity-cases enable-activity-negative bench-negative bench-2-1-negative \
-  bench-3-0-negative final-sim-sweeps-negative
+  bench-3-0-negative bench-3-2-negative final-sim-sweeps-negative
 
 # Prove the changed modules three at a time
 .PHONY: ci-rtl-equiv

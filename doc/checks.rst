@@ -1650,9 +1650,29 @@ window ends at the next burst's first output and starts after the last output of
 Revision 3.2's RTL fails both trials with a trig edge in ``E + 1``. The swap waits for the end of the burst that
 the edge starts, so that burst runs on the old set at all 64 channels with ``SWAP_PENDING`` set. In the train of
 three the swap waits through all of them and lands after the last. The trials with a trig edge in ``E + 2`` and
-with a ``BURST`` in ``E + 1`` pass on 3.2. Release 3.0's RTL and revision 2.1's patched RTL pass all four trials,
-as their swap lands in ``E + 1`` or ``E + 2``, and ``make bench-3-0-negative`` and ``make bench-2-1-negative``
-still find their own lines in the run.
+with a ``BURST`` in ``E + 1`` pass on 3.2. ``make bench-3-2-negative`` runs the sign-off's bench check on it
+(``build/rtl_3_2/rtl``, written by ``make rtl-3-2`` from ``checks/rtl_3_2.patch``) with
+``signoff/bhangradrum_bench_3_2.toml``, in its own ``--out``. It passes only when the check fails and the log of
+the burst run holds these lines:
+
+.. code-block:: text
+
+   BENCH FAIL [2453098.0 ns] STATUS reads 0x00000022, expected 0x00000002 under mask 0xffffffff: swap, trig edge in E + 1: burst 2 runs with SWAP_PENDING clear
+   BENCH FAIL [2454505.0 ns] swap, trig edge in E + 1: burst 2 runs on set 1 at every channel (set 0 at 64, neither at 0 of 64)
+   BENCH FAIL [2649268.0 ns] STATUS reads 0x00000022, expected 0x00000002 under mask 0xffffffff: swap, trig edge in E + 1 of each of 3 bursts: burst 2 runs with SWAP_PENDING clear
+   BENCH FAIL [2653128.0 ns] STATUS reads 0x00000022, expected 0x00000002 under mask 0xffffffff: swap, trig edge in E + 1 of each of 3 bursts: burst 3 runs with SWAP_PENDING clear
+   BENCH FAIL [2656988.0 ns] STATUS reads 0x00000022, expected 0x00000002 under mask 0xffffffff: swap, trig edge in E + 1 of each of 3 bursts: burst 4 runs with SWAP_PENDING clear
+   BENCH FAIL [2658395.0 ns] swap, trig edge in E + 1 of each of 3 bursts: burst 2 runs on set 1 at every channel (set 0 at 64, neither at 0 of 64)
+   BENCH FAIL [2658395.0 ns] swap, trig edge in E + 1 of each of 3 bursts: burst 3 runs on set 1 at every channel (set 0 at 64, neither at 0 of 64)
+   BENCH FAIL [2658395.0 ns] swap, trig edge in E + 1 of each of 3 bursts: burst 4 runs on set 1 at every channel (set 0 at 64, neither at 0 of 64)
+
+Only the burst run fails there, and every other check of that run passes. Release 3.0's RTL and revision 2.1's
+patched RTL pass all four trials, and ``make bench-3-0-negative`` and ``make bench-2-1-negative`` still find their
+own lines in the same run.
+
+``make rtl-3-2-patch`` generates the patch from the tag ``v3.2``, as ``make rtl-3-0-patch`` does for ``v3.0``. Each
+patch is a change of ``rtl/`` and carries the sums of the files that it gives, so it must be generated again
+whenever ``rtl/`` changes, and the failing case then runs in a clone without the tags.
 
 Changed expectations
 ~~~~~~~~~~~~~~~~~~~~

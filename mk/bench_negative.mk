@@ -163,3 +163,38 @@ BENCH_3_0_LINES := \
 bench-3-0-negative: rtl-3-0
 	$(call bench_on_rtl,$(RTL_3_0_OUT),signoff/bhangradrum_bench_3_0.toml,$(BENCH_3_0_SRC),$(BENCH_3_0_OUT),$(BENCH_3_0_LINES),release 3.0)
 	@echo "bench-3-0-negative: PASS, the bench failed on the carrier of a running burst"
+
+# Revision 3.2's RTL
+RTL_3_2_TAG ?= v3.2
+RTL_3_2_PATCH ?= checks/rtl_3_2.patch
+RTL_3_2_OUT ?= build/rtl_3_2
+
+.PHONY: rtl-3-2-patch rtl-3-2 bench-3-2-negative
+
+rtl-3-2-patch:
+	$(call rtl_patch_from_tag,$(RTL_3_2_TAG),$(RTL_3_2_PATCH),$(RTL_3_2_OUT),Revision 3.2)
+
+rtl-3-2:
+	$(call rtl_from_patch,$(RTL_3_2_PATCH),$(RTL_3_2_OUT),revision 3.2)
+
+# The bench on revision 3.2's RTL
+# The bench must fail on a swap pending at a burst's end when a trig edge taken in E + 1 starts the next burst:
+# 3.2 runs that burst, and every later one started the same way, on the old registers with SWAP_PENDING set.
+BENCH_3_2_SRC := build/bench_3_2
+BENCH_3_2_OUT := $(CI_OUT)/bench_3_2_negative
+BENCH_3_2_EDGE := swap, trig edge in E + 1
+BENCH_3_2_TRAIN := swap, trig edge in E + 1 of each of 3 bursts
+BENCH_3_2_PENDING := STATUS reads 0x00000022, expected 0x00000002 under mask 0xffffffff
+BENCH_3_2_LINES := \
+  "$(BENCH_BURST_RUN)|$(BENCH_3_2_PENDING): $(BENCH_3_2_EDGE): burst 2 runs with SWAP_PENDING clear" \
+  "$(BENCH_BURST_RUN)|$(BENCH_3_2_EDGE): burst 2 runs on set 1 at every channel (set 0 at 64, neither at 0 of 64)" \
+  "$(BENCH_BURST_RUN)|$(BENCH_3_2_PENDING): $(BENCH_3_2_TRAIN): burst 2 runs with SWAP_PENDING clear" \
+  "$(BENCH_BURST_RUN)|$(BENCH_3_2_PENDING): $(BENCH_3_2_TRAIN): burst 3 runs with SWAP_PENDING clear" \
+  "$(BENCH_BURST_RUN)|$(BENCH_3_2_PENDING): $(BENCH_3_2_TRAIN): burst 4 runs with SWAP_PENDING clear" \
+  "$(BENCH_BURST_RUN)|$(BENCH_3_2_TRAIN): burst 2 runs on set 1 at every channel (set 0 at 64, neither at 0 of 64)" \
+  "$(BENCH_BURST_RUN)|$(BENCH_3_2_TRAIN): burst 3 runs on set 1 at every channel (set 0 at 64, neither at 0 of 64)" \
+  "$(BENCH_BURST_RUN)|$(BENCH_3_2_TRAIN): burst 4 runs on set 1 at every channel (set 0 at 64, neither at 0 of 64)"
+
+bench-3-2-negative: rtl-3-2
+	$(call bench_on_rtl,$(RTL_3_2_OUT),signoff/bhangradrum_bench_3_2.toml,$(BENCH_3_2_SRC),$(BENCH_3_2_OUT),$(BENCH_3_2_LINES),revision 3.2)
+	@echo "bench-3-2-negative: PASS, the bench failed on a swap pending at a burst's end with the next trig edge in E + 1"
