@@ -364,15 +364,15 @@ The four chains keep their scan-input pins and scan-output pads, and the scan te
 above. The chains are stitched again along the placement, so the order of the flip-flops in every chain, the
 chain lengths and the lockup latches differ from 2.1, and the patterns of 2.0 and 2.1 do not fit 3.0. Revision
 3.1's new registers change its chains again, so 3.0's patterns do not fit 3.1, and revision 3.2's placement
-stitches them in another order, so 3.1's patterns do not fit 3.2. Generate each layout's patterns from its own
-hand-off netlist. The chain table of "Scan" gives the lengths from the final database.
+stitches them in another order, so 3.1's patterns do not fit 3.2, nor 3.2's patterns revision 3.3. Generate
+each layout's patterns from its own hand-off netlist. The chain table of "Scan" gives the lengths from the final database.
 
 The missed-trigger flag, the register file's ``u_core.u_regs.trig_missed_q`` (flip-flop
 ``u_core.u_regs.trig_missed_q_reg`` of the netlist), is an ordinary scan flip-flop and is now in a chain, so
-patterns load and observe it like any other register. As in 2.1, ``rst_n`` clears it. On revision 3.2's build
-(run record "Revision 3.2: macro_run ahead of the reset tree"), the chains hold 1,937, 1,938, 1,940 and 1,936
-flip-flops (chains 0 to 3), and the flag stands at place 1,010 of chain 0,
-counted from the scan input, with 1 for the first flip-flop after the scan-input pin.
+patterns load and observe it like any other register. As in 2.1, ``rst_n`` clears it. On revision 3.3's build
+(run record "Revision 3.3: a pending swap at a burst's end"), the chains hold 1,942, 1,933, 1,941 and 1,935
+flip-flops (chains 0 to 3), and the flag stands at place 585 of chain 0, counted from the scan input, with 1 for
+the first flip-flop after the scan-input pin.
 
 Counted so, a flip-flop at place ``P`` in a chain of ``L`` flip-flops takes bit ``L - P + 1`` of the ``L`` bits
 that you shift in, and its captured value is bit ``L - P + 1`` to leave the chain when you shift out.
