@@ -764,6 +764,30 @@ bench now writes it, were run afterwards on 3.1, as the last rows give.
      - E1: -3.179 to -1.036, E2: +8.964
      - 130
      - none, 710 s
+   * - ``ilock-swap-sweep``
+     - 3.3
+     - slow
+     - -5.534
+     - 16
+     - none, 437 s
+   * - ``ilock-swap-sweep``
+     - 3.3
+     - fast
+     - -2.038
+     - 16
+     - none, 362 s
+   * - ``reset-load-sweep``
+     - 3.3
+     - slow
+     - E1: -8.509 to -3.025, E2: +6.975
+     - 261
+     - none, 1,389 s
+   * - ``reset-load-sweep``
+     - 3.3
+     - fast
+     - E1: -3.100 to -1.175, E2: +8.825
+     - 120
+     - none, 695 s
 
 On 3.0 the interlock clear reaches ``swap_pending``'s input 8.539 ns after the pin and ``swap``'s input 8.669 ns
 after it at the slow corner, through ``burst_active`` and the same gates up to one ``nor3``, after which
@@ -801,6 +825,15 @@ and the latest of the access registers' inputs, ``access_address[7]``, at -5.473
 the two reaches ``macro_run`` before E1 and the access registers after it, so they load the write whole and the
 closed enable drops it at E2. Every step passed at both corners. Element 21 read its old value at every step
 before ``macro_run``'s offset and its new value from the first step after it (-2.750 ns slow, -1.025 ns fast).
+
+On 3.3 ``burst_hold`` loads the value that the burst state takes at the same edge, so its data input also takes
+the burst's stop condition. The 3.3 rows come from the sign-off run's own ``make final-sim`` on the sign-off's SPEF,
+eight runs at a time (run record "Revision 3.3: a pending swap at a burst's end"). In the interlock sweep's dry
+run only ``burst_hold``'s input changed among the probes, deciding at -5.534 ns at the slow corner and -2.038 ns
+at the fast corner, and every step ended with ``SWAP_PENDING`` clear and the next burst on the new set at all 64
+channels. In the reset sweep ``macro_run`` decides at -3.025 ns and -1.175 ns, and the latest access register
+input that the dry run names, ``access_address[7]``, at -5.880 ns and -2.246 ns. Every step passed at both
+corners.
 
 Failing cases
 ~~~~~~~~~~~~~

@@ -1,12 +1,151 @@
 Release notes
 =============
 
-Bhangradrum-HFC has had seven releases, each on its own tag: release 1.0 (``v1.0``), revision 1.1 (``v1.1``),
+Bhangradrum-HFC has had eight releases, each on its own tag: release 1.0 (``v1.0``), revision 1.1 (``v1.1``),
 an engineering change on the routed database of 1.0, release 2.0 (``v2.0``), revision 2.1 (``v2.1``), a
 metal-only change on the routed database of 2.0, release 3.0 (``v3.0``, commit ``743087a``), a full mask set,
-revision 3.1 (``v3.1``), a new layout of 3.0 with four repairs, and revision 3.2 (``v3.2``), a new layout that
-completes the third of them. Main builds revision 3.2. Each earlier release builds from its tag, as "Building
-earlier releases" below describes.
+revision 3.1 (``v3.1``), a new layout of 3.0 with four repairs, revision 3.2 (``v3.2``), a new layout that
+completes the third of them, and revision 3.3 (``v3.3``), a new layout that mends the swap at a burst's end.
+Main builds revision 3.3. Each earlier release builds from its tag, as "Building earlier releases" below
+describes.
+
+Revision 3.3
+------------
+
+Revision 3.3 is a new layout of revision 3.2, pin for pin the same chip, with one change. A swap that waits for a
+burst's end now lands in the cycle after the burst's last cycle, as on 3.0, also when a ``trig`` edge taken in
+that cycle starts the next burst. On 3.1 and 3.2 the register through which the swap decision sees the burst,
+``burst_hold``, still showed the ended burst in that cycle and the new start in the next, so the swap waited
+through the next burst, and through every burst whose edge came in the cycle after the one before. The register
+now loads the value that the burst state takes at the same edge, so without an interlock it equals that state.
+The decision still sees the burst through this one register, so an interlock in mid-cycle still cannot lose or
+split a swap. The interface states the behaviour ("Commands", ``SWAP``), and the run record "Revision 3.3: a
+pending swap at a burst's end" gives the cause and the run. The bench's ``swap_trig`` and ``swap_burst`` tests
+check a pending swap with the next burst started by a ``trig`` edge in the cycle after the burst, in the cycle
+after that, and by a ``BURST``, and ``make bench-3-2-negative`` shows them failing on 3.2's RTL.
+
+``ID`` still reads ``0x42480004``, so software cannot tell 3.3 from 3.2, 3.1 or 3.0 by the register.
+
+Revision 3.3 is SIGNOFF OPEN with only the 'tool:' routing row open, as every earlier release, and every own
+check of the run passed, the stricter antenna reading of the stream, the reset-race check and both gate-level
+sweeps included. The stages ran in one ``make build/flow/6_final.gds`` of a clean checkout of commit ``3fe9f3e``
+into an empty folder. The checkout then moved to commit ``ef83407``, which adds the swap tests and their failing
+case and changes no stage input, and one ``make signoff SIGNOFF_FLAGS=--record`` in the same folder found every
+stage up to date and ran the sign-off, the own checks and the stricter antenna reading. The figures come from that
+build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Target
+     - 3.3
+     - 3.2
+   * - Setup, ``func`` and ``bist`` (ns)
+     - +0.075 slow, +2.400 typical, +3.608 fast
+     - +0.122, +2.380, +3.630
+   * - Setup, ``shift`` (ns)
+     - +11.310, +14.598, +16.189
+     - +11.476, +14.756, +16.331
+   * - Hold, ``func`` and ``bist`` (ns)
+     - +0.282, +0.149, +0.075
+     - +0.209, +0.131, +0.079
+   * - Hold, ``shift`` (ns)
+     - +0.121, +0.086, +0.050
+     - +0.095, +0.074, +0.050
+   * - Electrical
+     - 28 of 28 items, no pin over
+     - 28 of 28
+   * - Clock slew; port skew
+     - 96 ps; 0.188 ns in ``func``, 0.370 ns in ``shift``
+     - 68 ps; 0.223 ns, 0.315 ns
+   * - Channel outputs (slow corner)
+     - latest 8.696 ns, spread 0.498 ns
+     - latest 8.788 ns, spread 0.601 ns
+   * - Interlock, routed timing
+     - latest channel 13.269 ns
+     - 12.800 ns
+   * - Frame end, hold slack at 20 ns
+     - +21.803 ns at the fast corner; no path in ``shift``
+     - +21.409 ns
+   * - Reset race, margin of ``macro_run`` over the macro port registers
+     - +1.478 ns slow, +0.865 ns typical, +0.539 ns fast
+     - +1.670, +0.980, +0.606 ns
+   * - Interlock sweep across the swap decision
+     - 16 of 16 steps at each corner
+     - 16 of 16 steps at each corner
+   * - Reset sweep
+     - 261 steps slow and 120 fast, all pass
+     - 285 steps slow and 130 fast, all pass
+   * - Power on the peak window (goal 74.32 mW)
+     - 72.37 mW
+     - 72.31 mW
+   * - Static IR drop on the peak window
+     - VDD 0.250% (3.00 mV), VSS 0.184% (2.21 mV)
+     - VDD 0.244% (2.93 mV), VSS 0.171% (2.05 mV)
+   * - DRC, LVS, sign-off antenna
+     - clean; clean with 264,388 instances, 60,235 nets and 82 ports; clean
+     - clean; 264,386 instances, 59,979 nets, 82 ports; clean
+   * - Utilization (own check)
+     - 53.15%
+     - 53.07%
+   * - Scan chains
+     - 1,942, 1,933, 1,941 and 1,935 flip-flops; 1 lockup; 281,933 um of links, longest 978.5 um from the
+       ``spi_cs_n`` scan-input pad; pad registers' links at most 29.1 um
+     - 1,937, 1,938, 1,940 and 1,936; 1 lockup; 289,340 um, 1,112.8 um from the ``spi_cs_n`` pad; 30.5 um
+   * - Bench; mutants; coverage
+     - 16 of 16 items in 12 runs, the swap tests included; 96.7% and control 90.0% (75.0% by the own bench
+       alone); lines 99.69%, branches 99.03%
+     - 16 of 16; 96.7% and 90.0% (75.0%); 99.69%, 99.03%
+   * - Equivalence
+     - final netlist to RTL: 7,751 of 7,751 registers; RTL comparison 7,792 of 7,843 proved, the rest on 64
+       random runs of 20,000 cycles
+     - 7,751 of 7,751; 7,793 of 7,843
+   * - Own IR and current density at 1.25 times the peak window
+     - VDD 0.31%, VSS 0.23%; worst 27.8%
+     - 0.30% and 0.22%; 22.7%
+   * - Stricter antenna reading
+     - no marker in 31 rule categories
+     - no marker in 31 rule categories
+   * - Final netlist runs; scan capture with delays
+     - 18 of 18 at both corners, the sweeps included; 31,004 bits and 1,368 gate outputs equal at each corner
+     - 18 of 18 at both corners, the sweeps included; 31,004 bits and 1,368 gate outputs equal at each corner
+
+Open at revision 3.3
+~~~~~~~~~~~~~~~~~~~~
+
+- ``ID`` reads ``0x42480004`` as on 3.0 to 3.2, because no change of it was asked for, so software cannot tell the
+  four layouts apart.
+- The build is two calls: the stages ran at ``3fe9f3e``, and the sign-off and own checks at ``ef83407``, which
+  changes no stage input.
+- A swap pending at a burst's end with the next burst started in the cycle after it is tested by the bench on the
+  RTL and by the sign-off's simulations of the synthesized and final netlists. No final-netlist run with extracted
+  delays has that case: the ``swap`` run of ``make final-sim`` leaves a long gap between its bursts, and the
+  interlock sweep ends the burst by the interlock, not by its count.
+- ``make timing-report`` fails on 3.3's build, so the timing page still shows 3.2's build. The sign-off's path
+  report lists the five worst paths of each path group, and the worst ``func`` recovery item at the slow corner
+  (``rst_n`` to ``u_rst_sync.stage2_reg``, +0.839 ns) is sixth in its group, so the page's comparison of the
+  items with the listed paths fails.
+- The swap tests check which set each later burst runs on and ``SWAP_PENDING`` during it, not the cycle of the
+  swap, which the interface does not give. A ``BURST`` taken in ``E + 2`` or ``E + 3`` is not tested. The
+  conflicts table has no row for a pending swap that meets a start in ``E + 1`` to ``E + 3``, where the outcome
+  follows from the ``SWAP`` row alone, and its row "``SWAP`` while no burst runs" does not say which set a burst
+  gets whose ``trig`` edge comes within the 4 cycles that it allows.
+- ``macro_run`` samples the asynchronous fall of the reset with one register. The reset-race check and the sweeps
+  time the race at the slow, typical and fast corners, but no figure bounds how long ``macro_run`` may stay
+  undecided when the fall meets its clock edge, and the reset-race margin leaves out clock uncertainty. The
+  margin also takes no credit for the reset path that both sides share, which makes it about 0.3 ns pessimistic.
+- The reset-race check's failing case asks for a margin of 1,000 ns on the global placement, where the reset net
+  is not yet buffered. It shows the check failing, not a real race.
+- The duplicates tool reports 105 pairs on the whole tree (``duplicates`` at commit ``d425674``). Against 3.2
+  (``duplicates --change --base 5b1543a``) it pairs two places with a new side. The swap test times its ``BURST``
+  write as the ``BURST`` sweeps do, and the block of 3.2's failing case repeats the shape of 3.0's, with its own
+  texts. Both failing cases share the recipes that write a release's patch, its RTL and the bench run.
+- The scan-input link of chain 2 from the ``spi_cs_n`` pad is 978.5 um long. The floorplan check sets no limit on
+  it, and shift timing met with +11.310 ns.
+- The own current density rose to 27.8% (3.2: 22.7%), on a Metal1 rail in a BIST scenario, against a limit of 70%.
+- Of "Open at revision 3.2" below, the items unchanged from 3.1 and 3.0 stand, the own proof of 3.0's RTL against
+  2.1 among them.
 
 Revision 3.2
 ------------
@@ -140,8 +279,9 @@ frame end timed" gives the causes.
   length and pattern.
 - The swap decision sees the burst state through one register, so an interlock that falls in mid-cycle can no
   longer clear ``SWAP_PENDING`` without the swap, or swap some sides and not others. A swap that waits for a
-  burst's end lands a cycle later than on 3.0. A refused ``BURST`` or ``FAULT_CLEAR`` sets ``REJECT`` a cycle
-  after the write, from its command register.
+  burst's end lands a cycle later than on 3.0, and only after the next burst when a ``trig`` edge taken in the
+  cycle after the burst's last cycle starts that burst (revision 3.3 mends this). A refused ``BURST`` or
+  ``FAULT_CLEAR`` sets ``REJECT`` a cycle after the write, from its command register.
 - The registers that drive the macro pins take the core reset only at a clock edge, and the macro enables are
   gated with it. A macro input no longer changes within a cycle, but a reset at the edge that loads a host write
   can still write a partly cleared word, which the reset sweep shows (see "Open at revision 3.1").
@@ -1104,8 +1244,11 @@ ancestor of main, so a clone without the tags can check out the commit given bes
    * - ``git checkout v3.1 && make signoff`` (commit ``f29751d``)
      - Revision 3.1, and signs it off with its own checks, the gate-level sweeps among them, and the stricter
        antenna reading of its stream
+   * - ``git checkout v3.2 && make signoff`` (commit ``5b1543a``)
+     - Revision 3.2, and signs it off with its own checks, the reset-race check and the gate-level sweeps among
+       them, and the stricter antenna reading of its stream
 
 The records of 1.0 and 1.1 were made with the specification's limits and bench of their time. Today's sign-off
 compares the project with a later lock, whose limits count power on the peak window, so a rebuild of either tag
 fails the sign-off's lock check on ``signoff/bhangradrum.limits.toml``, and its power and IR figures are those of
-the whole workload run. The tags ``v2.0`` to ``v3.1`` hold the same ``signoff/bhangradrum.limits.toml`` as main.
+the whole workload run. The tags ``v2.0`` to ``v3.2`` hold the same ``signoff/bhangradrum.limits.toml`` as main.

@@ -400,6 +400,22 @@ Runs
      - 0
      - 0
      - 1,095,170
+   * - Revision 3.3 (flow at ``3fe9f3e``), global route
+     - global route
+     - +0.095
+     - 0.000
+     - -0.263
+     - 0
+     - not run
+     - not recorded
+   * - Revision 3.3 (flow at ``3fe9f3e``, checks at ``ef83407``), sign-off (OPEN: routing)
+     - sign-off
+     - +0.075
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 1,099,686
 
 WNS and TNS are setup at the slow corner and hold is at the fast corner, with ideal clocks before the tree and
 propagated clocks after it, on placement parasitics unless the row says otherwise. Overflow is the global router's
@@ -413,8 +429,8 @@ the layer model and the release build", "Antenna repair first, the last repair's
 database of release 1.0", "Revision 1.1 on the peak window", "Spare cells through placement", "Release 2.0: clock gates, spare cells
 and the peak window", "Revision 2.1: a metal-only change from the spare cells" and "Release 3.0: the flag in the
 RTL, BURST rejected in every burst cycle, chains stitched by placement", "Release 3.0: the release build",
-"Revision 3.1: a burst's carrier held, clears taken at clock edges, the frame end timed" and "Revision 3.2:
-macro_run ahead of the reset tree". The first
+"Revision 3.1: a burst's carrier held, clears taken at clock edges, the frame end timed", "Revision 3.2:
+macro_run ahead of the reset tree" and "Revision 3.3: a pending swap at a burst's end". The first
 revision run was stopped on the sign-off's routing check (18 new nets open),
 and the second on its electrical check (one pin 8 fF over its limit), whose figures here come from the change's own
 extraction. The release build of revision 1.1 built 1.0 and the revision in one run; its 1.0 sign-off gave the
