@@ -220,9 +220,9 @@ foreach side {west north east south} {
 puts "pads: $joins VDD pads joined"
 
 # Close narrow gaps between supply shapes of one net
-# A pad stub can land less than the layer's minimum space beside a strap of its own net. At a core side of
-# 2,476.80 um the north VSS stub stood 0.32 um and 0.68 um from the TopMetal1 straps on either side (two TM1.b
-# markers), so such a gap is filled along the length that both shapes share.
+# A stub or join that lands less than the layer's minimum space beside a shape of its own net breaks TM1.b or
+# TM2.b, so such a gap is filled along the length that both shapes share. The grid stage keeps each stub 5 um
+# clear of its own net's straps or joined to them, so at this outline nothing is filled; the log gives the count.
 set filled 0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]

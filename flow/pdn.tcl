@@ -126,9 +126,13 @@ foreach net_name {VDD VSS} {
     }
     set pad_centre [expr {$across ? ([$pad_box xMin] + [$pad_box xMax]) / 2 : ([$pad_box yMin] + [$pad_box yMax]) / 2}]
 
-    # Slide the stub along the pad pin until it clears the other net, narrowing it if needed
+    # Slide the stub along the pad pin until it clears the other net and its own, narrowing it if needed
     # The pad pin is 70 um wide, and the other net's straps and stubs can cross its span. A 5 um clearance
     # beside the stub covers the wide-metal spacing of the top layers; its ends stop on the pad and the ring.
+    # A strap of the stub's own net that runs beside it on its layer, where both cross the ring, either stays
+    # 5 um clear of it or joins it, and the joined shape is under 30 um across, the widest that the top metals
+    # allow without slits (Slt.c). Two straps 17 um apart with a 16 um stub between them would make one plate
+    # 33 um across once the gaps are closed.
     set side_x [expr {$across ? 5 * $dbu : 0}]
     set side_y [expr {$across ? 0 : 5 * $dbu}]
     set centre ""
@@ -153,6 +157,33 @@ foreach net_name {VDD VSS} {
             }
           }
         }
+        lassign [expr {$across ? [list $x0 $x1] : [list $y0 $y1]}] joined_low joined_high
+        foreach wire [$net getSWires] {
+          foreach box [$wire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $stub_layer} {
+              continue
+            }
+            if {$across} {
+              lassign [list [$box xMin] [$box xMax] $x0 $x1] box_low box_high stub_low stub_high
+              set beside [expr {[$box getDY] > [$box getDX] && [$box yMax] > $y0 && [$box yMin] < $y1}]
+            } else {
+              lassign [list [$box yMin] [$box yMax] $y0 $y1] box_low box_high stub_low stub_high
+              set beside [expr {[$box getDX] > [$box getDY] && [$box xMax] > $x0 && [$box xMin] < $x1}]
+            }
+            if {!$beside || $box_high < $stub_low - 5 * $dbu || $box_low > $stub_high + 5 * $dbu} {
+              continue
+            }
+            if {$box_high < $stub_low || $box_low > $stub_high} {
+              set clear 0
+            } else {
+              set joined_low [expr {min($joined_low, $box_low)}]
+              set joined_high [expr {max($joined_high, $box_high)}]
+            }
+          }
+        }
+        if {$joined_high - $joined_low >= 30 * $dbu} {
+          set clear 0
+        }
         if {$clear} {
           set centre $middle
         }
@@ -162,7 +193,7 @@ foreach net_name {VDD VSS} {
       }
     }
     if {$centre eq ""} {
-      error "grid: no room for the $net_name stub on the $side side clear of [$other getName]"
+      error "grid: no room for the $net_name stub on the $side side clear of [$other getName] and of its own straps"
     }
     odb::dbSBox_create $swire [$tech findLayer $stub_layer] $x0 $y0 $x1 $y1 STRIPE
 

@@ -142,10 +142,11 @@ reason = "scan lockup latches where a chain passes between clock branches, trans
 [power]
 sources.VDD = [["TopMetal2", 289.00, 1588.00], ["TopMetal2", 1636.75, 2948.00], ["TopMetal2", 2948.00, 1642.75],
   ["TopMetal2", 1597.75, 289.00]]
-sources.VSS = [["TopMetal2", 319.00, 1672.00], ["TopMetal1", 1717.00, 2918.00], ["TopMetal2", 2918.00, 1715.00],
+sources.VSS = [["TopMetal2", 319.00, 1672.00], ["TopMetal1", 1712.00, 2918.00], ["TopMetal2", 2918.00, 1715.00],
   ["TopMetal1", 1697.00, 319.00]]
 
 # Decks
-# The extra rules on the whole 3.25 mm die take over an hour. They are left out, as at a release of this size.
+# The kit's extra rules (sg13g2_maximal.drc) run on the whole die too. Only they hold the slit rules of the metals
+# (Slt), and they take over an hour on the 3.25 mm die.
 [decks]
-extra_rules = false
+extra_rules = true
