@@ -2,19 +2,19 @@ name,figure,value
 bhangradrum,bench_iteration_cycles,2115
 bhangradrum,bench_peak_end_ns,2.09024e+06
 bhangradrum,bench_peak_start_ns,2.02679e+06
-bhangradrum,cell_area_um2,1.09969e+06
+bhangradrum,cell_area_um2,1.1002e+06
 bhangradrum,core_area_um2,6.13231e+06
 bhangradrum,die_area_um2,1.04782e+07
 bhangradrum,excepted_endpoints,796
 bhangradrum,exceptions,15
-bhangradrum,hold_slack_ns,0.05043
+bhangradrum,hold_slack_ns,0.049321
 bhangradrum,max_delays_ns,10
 bhangradrum,period_ns,10
-bhangradrum,power_mw,72.3698
-bhangradrum,setup_slack_ns,0.074822
+bhangradrum,power_mw,72.3581
+bhangradrum,setup_slack_ns,0.168529
 bhangradrum,synth_cells,49430
 bhangradrum,timed_endpoints,68266
-bhangradrum,wire_length_um,5.53133e+06
+bhangradrum,wire_length_um,5.52843e+06
 bhangradrum-eco,bench_iteration_cycles,2115
 bhangradrum-eco,bench_peak_end_ns,2.09024e+06
 bhangradrum-eco,bench_peak_start_ns,2.02679e+06
