@@ -788,6 +788,30 @@ bench now writes it, were run afterwards on 3.1, as the last rows give.
      - E1: -3.100 to -1.175, E2: +8.825
      - 120
      - none, 695 s
+   * - ``ilock-swap-sweep``
+     - 3.4
+     - slow
+     - -5.500
+     - 15
+     - none, 230 s
+   * - ``ilock-swap-sweep``
+     - 3.4
+     - fast
+     - -2.018
+     - 16
+     - none, 283 s
+   * - ``reset-load-sweep``
+     - 3.4
+     - slow
+     - E1: -8.627 to -3.000, E2: +7.000
+     - 262
+     - none, 879 s
+   * - ``reset-load-sweep``
+     - 3.4
+     - fast
+     - E1: -3.127 to -1.156, E2: +8.844
+     - 122
+     - none, 636 s
 
 On 3.0 the interlock clear reaches ``swap_pending``'s input 8.539 ns after the pin and ``swap``'s input 8.669 ns
 after it at the slow corner, through ``burst_active`` and the same gates up to one ``nor3``, after which
@@ -834,6 +858,12 @@ at the fast corner, and every step ended with ``SWAP_PENDING`` clear and the nex
 channels. In the reset sweep ``macro_run`` decides at -3.025 ns and -1.175 ns, and the latest access register
 input that the dry run names, ``access_address[7]``, at -5.880 ns and -2.246 ns. Every step passed at both
 corners.
+
+Revision 3.4 changes the power grid alone. Its rows come from ``make final-sim`` on 3.4's final netlist and the
+sign-off's SPEF, eight runs at a time, with ``FLOW_OUT`` on a copy of the build folder (run record "Revision 3.4: a
+TopMetal1 plate over the slit width"). ``burst_hold`` decides at -5.500 ns and -2.018 ns, ``macro_run`` at
+-3.000 ns and -1.156 ns, and ``access_address[7]`` at -5.820 ns and -2.232 ns, at the slow and the fast corner.
+Every step passed at both corners.
 
 Failing cases
 ~~~~~~~~~~~~~

@@ -369,8 +369,8 @@ each layout's patterns from its own hand-off netlist. The chain table of "Scan" 
 
 The missed-trigger flag, the register file's ``u_core.u_regs.trig_missed_q`` (flip-flop
 ``u_core.u_regs.trig_missed_q_reg`` of the netlist), is an ordinary scan flip-flop and is now in a chain, so
-patterns load and observe it like any other register. As in 2.1, ``rst_n`` clears it. On revision 3.3's build
-(run record "Revision 3.3: a pending swap at a burst's end"), the chains hold 1,942, 1,933, 1,941 and 1,935
+patterns load and observe it like any other register. As in 2.1, ``rst_n`` clears it. On revision 3.4's build
+(run record "Revision 3.4: a TopMetal1 plate over the slit width"), the chains hold 1,942, 1,933, 1,941 and 1,935
 flip-flops (chains 0 to 3), and the flag stands at place 585 of chain 0, counted from the scan input, with 1 for
 the first flip-flop after the scan-input pin.
 

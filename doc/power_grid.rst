@@ -44,12 +44,14 @@ TopMetal1 straps with TopVia1.
 Feeds
 ~~~~~
 
-Each core supply pad joins its own ring through a join of its own, up to 16 um wide, which the flow adds on the
-top layer that crosses that side of the ring. The grid generator adds links of its own between the core ring
-and the supply buses that run through every cell of the pad ring, so current also runs along the pad ring and
-enters the core ring beside other pads. A link on the layer of the ring segments that it meets ends 2 um short
-of the outer one, so it reaches no ring and carries nothing. The table counts, for each side, the links and
-those that reach the core ring.
+Each core supply pad joins its own ring through a join of its own, up to 16 um wide, which the flow adds on the top
+layer that crosses that side of the ring. Where a strap of the join's own net runs beside it on that layer, the
+join either stays 5 um clear of the strap or overlaps it, and the shape that the two make stays under 30 um across,
+the widest that the kit allows without slits. The grid generator adds links of its own between the core ring and
+the supply buses that run through every cell of the pad ring, so current also runs along the pad ring and enters
+the core ring beside other pads. A link on the layer of the ring segments that it meets ends 2 um short of the
+outer one, so it reaches no ring and carries nothing. The table counts, for each side, the links and those that
+reach the core ring.
 
 .. include:: generated/power_grid_figures.rst
    :start-after: .. part feeds

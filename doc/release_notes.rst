@@ -1,13 +1,136 @@
 Release notes
 =============
 
-Bhangradrum-HFC has had eight releases, each on its own tag: release 1.0 (``v1.0``), revision 1.1 (``v1.1``),
-an engineering change on the routed database of 1.0, release 2.0 (``v2.0``), revision 2.1 (``v2.1``), a
-metal-only change on the routed database of 2.0, release 3.0 (``v3.0``, commit ``743087a``), a full mask set,
-revision 3.1 (``v3.1``), a new layout of 3.0 with four repairs, revision 3.2 (``v3.2``), a new layout that
-completes the third of them, and revision 3.3 (``v3.3``), a new layout that mends the swap at a burst's end.
-Main builds revision 3.3. Each earlier release builds from its tag, as "Building earlier releases" below
-describes.
+Bhangradrum-HFC has had nine releases, each on its own tag: release 1.0 (``v1.0``), revision 1.1 (``v1.1``), an
+engineering change on the routed database of 1.0, release 2.0 (``v2.0``), revision 2.1 (``v2.1``), a metal-only
+change on the routed database of 2.0, release 3.0 (``v3.0``, commit ``743087a``), a full mask set, revision 3.1
+(``v3.1``), a new layout of 3.0 with four repairs, revision 3.2 (``v3.2``), a new layout that completes the third
+of them, revision 3.3 (``v3.3``), a new layout that mends the swap at a burst's end, and revision 3.4 (``v3.4``), a
+new layout with one supply join moved. Main builds revision 3.4. Each earlier release builds from its tag, as
+"Building earlier releases" below describes.
+
+Revision 3.4
+------------
+
+Revision 3.4 is a new layout of revision 3.3, pin for pin the same chip, with one change in the power grid. The
+grid stage slid each core supply pad's join along the pad pin until it stood 5 um clear of the other net, and did
+not look at its own. On the north side the ``VSS`` join runs on TopMetal1 between two ``VSS`` straps 17 um apart,
+and it sat 0.32 um and 0.68 um from them where all three cross the core ring. The pad stage filled those gaps,
+which broke the minimum space, and so made one TopMetal1 plate 33 um across, from (1,700.68, 2,858.90) to
+(1,733.68, 2,903.90) um, over the 30 um that the kit allows without slits (``Slt.c.TM1``). Only the kit's extra
+rules (``sg13g2_maximal.drc``) hold the slit rules, and the sign-off's configuration left them out for a die of
+this size. Now a join takes a place only where each strap of its own net beside it on its layer is 5 um clear of it
+or overlaps it, and the shape that they make is under 30 um across. The north ``VSS`` join moved from 1,717 um to
+1,712 um, and the seven other joins kept their places. The sign-off now runs the kit's extra rules on the whole
+die. The run record "Revision 3.4: a TopMetal1 plate over the slit width" gives the decks' results on both layouts
+and the run.
+
+``ID`` still reads ``0x42480004``, so software cannot tell 3.4 from 3.3, 3.2, 3.1 or 3.0 by the register.
+
+Revision 3.4 is SIGNOFF OPEN with only the 'tool:' routing row open, as every earlier release, and every own check
+of the run passed, the stricter antenna reading of the stream, the reset-race check and both gate-level sweeps
+included. The sign-off's DRC ran the kit's main and extra rules, 863 rules with the density rules, and found no
+marker. The whole build ran in one ``make signoff SIGNOFF_FLAGS=--record`` of a clean checkout of commit
+``7be2034`` into an empty folder. The figures come from that build. 3.3's build was made on another machine. A
+build of 3.3's commit on this build's machine gave a netlist equal to 3.4's and the same figures up to the stream,
+which already differ from 3.3's recorded build at global routing, so the two columns below differ by the machine,
+not by the grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Target
+     - 3.4
+     - 3.3
+   * - Setup, ``func`` and ``bist`` (ns)
+     - +0.169 slow, +2.397 typical, +3.606 fast
+     - +0.075, +2.400, +3.608
+   * - Setup, ``shift`` (ns)
+     - +11.599, +14.811, +16.336
+     - +11.310, +14.598, +16.189
+   * - Hold, ``func`` and ``bist`` (ns)
+     - +0.277, +0.157, +0.090
+     - +0.282, +0.149, +0.075
+   * - Hold, ``shift`` (ns)
+     - +0.130, +0.084, +0.049
+     - +0.121, +0.086, +0.050
+   * - Electrical
+     - 28 of 28 items, no pin over
+     - 28 of 28
+   * - Clock slew; port skew
+     - 103 ps; 0.210 ns in ``func``, 0.375 ns in ``shift``
+     - 96 ps; 0.188 ns, 0.370 ns
+   * - Channel outputs (slow corner)
+     - latest 8.704 ns, spread 0.544 ns
+     - latest 8.696 ns, spread 0.498 ns
+   * - Interlock, routed timing
+     - latest channel 13.279 ns
+     - 13.269 ns
+   * - Frame end, hold slack at 20 ns
+     - +21.827 ns at the fast corner; no path in ``shift``
+     - +21.803 ns
+   * - Reset race, margin of ``macro_run`` over the macro port registers
+     - +1.429 ns slow, +0.839 ns typical, +0.521 ns fast
+     - +1.478, +0.865, +0.539 ns
+   * - Interlock sweep across the swap decision
+     - 15 of 15 steps slow, 16 of 16 fast
+     - 16 of 16 steps at each corner
+   * - Reset sweep
+     - 262 steps slow and 122 fast, all pass
+     - 261 steps slow and 120 fast, all pass
+   * - Power on the peak window (goal 74.32 mW)
+     - 72.36 mW
+     - 72.37 mW
+   * - Static IR drop on the peak window
+     - VDD 0.252% (3.03 mV), VSS 0.188% (2.25 mV)
+     - VDD 0.250% (3.00 mV), VSS 0.184% (2.21 mV)
+   * - DRC, LVS, sign-off antenna
+     - clean under the main and the extra rules; clean with 264,428 instances, 60,250 nets and 82 ports; clean
+     - clean under the main rules; 264,388 instances, 60,235 nets, 82 ports; clean
+   * - Utilization (own check)
+     - 53.15%
+     - 53.15%
+   * - Scan chains
+     - 1,942, 1,933, 1,941 and 1,935 flip-flops; 1 lockup; 281,347 um of links, longest 978.5 um from the
+       ``spi_cs_n`` scan-input pad; pad registers' links at most 29.1 um
+     - the same lengths; 281,933 um, 978.5 um; 29.1 um
+   * - Bench; mutants; coverage
+     - 16 of 16 items in 12 runs; 96.7% and control 90.0% (75.0% by the own bench alone); lines 99.69%,
+       branches 99.03%
+     - the same
+   * - Equivalence
+     - final netlist to RTL: 7,751 of 7,751 registers; RTL comparison 7,791 of 7,843 proved, the rest on 64
+       random runs of 20,000 cycles
+     - 7,751 of 7,751; 7,792 of 7,843
+   * - Own IR and current density at 1.25 times the peak window
+     - VDD 0.31%, VSS 0.24%; worst 28.2%
+     - 0.31% and 0.23%; 27.8%
+   * - Stricter antenna reading
+     - no marker in 31 rule categories
+     - no marker in 31 rule categories
+   * - Final netlist runs; scan capture with delays
+     - 18 of 18 at both corners, the sweeps included; 31,004 bits and 1,368 gate outputs equal at each corner
+     - 18 of 18 at both corners, the sweeps included; 31,004 bits and 1,368 gate outputs equal at each corner
+
+Open at revision 3.4
+~~~~~~~~~~~~~~~~~~~~
+
+- ``ID`` reads ``0x42480004`` as on 3.0 to 3.3, because no change of it was asked for, so software cannot tell the
+  five layouts apart.
+- A build of 3.3's commit on 3.4's machine did not repeat 3.3's recorded build. Its global routing used 28.23% of
+  Metal2 against 28.22% in 3.3's build, and its routed repair's first extraction read setup -0.733 ns against
+  -0.521 ns. Its final netlist equals 3.4's. The flow gave the same result twice on one machine, but not on two.
+- The windows and grid-only streams through which the kit's decks showed the fault and its mend were cut and run
+  by hand, as the run record gives, and no make target repeats them. The sign-off's extra rules judge the whole
+  stream.
+- The extra rules took the sign-off's DRC to 5,501 s, and the sign-off to about 95 minutes.
+- ``make timing-report`` fails on 3.4's build as on 3.3's, so the timing page still shows 3.2's build. The worst
+  ``func`` recovery item at the slow corner (``rst_n`` to ``u_rst_sync.stage2_reg``, +0.834 ns) is not among the
+  paths that the sign-off's report lists, whose worst recovery path has +3.903 ns.
+- Of "Open at revision 3.3" below, the items on the swap tests, ``macro_run``, the reset-race failing case, the
+  scan-input link of chain 2 and the current density (now 28.2%) stand. The duplicates tool reports 105 pairs on the whole
+  tree, and none that this revision adds.
 
 Revision 3.3
 ------------
@@ -1247,8 +1370,10 @@ ancestor of main, so a clone without the tags can check out the commit given bes
    * - ``git checkout v3.2 && make signoff`` (commit ``5b1543a``)
      - Revision 3.2, and signs it off with its own checks, the reset-race check and the gate-level sweeps among
        them, and the stricter antenna reading of its stream
+   * - ``git checkout v3.3 && make signoff`` (commit ``8fffa0d``)
+     - Revision 3.3, and signs it off as 3.2, with the kit's main rules alone in its DRC
 
 The records of 1.0 and 1.1 were made with the specification's limits and bench of their time. Today's sign-off
 compares the project with a later lock, whose limits count power on the peak window, so a rebuild of either tag
 fails the sign-off's lock check on ``signoff/bhangradrum.limits.toml``, and its power and IR figures are those of
-the whole workload run. The tags ``v2.0`` to ``v3.2`` hold the same ``signoff/bhangradrum.limits.toml`` as main.
+the whole workload run. The tags ``v2.0`` to ``v3.3`` hold the same ``signoff/bhangradrum.limits.toml`` as main.

@@ -416,6 +416,22 @@ Runs
      - 0
      - 0
      - 1,099,686
+   * - Revision 3.4 (``7be2034``), global route
+     - global route
+     - +0.095
+     - 0.000
+     - -0.263
+     - 0
+     - not run
+     - not recorded
+   * - Revision 3.4 (``7be2034``), sign-off (OPEN: routing)
+     - sign-off
+     - +0.169
+     - 0.000
+     - +0.049
+     - 0
+     - 0
+     - 1,100,205
 
 WNS and TNS are setup at the slow corner and hold is at the fast corner, with ideal clocks before the tree and
 propagated clocks after it, on placement parasitics unless the row says otherwise. Overflow is the global router's
@@ -430,7 +446,8 @@ database of release 1.0", "Revision 1.1 on the peak window", "Spare cells throug
 and the peak window", "Revision 2.1: a metal-only change from the spare cells" and "Release 3.0: the flag in the
 RTL, BURST rejected in every burst cycle, chains stitched by placement", "Release 3.0: the release build",
 "Revision 3.1: a burst's carrier held, clears taken at clock edges, the frame end timed", "Revision 3.2:
-macro_run ahead of the reset tree" and "Revision 3.3: a pending swap at a burst's end". The first
+macro_run ahead of the reset tree", "Revision 3.3: a pending swap at a burst's end" and "Revision 3.4: a TopMetal1
+plate over the slit width". The first
 revision run was stopped on the sign-off's routing check (18 new nets open),
 and the second on its electrical check (one pin 8 fF over its limit), whose figures here come from the change's own
 extraction. The release build of revision 1.1 built 1.0 and the revision in one run; its 1.0 sign-off gave the
