@@ -142,8 +142,8 @@ The own checks ran in the same call after the sign-off. Its final-netlist runs a
 beside the sign-off's last hour, by ``make final-sim`` (``FINAL_SIM_JOBS=8``) and ``make scan-capture-final`` with
 ``FLOW_OUT`` on a copy of the build folder and the sign-off's SPEF, so that their figures were in before the call
 reached them. The call's own ``make final-sim`` then gave the same 18 of 18, with the same windows, step counts and
-test-mode latencies (2,686 s). Its ``make scan-capture-final`` was still running when this record was written, so
-the capture figures below are the second call's.
+test-mode latencies (2,686 s), and its ``make scan-capture-final`` the same 31,004 bits and 1,368 gate outputs
+equal at both corners (922 s). The call's log has no failed step.
 
 - Floorplan and scan (``check-final-floorplan``): 27 of 27, the chains above with 281,347 um of scan links, the
   longest 978.5 um from the ``spi_cs_n`` scan-input pad to ``g_lane[0].op_tag[0]`` in chain 2 and 750.0 um from
